@@ -1,0 +1,60 @@
+# Athi-PIE top: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[limits]
+ir_drop_pct = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }
+
+[[goal]]
+figure = "bench_tone_cycles"
+max = 1200
