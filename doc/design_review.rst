@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and each finding
+below came with a failing case. The plan was changed for every one. A second set of cases (S1 to S4) came from a later
+reading of the plan. Where the implementation then changed the architecture (A1 to A3), the change was worked through
+the same cases. The last column names the bench run (``+test=NAME``) or flow run that covers each row, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One column-load word goes to all tiles with only a capture enable, and the tiles are one netlist. Tiles 2 and 3
+       take the same half of word {row 0, pair 1}, and the diagonal of 2I - M differs per tile in the same cycle.
+     - high
+     - ``tile_index`` pins tied per instance. The tile derives its columns, its half of each word, the element and its
+       diagonal from them.
+     - every run checks every committed matrix; tie cells on ``tile_index`` in the top netlist
+   * - R2
+     - The last product's final row reaches the result bank about 20 cycles after its last operand. A drain that starts
+       at the set swap reads a word before it is written, and a single-port bank sees a read and a write in one cycle.
+     - high
+     - The result path raises a last-write flag, and the drain and any load into that bank wait for it.
+     - ``workload``, ``xh``; the bank-conflict assertion in the sequencer
+   * - R3
+     - With an X^H store and no warm start, 2I - G went through the transposed route and the tone ran from 2I - G^H.
+     - medium
+     - The transposed route is chosen by the form of X0, never by the format bit alone. 2I - G is always plain.
+     - ``xh`` (warm start off and on)
+   * - R4
+     - At P = 1 an element owns two columns but had one buffer pair.
+     - medium
+     - One buffer pair per owned column. ``res_data`` stays 64 bits.
+     - tile unit bench at P = 2; the P = 1 build is not simulated yet (open)
+   * - R5
+     - With a range of one or two tones, the warm-start read and the commit of the tone's previous result were
+       unordered, so X0 depended on arbitration.
+     - medium
+     - The read waits until every earlier result of the tone in stream order has been committed (see S3).
+     - ``warm`` (ranges of one, two and three tones)
+   * - R6
+     - After reset or a stream gap, product 1 started on column buffers that were never loaded.
+     - high
+     - The column load is a sequencer step of its own and product 1 waits for it.
+     - ``iterations`` (gap longer than a tone, iteration count 1, dropped packet between tones), resets
+   * - R7
+     - A reset of one domain alone left the other side's FIFO pointers, so the core saw stale words and the parser lost
+       framing for good.
+     - high
+     - Each reset is synchronized into both domains and clears both FIFOs and the parser. The ports stay not ready
+       until both sides are out of reset. Packets carry a preamble and a fixed marker (see S4).
+     - ``fab_reset``, ``core_reset``, ``both_reset``
+   * - R8
+     - With ``coef_wr_ready`` held low, the next tone in the set overwrote the undrained result.
+     - high
+     - A tone starts only when its set's previous result has been committed.
+     - ``backpressure``
+   * - R9
+     - A core reset in mid-transfer left the store holding read beats or owing write beats, so later transfers were
+       shifted.
+     - high
+     - Request code 3 is abort. The port issues it first after every core reset.
+     - ``core_reset``; the bench's store model rejects a short write
+   * - R10
+     - Conjugating -4 by a plain negate gives -4 again, an error of 8.0.
+     - medium
+     - Conjugation saturates, and the model has the same step.
+     - ``xh`` (saturating tone written as X^H and read back as a warm start)
+   * - R11
+     - Tile port budgets counted from the tile's clock pin left the top short on ``res_data``, and a conjugation in
+       the shuffle left the column route about 24 ps.
+     - medium
+     - Budgets count from the registers' mean clock arrival, the top's tree uses the tiles' insertion delay, and the
+       conjugation is in the tile after its input register.
+     - placement timing at both levels; flat timing across the hierarchy is open until the trees are built
+   * - R12
+     - Rounding, saturation, the transform and its saturation in one stage need about 770 ps of RVT logic.
+     - medium
+     - Two stages, LVT as the default flavour.
+     - tile placement timing at the slow corner
+   * - R13
+     - The banks have a typical view only, so a plain 5% derate fails the constraints check, and their 50 ps hold is
+       not met by a flip-flop's clock-to-output at the fast corner.
+     - medium
+     - The constraints derate the banks by 10%, bank figures are estimates, and hold buffers sit beside the bank pins.
+     - the top's constraints check; hold at the fast corner is open until routing
+   * - S1
+     - With warm start on and tones 5, 6, 5, a start rule of "drained or kept" let the second tone 5 start before the
+       first result was written back, so a torn matrix was committed.
+     - high
+     - The start rule is "committed" only. A result is never kept in a bank as the next X0; warm starts always come
+       from the store (A3).
+     - ``backpressure`` (tones 5, 6, 5 with ``coef_wr_ready`` held low)
+   * - S2
+     - After a core reset alone the configuration returned to a default while the stream went on, so a store in X^H
+       form could be written in X form.
+     - high
+     - Either reset invalidates the configuration, and matrices are dropped with a status word until a configuration
+       packet is accepted.
+     - ``core_reset``, ``fab_reset``, ``framing``
+   * - S3
+     - Tones 5, 5 back to back: the second read could be issued before the first result's commit and return the older
+       matrix, so the result depended on gaps in the stream.
+     - medium
+     - "Latest" is defined by stream order: the read waits for every earlier result of the tone, including one still
+       being computed.
+     - ``warm`` (tones 5, 5 with and without a gap)
+   * - S4
+     - After a cut packet, a data beat could equal the marker and a valid type, so a payload was taken for a header.
+     - high
+     - Every packet starts with at least nine all-ones beats, and a header is accepted only right behind such a run. A
+       unit-diagonal matrix can't hold such a run, and a configuration beat can't be all ones.
+     - ``framing``, ``fab_reset``
+   * - A1
+     - The plan rewrote a warm start in X^H form into a plain bank for product 2, which needs an extra pass over a bank
+       while the set is being loaded.
+     - low
+     - Product 2 reads the stored X^H transposed, one word a cycle, and the tile conjugates. No bank is written
+       transposed.
+     - ``xh``
+   * - A2
+     - The plan wrote the last product's results conjugate-transposed, pairing rows on ``res_data``, which made the
+       result path depend on the store format.
+     - low
+     - Results are always written plainly, and the drain reads four words a beat to send X^H.
+     - ``xh``
+   * - A3
+     - Taking X0 from a bank that still held the tone's result needed a second rule for when the result is in the
+       other set, and was the root of S1.
+     - low
+     - Warm starts are always read from the store, after the commits that S3 orders. The store returns the latest
+       commit, so the outcome is the same.
+     - ``warm``

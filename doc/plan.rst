@@ -1,0 +1,183 @@
+Athi-PIE plan
+=============
+
+Athi-PIE is the precoder inversion engine of a 16-line G.fast vectoring chip. For every tone it takes the normalized
+16x16 complex channel matrix G from the estimation block, starts from the tone's live precoder or from 2I - G, runs a
+configured number of Newton-Schulz iterations X <- X(2I - GX) and writes the new precoder back to the coefficient
+store, which swaps it in whole at a symbol boundary. The engine runs on the core clock ``clk`` at 1.125 GHz
+(888.89 ps) in ASAP7. It is built as eight instances of the hardened tile ``pie_tile`` around the top ``pie_top``,
+which holds eight SRAM banks, the operand shuffle, the sequencer, the coefficient port and the packet interface.
+The ports, packets and protocols are specified in the interface specification. This document is the plan: the
+arithmetic, the data flow, the sizes and margins, the floorplan and the clocking.
+
+Arithmetic
+----------
+
+An entry has 16-bit Q2.13 real and imaginary parts. A product C = AB sums the 16 complex products of each output entry
+exactly, in 40 bits for each part (each real product is Q4.26 in 32 bits, so 16 pairs need 37 bits), then rounds to
+Q2.13 to nearest with ties away from zero and saturates to [-4, 4 - 2^-13]:
+
+.. code-block:: text
+
+   round(x) = saturate((x + 4096 - (x < 0)) >> 13)      arithmetic shift
+
+The transform 2I - M works on rounded entries: 2 - m on the diagonal and -m elsewhere, each part saturated, so -(-4)
+gives 4 - 2^-13. Conjugation negates the imaginary part with the same saturation. One Newton-Schulz iteration is
+
+.. code-block:: text
+
+   T = 2I - round(G X)
+   X = round(X T)
+
+and the model in ``model/`` fixes this order of steps. The RTL matches it bit for bit.
+
+Data flow
+---------
+
+The array is output-stationary with P = 2 elements in each of the eight tiles, 16 in all. Element e of tile t owns
+column j = t + 8e of every product. It holds column j of the right operand B in a column buffer and accumulates
+C[i][j] for one row i at a time. The shuffle broadcasts the left operand's entries A[i][k] to every element, one entry
+a cycle, so a row takes 16 cycles and a product 256.
+
+=======  ==============  ================================  ==============================================
+Product  Broadcast       Column buffers                    Result
+=======  ==============  ================================  ==============================================
+1        G               X0, loaded from a bank            GX0 to the GX bank, captured as T0 = 2I - GX0
+2        X0              T0                                X1 to the XN bank, captured
+3        G               X1                                GX1 to the GX bank, captured as T1
+4        X1              T1                                X2 to the X bank, the result of two iterations
+=======  ==============  ================================  ==============================================
+
+Each element keeps a pair of column buffers, the current one and the other one. Every product begins by swapping
+them, and each element writes its own rounded results (through 2I - M after a GX product) into the other buffer as
+they come out, so every right operand after the first is already in place. The next product may start on the cycle
+after the previous one's last broadcast entry, because its row 0 needs entry k of the column only at step k, while the
+previous product's last row reaches the buffer about seven cycles later. A capture therefore carries the buffer index
+of the product that it belongs to.
+
+Only the first product of a tone takes its columns from a bank. This column load is a sequencer step of its own: it
+reads the 128 words of the tone's X0 and each tile takes its two columns. It runs during the previous tone's last
+product, which captures nothing, or alone when the array is idle, and product 1 always waits for it. At two iterations
+a tone therefore takes 4 x 256 = 1,024 cycles of broadcast plus a short fill, against the specification's 1,200.
+
+With a store in X^H form, a warm start arrives as X^H. It is written to the X bank unchanged and two steps read it
+transposed: the column load takes column j of X0 from row j of the stored matrix, and product 2 broadcasts
+X0[i][k] = conj(X^H[k][i]) by reading one word per cycle instead of one per two. The tile conjugates after its input
+register in both cases. Results are always written plainly, and the drain writes the conjugate transpose to the store
+by reading four words per beat. No step ever writes a transposed matrix into a bank, which a macro without a write
+mask could not do in one pass.
+
+Fetch pipeline
+~~~~~~~~~~~~~~
+
+====  ================================  =======================================
+Edge  Register                          Place
+====  ================================  =======================================
+0     bank request (address, data)      top, beside the bank pins
+1     macro read register               bank; data 227 ps after the edge
+2     read data                         top, beside the bank pins
+3     tile input (``bc_data``, ...)     tile, at its pins
+4     element operand                   tile
+====  ================================  =======================================
+
+This is four cycles against the limit of five, and every added stage would lengthen every product, since each product
+feeds the next within a tone. The element multiplies in two stages, accumulates in a single-cycle loop, rounds and
+saturates in one stage and applies the transform in another, so an entry with k = 15 at the tile input gives its row's
+results on ``res_data`` six cycles later.
+
+Banks
+~~~~~
+
+Eight ``fakeram_256x64`` macros (single port, 16.72 x 42 um, pins on one edge on M4, no write mask, typical view only)
+stand behind ``pie_bank``. Banks 0 to 3 form set A and banks 4 to 7 set B, and tone n uses set n mod 2. A bank word
+holds two entries of one row and a matrix takes 128 words, so a bank holds one matrix in its lower half.
+
+In its set a tone gives each bank one of four roles: G, X (X0, then X2, X4 and so on), GX and XN (X1, X3 and so on).
+The roles rotate from tone to tone so that the bank that still holds the set's previous result becomes the GX bank.
+The loader then writes G and X0 into two other banks while that result drains, and the tone only starts once the drain
+has been committed. The broadcast bank is read every other cycle (every cycle for a transposed X0), the result bank is
+written in 8 cycles of 16, and no bank is read and written within one product.
+
+The banks have a typical timing view only, so the constraints derate them by 10% and every figure that rests on them
+is an estimate. Their 50 ps hold time at every corner needs hold buffers on their inputs, placed beside the pins.
+
+Sequencer and ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps the tones in stream order. A warm-start read of tone t waits until every earlier tone t has been
+committed, including one that is still being computed, so X0 never depends on gaps in the stream. A drain starts when
+the result path raises its last-write flag, that is, when the last result word of the tone is in the bank. When a
+drain and a read are both due, the drain goes first.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+==========================================  ==============
+Item                                        Cycles
+==========================================  ==============
+four products of 256 broadcast entries      1,024
+tone limit at two iterations                1,200
+matrix packet at 500 MHz (138 beats)        311
+warm-start read (64 beats, two words each)  128
+drain, X form (two reads a beat)            128
+drain, X^H form (four reads a beat)         256
+==========================================  ==============
+
+Loading, reading and draining all fit inside one tone, so the array never waits for them in steady state.
+
+Port budgets
+~~~~~~~~~~~~
+
+The coefficient port's neighbour takes 578 ps of each 888.89 ps cycle, which leaves 310.9 ps inside the block, less
+27 ps of uncertainty and the flip-flop's setup. Every port register therefore sits within 100 ps of its pin and no
+port path has more than a gate or two of logic. The stream ports have 1,100 ps inside on the 2 ns fabric clock.
+
+At the tile boundary the tile's constraints give the top 60% of the period (533.3 ps) on the inputs and 55%
+(488.9 ps) on ``res_data``, counted from the registers' mean clock arrival rather than the clock pin, because the
+tile's own clock tree delays its outputs. The top's tree is built with each tile's measured insertion delay so that
+tile, bank and shuffle registers are balanced, and a flat timing run checks every shuffle path from register to
+register.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% on each rail. It is shared out as 2% in the top, measured at the tile supply pins, and 1%
+inside a tile, with 3 mW for each SRAM macro.
+
+Clocks and modes
+----------------
+
+============  ===============  ============  =======
+Clock         Port             Period        Mode
+============  ===============  ============  =======
+``clk``       ``clk``          888.89 ps     func
+``fab_clk``   ``fab_clk``      2,000 ps      func
+both          both             10 ns         shift
+============  ===============  ============  =======
+
+The clocks are asynchronous. Words cross between them only through the two Gray-pointer FIFOs, whose pointers pass
+through two-stage synchronizers, and the resets through their own synchronizers. Uncertainty is 27 ps for setup and
+8 ps for hold, with 5% on-chip variation. Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1.
+Clock gates (``pie_clock_gate``, an ICG cell with SE on ``scan_en``) cover the column buffers, the accumulators and
+the bank registers. Scan is full, each level's chains stay inside that level, the fabric-clock flops have a chain of
+their own and no chain is longer than 1,000 flops.
+
+Resets are asynchronous at the pins and synchronized into each clock domain, and every other flop has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous reset. The minimum reset lengths in the interface
+specification cover the three-stage synchronizers, the two-stage reset pipeline to the tiles and the synchronizer into
+the other domain.
+
+Floorplan
+---------
+
+The tile is near-square at 60% starting utilization, with every signal pin and its clock pin on the east edge. It
+routes on M1 to M6 and has its supply pins on M6. The top stands four tiles in a column on each side of a central
+column of banks and logic, with the east tiles mirrored (MY) so that their pins face the center. The banks stand in two
+columns of four in the middle of the central column, set A on the west (MY, pins east) and set B on the east (R0, pins
+west), so that both sets face the shuffle between them. The coefficient port registers sit at the north end of the
+central column and the stream FIFOs at the south end. The core clock enters at the north and runs down the center to
+the tiles' clock pins at their mid-height. The top routes signals up to M7 and builds its grid on M8 and M9, with M5
+straps over the banks' M4 rails. Channels between tiles are at most 12 um wide.
