@@ -1,0 +1,137 @@
+# Settings and helpers shared by every level and stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set_thread_count $::env(FLOW_THREADS)
+
+# technology and cells
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set bank_master fakeram_256x64
+set bank_lef $platform/lef/$bank_master.lef
+set bank_lib $platform/lib/NLDM/$bank_master.lib
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set row_height 0.270
+set site_width 0.054
+
+# Slow corner for setup and fast corner for hold. LVT is the default flavour and SLVT is allowed on late
+# paths; RVT is read for the clock gate and the constraints' driving cell.
+proc corner_libs {corner} {
+  global platform
+  set dir $platform/lib/NLDM
+  set libs {}
+  foreach vt {L SL} {
+    lappend libs $dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    lappend libs $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  lappend libs $dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+  lappend libs $dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+  return $libs
+}
+
+# Cells the repairs may not use: the platform's small ones, flops without a scan twin, and RVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_R}
+
+# routing layers by level
+set signal_layers(pie_tile) M2-M6
+set signal_layers(pie_top) M2-M7
+set clock_layers(pie_tile) M4-M6
+set clock_layers(pie_top) M4-M7
+
+# Extraction values of the platform, with M8 and M9 from the extraction rules, which the platform leaves
+# without resistance.
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# libraries for both corners; macros and blocks of the level come last
+proc read_libraries {{extra_libs {}} {corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set code [dict get {slow SS fast FF typical TT} $corner]
+    foreach lib [concat [corner_libs $code] $extra_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_lefs {{extra_lefs {}}} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $extra_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+}
+
+# Every stage ends with a database for the next one and a DEF for the open tools.
+proc save_stage {stage} {
+  global build level
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  write_verilog $build/$stage.v
+  puts "saved $level $stage"
+}
+
+# A stage fails on what it must not hand on.
+proc fail {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+proc report_stage {stage} {
+  global build
+  set report $build/$stage.rpt
+  report_design_area > $report
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
+}
+
+# Stage checks: every endpoint constrained, every instance placed legally, every supply pin connected.
+proc check_stage {stage} {
+  global build
+  set report $build/$stage.unconstrained.rpt
+  check_setup -unconstrained_endpoints -no_clock -verbose > $report
+  if {[file size $report] > 0} {
+    fail "unconstrained endpoints or unclocked registers, see $report"
+  }
+  set unconnected 0
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unplaced} {
+    fail "$unplaced instances are not placed"
+  }
+  if {$unconnected} {
+    fail "$unconnected supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

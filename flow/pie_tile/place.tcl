@@ -1,0 +1,24 @@
+# pie_tile placement: global placement, scan stitching by place, repair and legal placement
+
+load_stage floorplan
+
+global_placement -timing_driven -density 0.65
+
+# Four chains in bands of equal count, each a serpentine that starts and ends at the east edge.
+set strip [expr {8 * $row_height * 1000}]
+set chain 0
+foreach band [split_bands [scan_flops] $scan_chains y] {
+  stitch_chain $chain [serpentine $band $strip east]
+  incr chain
+}
+check_scan_chains {0 1 2 3} 1000
+
+# scan_en is held by case analysis, so its tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+check_stage place
+report_stage place
+save_stage place

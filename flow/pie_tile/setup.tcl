@@ -1,0 +1,56 @@
+# pie_tile: design, libraries and constraints
+
+set scan_chains 4
+set utilization 0.60
+set core_margin 1.08
+set tap_distance 25
+
+# Every signal pin is on the east edge. Bits of one significance of the broadcast, column and result words sit
+# together so that the shuffle's bit slices line up with them, the low entry below, the high entry above, and
+# control, scan and the clock in the middle.
+proc east_pin_order {} {
+  set order {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend order "bc_data\[$bit\]" "col_data\[$bit\]" "res_data\[$bit\]"
+  }
+  lappend order rst_n tile_index\[0\] tile_index\[1\] tile_index\[2\]
+  lappend order ctl_valid ctl_half ctl_conj ctl_swap ctl_capture ctl_transform ctl_pass
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend order "ctl_k\[$bit\]" "ctl_row\[$bit\]"
+  }
+  lappend order clk scan_en
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend order "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  lappend order col_valid col_transposed
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend order "col_row\[$bit\]"
+  }
+  for {set bit 0} {$bit < 3} {incr bit} {
+    lappend order "col_pair\[$bit\]"
+  }
+  for {set bit 32} {$bit < 64} {incr bit} {
+    lappend order "bc_data\[$bit\]" "col_data\[$bit\]" "res_data\[$bit\]"
+  }
+  return $order
+}
+
+proc load_netlist {} {
+  global level dont_use_cells
+  read_lefs
+  read_libraries
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+  read_constraints
+  set_wire_values
+  set_dont_use $dont_use_cells
+}
+
+proc load_stage {stage} {
+  global build dont_use_cells
+  read_libraries
+  read_db $build/$stage.odb
+  read_constraints
+  set_wire_values
+  set_dont_use $dont_use_cells
+}

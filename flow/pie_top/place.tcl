@@ -1,0 +1,39 @@
+# pie_top placement: global placement, scan stitching by place, repair and legal placement
+
+load_stage floorplan
+
+global_placement -timing_driven -density 0.60
+
+# Core-clock flops in four chains, one a band of the center column; fabric-clock flops in a chain of their own.
+# Every chain starts and ends at the south edge, where its pins are.
+set core_flops [flops_of_clock clk]
+set fabric_flops [flops_of_clock fab_clk]
+set unchained [expr {[llength [scan_flops]] - [llength $core_flops] - [llength $fabric_flops]}]
+if {$unchained} {
+  fail "$unchained flops belong to neither clock"
+}
+set strip [expr {4.32 * 1000}]
+set chains {}
+foreach chain $core_chains band [split_bands $core_flops [llength $core_chains] x] {
+  lappend chains $chain [serpentine $band $strip south]
+}
+lappend chains $fabric_chain [serpentine $fabric_flops $strip south]
+
+# A chain must not end on a synchronizer's first stage: such a flop moves to the front of its chain.
+foreach {chain flops} $chains {
+  while {[is_first_stage [lindex $flops end]]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+  stitch_chain $chain $flops
+}
+check_scan_chains [concat $core_chains $fabric_chain] 1000
+
+# scan_en is held by case analysis, so its tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+check_stage place
+report_stage place
+save_stage place

@@ -1,0 +1,81 @@
+# pie_top: design, libraries, blocks and constraints
+
+set tile_master pie_tile
+set tile_build [file dirname $build]/pie_tile
+set core_margin 2.16
+set tile_channel 10.8
+set bank_gap 4.32
+set bank_spacing 2.16
+set aspect 1.5
+set tap_distance 25
+set core_chains {32 33 34 35}
+set fabric_chain 36
+
+# Result words pair tile 2p with tile 2p + 1, so each pair shares a height across the center column: even
+# tiles on the west, odd tiles mirrored on the east, tile 0 at the north.
+# Columns list tile and bank numbers from the north down.
+set tile_columns {west {0 2 4 6} east {1 3 5 7}}
+set bank_columns {west {0 1 2 3} east {4 5 6 7}}
+
+proc load_netlist {} {
+  global level dont_use_cells tile_build tile_master bank_lef bank_lib
+  read_lefs [list $bank_lef $tile_build/$tile_master.lef]
+  read_block_libraries
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+  read_constraints
+  set_wire_values
+  set_dont_use $dont_use_cells
+}
+
+proc load_stage {stage} {
+  global build dont_use_cells
+  read_block_libraries
+  read_db $build/$stage.odb
+  read_constraints
+  set_wire_values
+  set_dont_use $dont_use_cells
+}
+
+# The banks have one typical view, read at both corners. The timer refuses a library name twice, so the
+# fast corner reads a copy under another name. The tile has a view for each corner.
+proc read_block_libraries {} {
+  global tile_build tile_master bank_lib bank_master build
+  set source [open $bank_lib]
+  set text [read $source]
+  close $source
+  regsub "library *\\( *$bank_master *\\)" $text "library (${bank_master}_fast)" text
+  set bank_copy $build/${bank_master}_fast.lib
+  set copy [open $bank_copy w]
+  puts -nonewline $copy $text
+  close $copy
+  define_corners slow fast
+  foreach corner {slow fast} code {SS FF} bank [list $bank_lib $bank_copy] {
+    foreach lib [concat [corner_libs $code] [list $bank $tile_build/${tile_master}_$corner.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Flops by clock domain, found through the constraints' clocks
+proc flops_of_clock {clock} {
+  set names {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    lappend names [get_full_name $cell]
+  }
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# The first stage of every synchronizer (pie_sync's first_stage, pie_reset_sync's stages[0]), which no chain
+# may end on
+proc is_first_stage {inst} {
+  regexp {\.first_stage(\[[0-9]+\])?\$|_reset\w*\.stages\[0\]\$} [$inst getName]
+}

@@ -1,0 +1,34 @@
+include = "signoff/pie_tile.limits.toml"
+design = "designs/pie_tile.json"
+
+[files]
+synth = "build/flow/pie_tile/synth/pie_tile.v"
+def = "build/flow/pie_tile/final.def"
+gds = "build/flow/pie_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pie_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pie_tile_shift.sdc"]
+
+# The tile's port budgets: the top keeps 60% of the period on the inputs and 55% on the results.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.4889]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
