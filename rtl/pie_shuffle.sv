@@ -1,0 +1,49 @@
+// Operand and result routing between the banks and the tiles
+//
+// The broadcast and column selects pick one bank read data word each for every tile, the drain select one for the
+// coefficient port, and the result select builds one bank word of a result row from two tiles' res_data. Every
+// select comes from a sequencer register, so each path is a register, one multiplexer and the wires across the top.
+module pie_shuffle
+  import pie_pkg::*;
+(
+  // bank read data registers
+  input  logic [WORD_W-1:0] bank_data [BANKS],
+
+  // broadcast, column route and drain
+  input  logic [$clog2(BANKS)-1:0] broadcast_select,
+  input  logic [$clog2(BANKS)-1:0] column_select,
+  input  logic [$clog2(BANKS)-1:0] drain_select,
+  output logic [WORD_W-1:0]        bc_data,
+  output logic [WORD_W-1:0]        col_data,
+  output logic [WORD_W-1:0]        drain_data,
+
+  // result words
+  input  logic [WORD_W-1:0] res_data [TILES],
+  input  logic [2:0]        result_pair,
+  output logic [WORD_W-1:0] result_word
+);
+
+  localparam int ENTRY_BITS = 2 * ENTRY_W;
+
+  assign bc_data = bank_data[broadcast_select];
+  assign col_data = bank_data[column_select];
+  assign drain_data = bank_data[drain_select];
+
+  // word {row, pair p} = {C[row][2p + 1], C[row][2p]}, column j from tile j mod 8, element j div 8
+  logic [2:0] low_tile;
+  logic [2:0] high_tile;
+
+  assign low_tile = {result_pair[1:0], 1'b0};
+  assign high_tile = {result_pair[1:0], 1'b1};
+
+  if (P > 1) begin : g_two_elements
+    logic element;
+
+    assign element = result_pair[2];
+    assign result_word = {res_data[high_tile][element*ENTRY_BITS +: ENTRY_BITS],
+                          res_data[low_tile][element*ENTRY_BITS +: ENTRY_BITS]};
+  end else begin : g_one_element
+    assign result_word = {res_data[high_tile][ENTRY_BITS-1:0], res_data[low_tile][ENTRY_BITS-1:0]};
+  end
+
+endmodule
