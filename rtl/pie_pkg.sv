@@ -37,6 +37,7 @@ package pie_pkg;
   localparam logic [1:0] COEF_COMMIT = 2'd2;
   localparam logic [1:0] COEF_ABORT = 2'd3;
   localparam int COEF_BEATS = 64;
+  localparam int COEF_BEAT_W = 128;
 
   // packets
   localparam logic [15:0] PKT_MARKER = 16'ha5c3;
@@ -44,6 +45,9 @@ package pie_pkg;
   localparam logic [7:0] PKT_CONFIG = 8'h02;
   localparam int PREAMBLE_BEATS = 9;
   localparam int MATRIX_BEATS = 128;
+  localparam int TONE_W = 12;
+  localparam int ITERATION_W = 4;
+  localparam int STATUS_W = 32;
 
   // status codes, bits 31:28 of a status word
   localparam logic [3:0] STS_COMMIT = 4'h1;
