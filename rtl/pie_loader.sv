@@ -114,7 +114,21 @@ module pie_loader
     end
   end
 
-  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (stream_rst_n !== 1'b1))
+`ifndef SYNTHESIS
+  // The checks start once the core reset has been seen: before the synchronizers pass it on, the
+  // registers hold their power-up state and nothing is judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1) || (stream_rst_n !== 1'b1))
     accept |-> mat_index == expected_index);
+`endif
 
 endmodule

@@ -341,12 +341,26 @@ module pie_schedule
   assign tone_finished = write_active && write_last && (write_count == 3'(ROW_WORDS - 1));
   assign finished_set = write_set;
 
+`ifndef SYNTHESIS
+  // The checks start once the core reset has been seen: before the synchronizers pass it on, the
+  // registers hold their power-up state and nothing is judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // rows are 16 cycles apart, so a row leaves the wait stage before the next one enters it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (active && row_end) |-> !wait_valid || (wait_count == 4'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (wait_valid && (wait_count == 4'd0)) |-> !write_active || (write_count == 3'(ROW_WORDS - 1)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     start |-> array_free && (start_iterations != '0));
+`endif
 
 endmodule

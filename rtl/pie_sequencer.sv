@@ -430,17 +430,34 @@ module pie_sequencer
         bank_data[bank] = bank_data[bank] | ({WORD_W{bank_hit[bank][request]}} & request_data[request]);
       end
     end
+  end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start once the core reset has been seen: before the synchronizers pass it on, the
+  // registers hold their power-up state and nothing is judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // one requester per bank and cycle
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       (bank_hit[bank] & (bank_hit[bank] - 1'b1)) == '0);
   end
 
   // transfers keep to their sets
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     drain_read_valid |-> transfer_busy && result_pending[drain_set]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     rd_word_valid |-> transfer_busy && !tone_ready[read_active_set]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     load_start |-> !tone_valid[load_set]);
+`endif
 
 endmodule
