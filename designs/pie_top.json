@@ -68,7 +68,7 @@
       "+test=fab_reset",
       "+test=reset_sweep",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3 +resets"
     ]
   },
   "spec": "doc/interface.rst",
