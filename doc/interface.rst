@@ -100,13 +100,14 @@ Framing
 The parser hunts for a preamble after every reset, after every packet and after every rejected header. While it
 hunts, it counts consecutive all-ones beats. The first other beat after a run of at least nine is taken as a header.
 Any other beat that is not all ones is discarded and counted. When the parser takes a header and has discarded beats
-since it started hunting, it first reports them in one status word. A header with a wrong marker, an unknown type or
+since it started hunting, it first reports them in one status word, before the header's own status word, and
+this holds for a header that it then rejects too. A header with a wrong marker, an unknown type or
 a nonzero reserved field is reported and the parser hunts again, so its payload is discarded beat by beat and
 reported with the next valid header.
 
 A matrix packet is accepted when a valid configuration is in force and its tone lies within the range. Otherwise its
 128 payload beats are skipped and one status word says why. A configuration takes effect for matrix packets whose
-header comes after it. Tones already accepted keep the configuration they were accepted with.
+header comes after it. A rejected configuration leaves the one in force unchanged. Tones already accepted keep the configuration they were accepted with.
 
 After either reset there is no valid configuration, and matrix packets are dropped with a status word until a
 configuration packet is accepted. This keeps a core reset from silently changing the store format or the iteration
@@ -197,8 +198,11 @@ Reset           Minimum length                    Effect
                                                   or draining go on and commit
 ==============  ================================  ============================================================
 
-While either reset or its synchronized copy is active, ``est_ready`` and ``sts_valid`` are low, and during a core
-reset every coefficient output valid and ``coef_rd_ready`` are low. No port accepts a transfer while the logic behind
+While either reset's synchronized copy is active, ``est_ready`` and ``sts_valid`` are low, and during a core
+reset every coefficient output valid and ``coef_rd_ready`` are low. The resets act through three-stage synchronizers,
+so a port may still take a transfer in the first three cycles of its clock after a reset input falls. That transfer
+happens before the reset and is then dropped like any other in flight. After release the ports become ready only
+when both sides are out of reset. No port accepts a transfer while the logic behind
 it is in reset. A packet cut by a reset is dropped. Its remaining beats arrive after the reset, are discarded while the
 parser hunts and are reported as discarded. A write transfer cut by a core reset is never committed, so the store keeps
 the tone's previous matrix, and the port's first request afterwards is ``abort``.
