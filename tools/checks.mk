@@ -1,0 +1,36 @@
+# The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum
+
+CHECKS := build/checks
+CHECK_BUILD ?= $(or $(BUILD),build/flow)
+CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+
+# the netlist of a level's latest layout stage
+latest_netlist = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final.v) $(CHECK_BUILD)/$(1)/place.v)
+
+CHECK_scan-tile = tools/scan_shift.sh $(call latest_netlist,pie_tile) $(CHECKS)/scan_tile
+CHECK_scan-top = tools/scan_shift.sh $(call latest_netlist,pie_top) $(CHECKS)/scan_top
+CHECK_control-rtl = tools/control_known.sh rtl
+CHECK_control-netlist = tools/control_known.sh netlist $(CHECK_BUILD)/pie_top/synth/pie_top.v
+CHECK_slvt-tile = python3 scripts/slvt_share.py $(call latest_netlist,pie_tile)
+CHECK_slvt-top = python3 scripts/slvt_share.py $(call latest_netlist,pie_top)
+CHECK_flat-timing = scripts/flat_timing.sh
+CHECK_ir-drop = python3 scripts/ir_drop_sum.py
+
+CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop
+
+.PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
+
+$(addprefix check-,$(CHECK_NAMES)):
+	@FLOW_HOME=$(CHECK_FLOW_HOME) $(CHECK_$(@:check-%=%))
+
+# The flat timing of the placed netlists without parasitics, which never passes
+flat-timing-dry:
+	@FLOW_HOME=$(CHECK_FLOW_HOME) scripts/flat_timing.sh --dry
+
+# Runs every check, whatever fails, and ends on one summary line.
+signoff-scripts:
+	@export FLOW_HOME=$(CHECK_FLOW_HOME); passed=0; failed=0; \
+	$(foreach name,$(CHECK_NAMES),echo "== $(name)"; \
+	  if $(CHECK_$(name)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
