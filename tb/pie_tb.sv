@@ -484,10 +484,17 @@ module pie_tb;
   // resets
   int      core_low_edges = 0;
   int      fab_side_low_edges = 0;
-  realtime last_reset_at = -1.0e9;
+  int      fab_fall_edges = 1000;
+  logic    fab_rst_n_before = 1'b1;
 
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    fab_rst_n_before <= fab_rst_n;
+    if (!fab_rst_n && fab_rst_n_before) begin
+      fab_fall_edges <= 1;
+    end else if (fab_fall_edges < 1000) begin
+      fab_fall_edges <= fab_fall_edges + 1;
+    end
   end
 
   always @(posedge fab_clk) begin
@@ -497,7 +504,6 @@ module pie_tb;
   // Words in flight when a reset starts may be lost with the FIFOs, so they become optional. A tone whose last
   // beat arrived shortly before a fabric reset may still be in the FIFO, so it may be dropped as partly loaded.
   task automatic mark_reset(input bit core);
-    last_reset_at = $realtime;
     foreach (parser_expect[i]) begin
       parser_expect[i].optional = 1'b1;
     end
@@ -684,7 +690,9 @@ module pie_tb;
       case_commit_total++;
     end
     status.word = {STS_COMMIT, 16'h0, tone[11:0]};
-    status.optional = !rst_n || ($realtime - last_reset_at < 12.0);
+    // A commit taken in the first three core cycles of a fabric reset is in flight and its status may be lost
+    // with the FIFO. A later one is posted after the reset.
+    status.optional = !rst_n || (!fab_rst_n && fab_rst_n_before) || (fab_fall_edges <= 3);
     commit_expect.push_back(status);
     commit_cycles.push_back(cycle);
   endtask
@@ -816,6 +824,16 @@ module pie_tb;
     send_matrix(6, random_g(400));
     send_matrix(5, random_g(400));
     send_matrix(4, random_g(400));
+    wait_idle();
+    // the second 5 waits for the first one's commit, held back by coef_wr_ready
+    send_config(2, 1'b1, 1'b0, 5, 6);
+    send_matrix(5, random_g(400));
+    send_matrix(5, random_g(400));
+    send_matrix(6, random_g(400));
+    wait (store_write_open);
+    wr_stop = 1'b1;
+    wait_cycles(2500);
+    wr_stop = 1'b0;
     wait_idle();
     // three tones with slow reads and a gap
     rd_stall_percent = 60;
@@ -1015,6 +1033,9 @@ module pie_tb;
     send_preamble(PREAMBLE_BEATS);
     send_beat(header(PKT_CONFIG, 0));
     send_beat('1);
+    // The all-ones beat above belongs to the configuration packet, so eight more ones are a short preamble and
+    // this header and its payload are discarded.
+    send_matrix(3, g, PREAMBLE_BEATS - 1);
     // a good one, then tones in and out of range
     send_config(2, 1'b0, 1'b0, 2, 10);
     send_matrix(1, g);
@@ -1175,6 +1196,42 @@ module pie_tb;
     send_config(2, 1'b1, 1'b0, 0, 63);
     send_matrix(35, random_g(400));
     wait_idle();
+    $display("phase at %0.1f ns: a status held at sts_data through a fabric reset", $realtime);
+    sts_stop = 1'b1;
+    send_config(0, 1'b0, 1'b0, 0, 63);
+    send_config(0, 1'b0, 1'b0, 0, 63);
+    wait (sts_valid === 1'b1);
+    repeat (10) @(posedge fab_clk);
+    reset_fabric();
+    repeat (10) @(posedge fab_clk);
+    sts_stop = 1'b0;
+    send_config(2, 1'b0, 1'b0, 0, 63);
+    send_matrix(36, random_g(400));
+    wait_idle();
+    // The commit request is held until the reset has passed its synchronizers, so the commit status must follow.
+    for (int delay = 2; delay <= 4; delay += 2) begin
+      $display("phase at %0.1f ns: a commit released %0d cycles into a fabric reset", $realtime, delay);
+      send_config(1, 1'b0, 1'b0, 0, 63);
+      send_matrix(37 + delay, random_g(400));
+      wait (store_write_open);
+      req_stop = 1'b1;
+      wait (store_write_count == COEF_BEATS);
+      wait_cycles(5);
+      #0.1;
+      fork
+        reset_fabric();
+        begin
+          wait_cycles(delay);
+          req_stop = 1'b0;
+        end
+      join
+      wait_cycles(1000);
+      if (commit_expect.size() != 0) begin
+        fail($sformatf("no commit status for tone %0d", 37 + delay));
+        finish_run();
+      end
+      wait_idle();
+    end
   endtask
 
   task automatic run_reset_sweep();
