@@ -23,6 +23,20 @@ output_ns = [0.0, 0.4889]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# While the chains shift, the top keeps 60% of the shift period on the inputs and 55% on the outputs.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_pass"]
+reason = "ctl_pass selects the column pass at P = 1 only, and the built size is P = 2"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]

@@ -14,6 +14,67 @@ sdc = ["constraints/pie_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pie_top_shift.sdc"]
 
+# Scan ports keep a quarter of the period outside in the functional mode, and the shift mode keeps 40% of its
+# period on them. The fabric clock's chain is the last.
+[[timing.port]]
+name = "scan_in[36]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[36]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The coefficient port and the streams keep their functional budgets while the chains shift.
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and the scan enable have the data's driver.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
@@ -34,3 +95,13 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 reason = "asynchronous resets at the pins, each synchronized into both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet.u_est_fifo.read_gray_q", "u_packet.u_est_fifo.read_request_q", "u_packet.u_est_fifo.u_read_request_sync.second_stage", "u_packet.u_est_fifo.u_write_request_sync.second_stage", "u_packet.u_est_fifo.write_gray_q", "u_packet.u_est_fifo.write_request_q", "u_packet.u_status_fifo.read_gray_q", "u_packet.u_status_fifo.read_request_q", "u_packet.u_status_fifo.u_read_request_sync.second_stage", "u_packet.u_status_fifo.u_write_request_sync.second_stage", "u_packet.u_status_fifo.write_gray_q", "u_packet.u_status_fifo.write_request_q"]
+reason = "Gray-coded FIFO pointers and the FIFOs' reset hold requests and echoes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet.u_est_fifo.memory", "u_packet.u_status_fifo.memory"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
