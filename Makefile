@@ -7,18 +7,33 @@ SLVT_PCT := 28
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/checks.mk
 
 TILE_RTL := rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_element.sv rtl/pie_tile.sv
 TOP_RTL := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BANK_LIB := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 FLOW_COMMON := flow/run.tcl flow/common.tcl flow/scan.tcl tools/hooks.tcl
 
+# GDS by KLayout: the routed DEF with the layouts of the cells and blocks merged in
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream,LEVEL,MORE_LEFS,BLOCK_GDS,ALLOW_EMPTY,PINS_TO_METAL)
+define stream
+klayout -zz -r flow/gds.py -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/final.def \
+  -rd lefs="$(CELL_LEFS) $(abspath $(2))" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" -rd allow_empty="$(4)" \
+  -rd pins_to_metal=$(or $(5),0) -rd top=$(1) -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+
 TILE := $(BUILD)/pie_tile
 TOP := $(BUILD)/pie_top
 
-.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile \
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile equiv-tile \
         synth-top floorplan-top place-top cts-top route-top gds-top \
-        check-floorplan pictures clean FORCE
+        check-floorplan pictures handoff signoff signoff-scripts early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -35,7 +50,7 @@ endef
 # tile
 synth-tile: $(TILE)/synth/pie_tile.v
 floorplan-tile: $(TILE)/floorplan.odb
-place-tile: $(TILE)/place.odb $(TILE)/pie_tile.lef
+place-tile: $(TILE)/place.odb
 
 $(TILE)/synth.sum: $(TILE_RTL) constraints/pie_tile_func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
@@ -57,13 +72,58 @@ $(TILE)/place.sum: $(TILE)/floorplan.odb constraints/pie_tile_func.sdc $(FLOW_CO
 $(TILE)/place.odb: $(TILE)/place.sum
 	$(call layout,pie_tile,place,,constraints/pie_tile_func.sdc)
 
-# Abstract and timing views of the latest tile stage, for the top
-TILE_VIEW_STAGE := place
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/route.odb
+gds-tile: $(TILE)/final.gds
 
-$(TILE)/views.sum: $(TILE)/$(TILE_VIEW_STAGE).odb flow/pie_tile/views.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+$(TILE)/cts.sum: $(TILE)/place.odb constraints/pie_tile_func.sdc $(FLOW_COMMON) \
+                 $(addprefix flow/pie_tile/,setup.tcl cts.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
-$(TILE)/pie_tile.lef $(TILE)/pie_tile_slow.lib $(TILE)/pie_tile_fast.lib $(TILE)/pie_tile_typical.lib &: $(TILE)/views.sum
+$(TILE)/cts.odb: $(TILE)/cts.sum
+	$(call layout,pie_tile,cts,,constraints/pie_tile_func.sdc)
+
+$(TILE)/grt.sum: $(TILE)/cts.odb constraints/pie_tile_func.sdc $(FLOW_COMMON) \
+                 $(addprefix flow/pie_tile/,setup.tcl grt.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TILE)/grt.odb: $(TILE)/grt.sum
+	$(call layout,pie_tile,grt,,constraints/pie_tile_func.sdc)
+
+$(TILE)/route.sum: $(TILE)/grt.odb constraints/pie_tile_func.sdc $(FLOW_COMMON) \
+                   $(addprefix flow/pie_tile/,setup.tcl route.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TILE)/route.odb: $(TILE)/route.sum
+	$(call layout,pie_tile,route,,constraints/pie_tile_func.sdc)
+
+$(TILE)/final.sum: $(TILE)/route.odb constraints/pie_tile_func.sdc $(FLOW_COMMON) \
+                   $(addprefix flow/pie_tile/,setup.tcl final.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.latency &: $(TILE)/final.sum
+	$(call layout,pie_tile,final,,constraints/pie_tile_func.sdc)
+
+$(TILE)/gds.sum: $(TILE)/final.def flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TILE)/final.gds: $(TILE)/gds.sum
+	$(call stream,pie_tile,,,,1)
+
+# The placed netlist, after the scan swap and stitching, proved equal to the RTL
+equiv-tile: $(TILE)/place.odb
+	$(call equivalence,pie_tile,$(TILE_RTL),$(TILE)/place.v)
+
+# Abstract and timing views of the latest tile stage, for the top
+TILE_VIEW_STAGE := final
+
+$(TILE)/views.sum: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE)/$(TILE_VIEW_STAGE).spef flow/pie_tile/views.tcl \
+                   $(FLOW_COMMON) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+TILE_VIEWS := $(TILE)/pie_tile.lef $(TILE)/pie_tile_slow.lib $(TILE)/pie_tile_fast.lib $(TILE)/pie_tile_typical.lib
+
+$(TILE_VIEWS) &: $(TILE)/views.sum
 	$(call layout,pie_tile,views,,constraints/pie_tile_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=$(TILE_VIEW_STAGE),_slow)
 	$(call layout,pie_tile,views,,constraints/pie_tile_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=$(TILE_VIEW_STAGE),_fast)
 	$(call layout,pie_tile,views,,constraints/pie_tile_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=$(TILE_VIEW_STAGE),_typical)
@@ -79,23 +139,105 @@ $(TOP)/synth.sum: $(TOP_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/
 $(TOP)/synth/pie_top.v: $(TOP)/synth.sum
 	$(call synthesize,pie_top,$(@D),$(TOP_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
 
-$(TOP)/floorplan.sum: $(TOP)/synth/pie_top.v $(TILE)/pie_tile.lef constraints/pie_top_func.sdc $(FLOW_COMMON) \
+$(TOP)/floorplan.sum: $(TOP)/synth/pie_top.v $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
                       $(addprefix flow/pie_top/,setup.tcl floorplan.tcl pdn.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,pie_top,floorplan,$(TOP)/synth/pie_top.v,constraints/pie_top_func.sdc)
 
-$(TOP)/place.sum: $(TOP)/floorplan.odb constraints/pie_top_func.sdc $(FLOW_COMMON) \
+$(TOP)/place.sum: $(TOP)/floorplan.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
                   $(addprefix flow/pie_top/,setup.tcl place.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call layout,pie_top,place,,constraints/pie_top_func.sdc)
 
-# Clock tree, routing and GDS follow the same pattern, one stage file per level in flow/LEVEL/.
-cts-tile route-tile gds-tile cts-top route-top gds-top:
-	@echo "$@: not part of the flow yet (flow/pie_tile and flow/pie_top have no such stage)"; exit 1
+cts-top: $(TOP)/cts.odb
+
+$(TOP)/cts.sum: $(TOP)/place.odb $(TILE_VIEWS) $(TILE)/final.latency constraints/pie_top_func.sdc $(FLOW_COMMON) \
+                $(addprefix flow/pie_top/,setup.tcl cts.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP)/cts.odb: $(TOP)/cts.sum
+	$(call layout,pie_top,cts,,constraints/pie_top_func.sdc)
+
+$(TOP)/grt.sum: $(TOP)/cts.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
+                $(addprefix flow/pie_top/,setup.tcl grt.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP)/grt.odb: $(TOP)/grt.sum
+	$(call layout,pie_top,grt,,constraints/pie_top_func.sdc)
+
+route-top: $(TOP)/route.odb
+
+$(TOP)/route.sum: $(TOP)/grt.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
+                  $(addprefix flow/pie_top/,setup.tcl route.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP)/route.odb: $(TOP)/route.sum
+	$(call layout,pie_top,route,,constraints/pie_top_func.sdc)
+
+$(TOP)/final.sum: $(TOP)/route.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
+                  $(addprefix flow/pie_top/,setup.tcl final.tcl) tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.sum
+	$(call layout,pie_top,final,,constraints/pie_top_func.sdc)
+
+# The banks have no layout of their own: they stay empty cells in the GDS.
+gds-top: $(TOP)/final.gds
+
+$(TOP)/gds.sum: $(TOP)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP)/final.gds: $(TOP)/gds.sum
+	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64)
+
+# Abstract and timing views of the routed top, for the hand-off
+TOP_VIEWS := $(TOP)/pie_top.lef $(TOP)/pie_top_slow.lib $(TOP)/pie_top_fast.lib $(TOP)/pie_top_typical.lib
+
+$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(FLOW_COMMON) \
+                  flow/pie_top/setup.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
+	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
+	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
+
+# hand-off: layout, views, netlist, parasitics and constraints of both levels
+HANDOFF := build/handoff
+
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	for level in pie_tile pie_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
+	     $(BUILD)/$$level/$${level}_fast.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
+	     $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# Sign-off of both levels, the tile first, since the top takes its verdict. A failure of either fails the target
+# after both have run.
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds signoff-scripts
+	status=0; \
+	signoff run signoff/pie_tile.toml -j $(THREADS) --out build/signoff/pie_tile || status=1; \
+	signoff run signoff/pie_top.toml -j $(THREADS) --out build/signoff/pie_top || status=1; \
+	exit $$status
+
+# The project's own sign-off scripts hang here.
+signoff-scripts:
+
+# Constraints and taps of both placed levels, as CI holds them at every landing; the best verdict is partial.
+early: $(TILE)/place.def $(TOP)/place.def
+	signoff run signoff/pie_tile.toml --early $(TILE)/place.def --out build/signoff/pie_tile.early
+	signoff run signoff/pie_top.toml --early $(TOP)/place.def --out build/signoff/pie_top.early
 
 # floorplan and scan targets held against the placed layouts
 check-floorplan: $(TILE)/place.def $(TOP)/place.def
@@ -116,3 +258,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Every landing's checks (the README's test command)
+.PHONY: ci
+ci:
+	scripts/ci.sh

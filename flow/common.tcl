@@ -38,6 +38,16 @@ proc corner_libs {corner} {
   return $libs
 }
 
+# Fillers of every flavour, decaps first so that they take what room there is; the RVT clock gates and taps
+# need their own.
+set filler_cells {}
+foreach vt {L SL R} {
+  foreach size {10 6 4 2 1} {
+    lappend filler_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Cells the repairs may not use: the platform's small ones, flops without a scan twin, and RVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_R}
 
@@ -79,6 +89,14 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# Parasitics of the routed wires, by the platform's extraction rules, which hold at every corner
+proc extract_wires {stage} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+}
+
 # Every stage ends with a database for the next one and a DEF for the open tools.
 proc save_stage {stage} {
   global build level
@@ -86,6 +104,11 @@ proc save_stage {stage} {
   write_def $build/$stage.def
   write_verilog $build/$stage.v
   puts "saved $level $stage"
+}
+
+# Options of the layout tool's own that a step may add; the tool's hooks give them, and none is needed.
+proc step_options {step} {
+  return {}
 }
 
 # A stage fails on what it must not hand on.
@@ -105,12 +128,53 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >> $report
 }
 
+# The slowest edge at a register clock pin, over the corners
+proc report_clock_slew {stage} {
+  global build
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set report [open $build/$stage.corners.rpt a]
+  puts $report [format "clock_pin_slew %.1f at %s" $worst $worst_pin]
+  close $report
+}
+
+# Figures of each corner once the clocks are propagated: setup and hold slack, latency and skew
+proc report_corners {stage} {
+  global build
+  set report [open $build/$stage.corners.rpt w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set setup [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+    set hold [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    set tns [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    puts $report "$name setup_wns $setup setup_tns $tns hold_wns $hold"
+    puts "$stage $name: setup WNS $setup TNS $tns, hold WNS $hold"
+  }
+  close $report
+  report_clock_slew $stage
+  foreach scene [sta::scenes] {
+    report_clock_latency -scenes [$scene name] -digits 1 >> $build/$stage.corners.rpt
+    report_clock_skew -scenes [$scene name] -digits 1 >> $build/$stage.corners.rpt
+    report_clock_skew -hold -scenes [$scene name] -digits 1 >> $build/$stage.corners.rpt
+  }
+}
+
 # Stage checks: every endpoint constrained, every instance placed legally, every supply pin connected.
 proc check_stage {stage} {
   global build
   set report $build/$stage.unconstrained.rpt
   check_setup -unconstrained_endpoints -no_clock -verbose > $report
-  if {[file size $report] > 0} {
+  set source [open $report]
+  set findings [regexp -all -line {^(?!\[(INFO|WARNING) ).+$} [read $source]]
+  close $source
+  if {$findings} {
     fail "unconstrained endpoints or unclocked registers, see $report"
   }
   set unconnected 0

@@ -13,6 +13,9 @@ foreach band [split_bands [scan_flops] $scan_chains y] {
 }
 check_scan_chains {0 1 2 3} 1000
 
+# Every port that switches meets a buffer of its own, not the logic.
+buffer_ports
+
 # scan_en is held by case analysis, so its tree needs -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports

@@ -5,6 +5,17 @@ set utilization 0.60
 set core_margin 1.08
 set tap_distance 25
 
+# clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 20
+set clock_slew_limit 45
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set route_adjustment 0.25
+
 # Every signal pin is on the east edge. Bits of one significance of the broadcast, column and result words sit
 # together so that the shuffle's bit slices line up with them, the low entry below, the high entry above, and
 # control, scan and the clock in the middle.
@@ -46,9 +57,9 @@ proc load_netlist {} {
   set_dont_use $dont_use_cells
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {slow fast}}} {
   global build dont_use_cells
-  read_libraries
+  read_libraries {} $corners
   read_db $build/$stage.odb
   read_constraints
   set_wire_values

@@ -15,14 +15,16 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M5 meets M8 in stacks of six cuts at most: longer ones leave M6 pads over the deck's 640 nm width limit and V7
+# cuts at their ends without M7 around them.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: M5 straps across their M4 rails.
 define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # Tiles: M7 straps across their M6 supply pins. The V6 cut pitch keeps the deck's via spacing.
 define_pdn_grid -name tiles -macro -cells [list $tile_master] -voltage_domains CORE

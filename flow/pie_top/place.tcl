@@ -28,6 +28,9 @@ foreach {chain flops} $chains {
 }
 check_scan_chains [concat $core_chains $fabric_chain] 1000
 
+# Every port that switches meets a buffer of its own, not the logic.
+buffer_ports
+
 # scan_en is held by case analysis, so its tree needs -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports

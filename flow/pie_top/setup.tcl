@@ -11,6 +11,20 @@ set tap_distance 25
 set core_chains {32 33 34 35}
 set fabric_chain 36
 
+# clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set tile_lag_limit 10
+set clock_skew_limit 25
+set clock_slew_limit 45
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set route_adjustment 0.25
+
 # Result words pair tile 2p with tile 2p + 1, so each pair shares a height across the center column: even
 # tiles on the west, odd tiles mirrored on the east, tile 0 at the north.
 # Columns list tile and bank numbers from the north down.
@@ -28,29 +42,33 @@ proc load_netlist {} {
   set_dont_use $dont_use_cells
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {slow fast}}} {
   global build dont_use_cells
-  read_block_libraries
+  read_block_libraries $corners
   read_db $build/$stage.odb
   read_constraints
   set_wire_values
   set_dont_use $dont_use_cells
 }
 
-# The banks have one typical view, read at both corners. The timer refuses a library name twice, so the
-# fast corner reads a copy under another name. The tile has a view for each corner.
-proc read_block_libraries {} {
+# The banks have one typical view, read at every corner. The timer refuses a library name twice, so each corner
+# but the first reads a copy under another name. The tile has a view for each corner.
+proc read_block_libraries {{corners {slow fast}}} {
   global tile_build tile_master bank_lib bank_master build
   set source [open $bank_lib]
   set text [read $source]
   close $source
-  regsub "library *\\( *$bank_master *\\)" $text "library (${bank_master}_fast)" text
-  set bank_copy $build/${bank_master}_fast.lib
-  set copy [open $bank_copy w]
-  puts -nonewline $copy $text
-  close $copy
-  define_corners slow fast
-  foreach corner {slow fast} code {SS FF} bank [list $bank_lib $bank_copy] {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set bank $bank_lib
+    if {$corner ne [lindex $corners 0]} {
+      regsub "library *\\( *$bank_master *\\)" $text "library (${bank_master}_$corner)" copy_text
+      set bank $build/${bank_master}_$corner.lib
+      set copy [open $bank w]
+      puts -nonewline $copy $copy_text
+      close $copy
+    }
+    set code [dict get {slow SS fast FF typical TT} $corner]
     foreach lib [concat [corner_libs $code] [list $bank $tile_build/${tile_master}_$corner.lib]] {
       read_liberty -corner $corner $lib
     }

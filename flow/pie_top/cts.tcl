@@ -1,0 +1,184 @@
+# pie_top clock tree, balanced against the tiles' insertion delay, then setup and hold repair
+
+load_stage place
+set block [ord::get_db_block]
+
+# The tree builder would put the banks on a macro tree of their own, clocked well before the registers. Their
+# clock pins leave the net here and join the register tree next to them once it stands.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set term [$inst findITerm clk]
+    lappend bank_clocks $term
+    $term disconnect
+  }
+}
+
+# The platform prices clock wires at 51 ohm/um, and the tree is routed on M5 with 19. The tiles' models give
+# their insertion delay, which the tree takes off their clock pins.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[step_options clock_tree]
+
+# Each bank gets a strong clock buffer of its own beside its clock pin, driven by the net that feeds the leaf
+# buffer of the nearest register without a clock gate, so the bank is clocked with the registers around it.
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return "NULL"
+}
+
+set core_leaves {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [[[$term getInst] getMaster] getName] in [list $bank_master $tile_master]} {
+    continue
+  }
+  if {[ungated [$term getNet]]} {
+    lappend core_leaves $term
+  }
+}
+set units [$block getDbUnitsPerMicron]
+foreach term $bank_clocks {
+  lassign [$term getAvgXY] found x y
+  set best ""
+  set distance inf
+  foreach leaf $core_leaves {
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $leaf
+    }
+  }
+  set leaf_buffer [net_driver [$best getNet]]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set bank [$term getInst]
+  set name [string map {. _} [$bank getName]]_clock
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  set box [$bank getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * 2 * $units}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked from %s, %.1f um from the leaf %s" [$bank getName] [$feed getName] \
+    [expr {$distance / 1000.0}] [$leaf_buffer getName]]
+}
+global_connect
+
+# Port budgets count from the mean clock arrival at the registers, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The tiles' registers come their measured insertion delay after their clock pins. Where they come later than the
+# top's registers, which the tree builder leaves when it prices the insertion at a sharper edge than the tiles get,
+# the branch of the top's registers is delayed to meet them.
+set source [open $tile_build/final.latency]
+set tile_latency [dict create {*}[read $source]]
+close $source
+set tiles [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set inst
+}]
+
+# rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    fail "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc tile_lag {corner} {
+  global tiles tile_latency
+  set total 0.0
+  foreach inst $tiles {
+    set arrival [clock_arrival [get_pins [$inst getName]/clk] $corner]
+    set total [expr {$total + $arrival + [dict get $tile_latency $corner]}]
+  }
+  expr {$total / [llength $tiles] - [mean_clock_arrival clk $corner]}
+}
+
+# The net where the tiles' branches part from the registers' branch: below it, no load leads to a tile.
+proc leads_to_tile {inst} {
+  global tile_master
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    return 1
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isInputSignal] && [leads_to_tile [$term getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set net [[$block findBTerm clk] getNet]
+while 1 {
+  set toward_tiles {}
+  set register_pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[leads_to_tile [$term getInst]]} {
+      lappend toward_tiles $term
+    } else {
+      lappend register_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+  }
+  if {[llength $register_pins] || [llength $toward_tiles] != 1} {
+    break
+  }
+  set net [[[lindex $toward_tiles 0] getInst] findITerm Y]
+  set net [$net getNet]
+}
+
+set lag [tile_lag slow]
+puts [format "cts: tile registers %.1f ps after the top's at the slow corner" $lag]
+set delays 0
+while {$lag > $tile_lag_limit && [llength $register_pins] && $delays < 4} {
+  set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register_pins] \
+    -buffer_name top_clock_delay -net_name top_clock_delay]
+  set register_pins [list [get_full_name $delay]/A]
+  incr delays
+  estimate_parasitics -placement
+  set lag [tile_lag slow]
+  puts [format "cts: %d delay buffer(s) on the registers' branch, tile registers %.1f ps after" $delays $lag]
+}
+read_constraints
+estimate_parasitics -placement
+report_corners cts_tree
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[step_options setup_repair]
+repair_timing -hold -hold_margin $hold_margin {*}[step_options hold_repair]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_stage cts
+report_stage cts
+report_corners cts
+save_stage cts
