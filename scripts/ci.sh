@@ -38,12 +38,12 @@ step model python3 -m unittest discover -s model -q
 step unit-tile tests/unit/tile/run.sh
 step unit-stream tests/unit/stream/run.sh
 step unit-core tests/unit/core/run.sh
-# CI places the top on the placed tile's views; make signoff uses the routed tile's.
+# The top is placed on the routed tile's views, so the tile goes through routing here too.
 step place-tile make place-tile
-step place-top make TILE_VIEW_STAGE=place place-top
-step floorplan make TILE_VIEW_STAGE=place check-floorplan
+step place-top make place-top
+step floorplan make check-floorplan
 step equiv-tile make equiv-tile
-step early make TILE_VIEW_STAGE=place early
+step early make early
 
 for level in tile top; do
   job_var=${level}_job
