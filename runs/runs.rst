@@ -1,0 +1,91 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at the slow corner for setup (WNS, TNS) and at the fast corner
+for hold; area is the flow's design area, which at the top includes the eight tiles (36,392 um2) and the eight banks
+(5,618 um2). The records beside this
+table give the paths or report lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile first synthesis
+     - tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,289
+     - 01-tile-first-synthesis
+   * - tile placement
+     - tile
+     - placement
+     - +14.8
+     - 0
+     - -9.2 (ideal clock)
+     - n/a
+     - n/a
+     - 2,651
+     - 01-tile-first-synthesis
+   * - top first placement
+     - top
+     - placement
+     - -140.6
+     - -4,209
+     - -17.3 (ideal clock)
+     - n/a
+     - n/a
+     - not recorded (74% of the core)
+     - 02-top-first-placement
+   * - tile routed, first sign-off
+     - tile
+     - sign-off
+     - +32.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,841
+     - 03-tile-signoff-gatesim
+   * - top mutants, first draw
+     - top
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04-top-mutants
+   * - top routed, first sign-off
+     - top
+     - sign-off
+     - +69.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 45,114
+     - 05-top-crossings, 06-back-end
+   * - tile sign-off with record
+     - tile
+     - sign-off, PASS
+     - +32.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,841
+     - 03-tile-signoff-gatesim
