@@ -33,7 +33,7 @@ TOP := $(BUILD)/pie_top
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile equiv-tile \
         synth-top floorplan-top place-top cts-top route-top gds-top \
-        check-floorplan pictures handoff signoff signoff-scripts early clean FORCE
+        check-floorplan pictures doc-picture handoff signoff signoff-scripts early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -253,6 +253,12 @@ pictures: $(TILE)/place.def $(TOP)/place.def
 	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PICTURE_LEVEL=$$level \
 	    openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	done
+
+# The README's picture of the routed top (doc/pie_top.png is written by this target)
+doc-picture: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PICTURE_LEVEL=pie_top PICTURE_STAGE=final \
+	  PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/pie_top.png \
+	  openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/pie_top/doc_picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

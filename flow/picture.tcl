@@ -1,8 +1,11 @@
-# Pictures of the placed levels, from their DEF
+# Pictures of a level's layout, from the DEF of one stage
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(PICTURE_LEVEL)
 set build $::env(BUILD)
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build/$level/$stage.png"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -12,5 +15,5 @@ if {$level eq "pie_top"} {
   read_lef $platform/lef/fakeram_256x64.lef
   read_lef $build/pie_tile/pie_tile.lef
 }
-read_def $build/$level/place.def
-save_image -resolution 0.1 $build/$level/place.png
+read_def $build/$level/$stage.def
+save_image -resolution $resolution $picture

@@ -38,6 +38,7 @@ step model python3 -m unittest discover -s model -q
 step unit-tile tests/unit/tile/run.sh
 step unit-stream tests/unit/stream/run.sh
 step unit-core tests/unit/core/run.sh
+step unit-core-p1 env SIZE=1 tests/unit/core/run.sh
 # The top is placed on the routed tile's views, so the tile goes through routing here too.
 step place-tile make place-tile
 step place-top make place-top
