@@ -37,7 +37,7 @@ the same cases. The last column names the bench run (``+test=NAME``) or flow run
      - At P = 1 an element owns two columns but had one buffer pair.
      - medium
      - One buffer pair per owned column. ``res_data`` stays 64 bits.
-     - tile unit bench at P = 2; the P = 1 build is not simulated yet (open)
+     - tile unit bench at P = 1 and 2; the core integration bench at P = 1 in CI (52 matrices against its model)
    * - R5
      - With a range of one or two tones, the warm-start read and the commit of the tone's previous result were
        unordered, so X0 depended on arbitration.
@@ -78,18 +78,19 @@ the same cases. The last column names the bench run (``+test=NAME``) or flow run
      - medium
      - Budgets count from the registers' mean clock arrival, the top's tree uses the tiles' insertion delay, and the
        conjugation is in the tile after its input register.
-     - placement timing at both levels; flat timing across the hierarchy is open until the trees are built
+     - the clocks check at both levels; flat timing of every shuffle path at SS and FF (setup >= +124 ps,
+       hold >= +58 ps)
    * - R12
      - Rounding, saturation, the transform and its saturation in one stage need about 770 ps of RVT logic.
      - medium
      - Two stages, LVT as the default flavour.
-     - tile placement timing at the slow corner
+     - tile sign-off slack at the slow corner (+32.3 ps)
    * - R13
      - The banks have a typical view only, so a plain 5% derate fails the constraints check, and their 50 ps hold is
        not met by a flip-flop's clock-to-output at the fast corner.
      - medium
      - The constraints derate the banks by 10%, bank figures are estimates, and hold buffers sit beside the bank pins.
-     - the top's constraints check; hold at the fast corner is open until routing
+     - the top's sdc and slack checks; hold at FF +8.2 ps with about 2,300 hold buffers beside the bank pins
    * - S1
      - With warm start on and tones 5, 6, 5, a start rule of "drained or kept" let the second tone 5 start before the
        first result was written back, so a torn matrix was committed.
