@@ -89,3 +89,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,841
      - 03-tile-signoff-gatesim
+   * - top sign-off with record
+     - top
+     - sign-off, PASS
+     - +69.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 45,114
+     - 06-back-end
