@@ -225,10 +225,12 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
 
 # Sign-off of both levels, the tile first, since the top takes its verdict. A failure of either fails the target
 # after both have run.
-signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds signoff-scripts
+# The project's own checks read the sign-off reports and parasitics, so they run after the command.
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
 	status=0; \
 	signoff run signoff/pie_tile.toml -j $(THREADS) --out build/signoff/pie_tile || status=1; \
 	signoff run signoff/pie_top.toml -j $(THREADS) --out build/signoff/pie_top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
 # The project's own sign-off scripts hang here.
