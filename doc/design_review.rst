@@ -78,8 +78,8 @@ the same cases. The last column names the bench run (``+test=NAME``) or flow run
      - medium
      - Budgets count from the registers' mean clock arrival, the top's tree uses the tiles' insertion delay, and the
        conjugation is in the tile after its input register.
-     - the clocks check at both levels; flat timing of every shuffle path at SS and FF (setup >= +124 ps,
-       hold >= +58 ps)
+     - the clocks check at both levels; flat timing of every shuffle path at SS and FF (setup >= +140.4 ps,
+       hold >= +60.0 ps)
    * - R12
      - Rounding, saturation, the transform and its saturation in one stage need about 770 ps of RVT logic.
      - medium

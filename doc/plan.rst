@@ -181,3 +181,29 @@ west), so that both sets face the shuffle between them. The coefficient port reg
 central column and the stream FIFOs at the south end. The core clock enters at the north and runs down the center to
 the tiles' clock pins at their mid-height. The top routes signals up to M7 and builds its grid on M8 and M9, with M5
 straps over the banks' M4 rails. Channels between tiles are at most 12 um wide.
+
+Sizes from the layout
+---------------------
+
+==============================  =========================  ===============================
+Item                            pie_tile                   pie_top
+==============================  =========================  ===============================
+synthesized cells               15,465 (3,276 flip-flops)  11,416 besides tiles and banks
+placed cells, routed            17,922                     22,501
+die                             67.39 x 67.50 um           204.66 x 306.99 um
+die area                        4,549 um2                  62,829 um2
+utilization                     59.8% at the start         74% with the tiles and banks
+scan chains                     4 of 819 flops             32 through the tiles, 4 core, 1 fabric
+==============================  =========================  ===============================
+
+The first synthesis came well under the plan's 25,000 cells a tile, because the multipliers map to adders more
+densely than the estimate assumed, so the planned size is now about 15,500 cells a tile and 22,500 placed cells in
+the top, about 166,000 in all. P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
+its synthesized area (counting each flip-flop as its scan twin) at 60%, and the top's from four tiles, three
+channels of 10.79 um and a central column of 65.4 um for two columns of banks and the logic between them.
+
+RTL freeze
+----------
+
+The RTL is frozen at the layout that both levels signed off. From here on every RTL change names its reason (a
+report, a review or a failing test) in its commit and in the run record that follows it.
