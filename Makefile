@@ -8,6 +8,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 
 TILE_RTL := rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_element.sv rtl/pie_tile.sv
 TOP_RTL := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -20,12 +21,12 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call stream,LEVEL,MORE_LEFS,BLOCK_GDS,ALLOW_EMPTY,PINS_TO_METAL)
+# $(call stream,LEVEL,MORE_LEFS,BLOCK_GDS,ALLOW_EMPTY,PINS_TO_METAL[,FOLDER])
 define stream
-klayout -zz -r flow/gds.py -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/final.def \
+klayout -zz -r flow/gds.py -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(or $(6),$(BUILD)/$(1))/final.def \
   -rd lefs="$(CELL_LEFS) $(abspath $(2))" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" -rd allow_empty="$(4)" \
-  -rd pins_to_metal=$(or $(5),0) -rd top=$(1) -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 \
-  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+  -rd pins_to_metal=$(or $(5),0) -rd top=$(1) -rd out=$(or $(6),$(BUILD)/$(1))/final.gds \
+  > $(or $(6),$(BUILD)/$(1))/gds.log 2>&1 || { tail -20 $(or $(6),$(BUILD)/$(1))/gds.log; exit 1; }
 endef
 
 TILE := $(BUILD)/pie_tile
@@ -222,6 +223,88 @@ $(TOP_VIEWS) &: $(TOP)/views.sum
 	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
 	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
+
+# ECO 1 on release 1.0's routed top: the commit status word carries the tone's configuration. The RTL, bench and
+# model changes are patches that apply to a copy of the sources; the layout change is a stage on the release's
+# final database, and the tile is the release's.
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/eco1-rtl.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py tests/run_bench.sh tests/cases/* \
+                 tests/unit/*/* designs/*.json))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO := $(BUILD)/pie_top_eco1
+
+.PHONY: eco-src synth-eco1 eco1 gds-eco1
+
+eco-src: $(ECO_SRC)/applied
+synth-eco1: $(ECO)/synth/pie_top.v
+eco1: $(ECO)/eco.odb
+gds-eco1: $(ECO)/final.gds
+
+$(ECO_SRC).sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO_SRC)/applied: $(ECO_SRC).sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+# The ECO's reference netlist: the patched RTL synthesized as the release's was
+$(ECO)/synth.sum: $(ECO_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
+
+$(ECO)/synth/pie_top.v: $(ECO)/synth.sum
+	$(call synthesize,pie_top,$(@D),$(ECO_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
+
+# The release's scan chains and register masters, then the reference netlist with them
+ECO_SETTINGS := FLOW_RELEASE=$(TOP)
+ECO_FLOW := $(FLOW_COMMON) flow/eco_scan.tcl flow/pie_top/setup.tcl tools/eco.mk tools/eco_hooks.tcl
+
+$(ECO)/eco1_scan.sum: $(TOP)/final.odb $(ECO_FLOW) flow/pie_top/eco1_scan.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO)/release_scan.tcl: $(ECO)/eco1_scan.sum
+	$(call eco_layout,$(ECO),eco1_scan,,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
+
+$(ECO)/eco1_target.sum: $(ECO)/synth/pie_top.v $(ECO)/release_scan.tcl $(ECO_FLOW) flow/pie_top/eco1_target.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO)/target.v: $(ECO)/eco1_target.sum
+	$(call eco_layout,$(ECO),eco1_target,$(ECO)/synth/pie_top.v,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
+
+# The ECO stage on the release's final database, then the final stage as the release has it
+$(ECO)/eco1.sum: $(TOP)/final.odb $(ECO)/target.v $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) \
+                 flow/pie_top/eco1.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO)/eco.odb: $(ECO)/eco1.sum
+	$(call eco_layout,$(ECO),eco1,,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
+
+$(ECO)/final.sum: $(ECO)/eco.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/final.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.sum
+	$(call eco_layout,$(ECO),final,,constraints/pie_top_func.sdc)
+
+$(ECO)/gds.sum: $(ECO)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO)/final.gds: $(ECO)/gds.sum
+	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO))
+
+ECO_VIEWS := $(ECO)/pie_top.lef $(ECO)/pie_top_slow.lib $(ECO)/pie_top_fast.lib $(ECO)/pie_top_typical.lib
+
+$(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO_VIEWS) &: $(ECO)/views.sum
+	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
+	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
+	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
 # constraints read back and a manifest

@@ -1,0 +1,144 @@
+# pie_top ECO 1 on release 1.0's final database: the target netlist comes in, new cells go into free sites
+# around the fixed ones, and only changed nets are routed again
+
+set ::clock_tree_built 1
+set release $::env(FLOW_RELEASE)
+read_block_libraries
+read_db $release/final.odb
+read_constraints
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+set_global_routing_layer_adjustment $signal_layers($level) $route_adjustment
+
+set block [ord::get_db_block]
+
+# Each cell's master and place, and each net's wire, to report what the ECO changed
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^DECAP} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc wire_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set state [$net getName] none
+    } else {
+      set box [$wire getBBox]
+      dict set state [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $state
+}
+
+set cells_before [cell_state]
+set wires_before [wire_state]
+
+# Every cell of the release stays where it is. The fillers go, so that new cells find free sites.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The target netlist: only registers, blocks and ports whose signals differ get new logic.
+update_layout -skip_repair $build/target.v
+
+# A new cell may carry the name of a release cell that it replaces; it takes a name of its own.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst rename eco1_$name
+  }
+}
+
+# Fillers go back ahead of the router, as in the release's routing stage, and the new cells join the grid.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/eco1.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/eco1.antenna.rpt
+
+# Routed parasitics of the changed layout, by which the ECO stage's repair judges it
+extract_wires route
+write_db $build/eco1_routed.odb
+eco_stage
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# What changed against the release: cells added, removed, moved and resized, and nets routed again
+set cells_after [cell_state]
+set wires_after [wire_state]
+set added {}
+set removed {}
+set moved {}
+set resized {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added "$name [lindex $state 0]"
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+    lappend moved $name
+  }
+  if {$master ne [lindex $state 0]} {
+    lappend resized "$name $master [lindex $state 0]"
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed "$name [lindex $state 0]"
+  }
+}
+set rerouted {}
+dict for {name state} $wires_after {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $state} {
+    lappend rerouted $name
+  }
+}
+set report [open $build/eco1.changes.rpt w]
+puts $report "cells_added [llength $added]"
+puts $report "cells_removed [llength $removed]"
+puts $report "cells_moved [llength $moved]"
+puts $report "cells_resized [llength $resized]"
+puts $report "nets_rerouted [llength $rerouted]"
+foreach {title items} [list added $added removed $removed moved $moved resized $resized rerouted $rerouted] {
+  foreach item $items {
+    puts $report "$title $item"
+  }
+}
+close $report
+puts "eco1: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved,\
+  [llength $resized] resized, [llength $rerouted] nets routed again"
+if {[llength $moved]} {
+  fail "[llength $moved] release cells moved"
+}
+
+# chains after the change, the new flops in theirs
+source $flow_dir/eco_scan.tcl
+set chains [routed_chains [concat $core_chains $fabric_chain] 1000]
+set report [open $build/eco1.changes.rpt a]
+dict for {chain flops} $chains {
+  puts $report "chain $chain [llength $flops]"
+}
+close $report
+save_stage eco
+check_stage eco
+report_stage eco
