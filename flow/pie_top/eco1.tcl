@@ -64,6 +64,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The netlist change hangs each new clock gate on a leaf of the tree. It moves one level up, to the net that
+# feeds that leaf's buffer, so that the gate's own delay stands in for the buffer's and the gated flops are
+# clocked with their neighbours.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" || ![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  set leaf_buffer "NULL"
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_buffer [$term getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    fail "clock gate [$inst getName] hangs on [$leaf getName], which no tree buffer drives"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  $clock disconnect
+  $clock connect $feed
+  foreach net [list $leaf $feed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco1: clock gate [$inst getName] moves from [$leaf getName] to [$feed getName]"
+}
+global_route -end_incremental
+
 # Fillers go back ahead of the router, as in the release's routing stage, and the new cells join the grid.
 filler_placement $filler_cells
 global_connect

@@ -29,6 +29,10 @@ proc replace_master {inst master} {
   return $new
 }
 
+# The wrapper's gate is the RVT x1 cell, whose edge at five flops is over 200 ps at the slow corner; the new gates
+# take the LVT x2 cell, as the release's tree took stronger LVT and SLVT gates.
+set eco_clock_gate ICGx2_ASAP7_75t_L
+
 # Registers take the release's scan flop and clock gates its size; new flops take their scan twin.
 set kept 0
 set added {}
@@ -49,6 +53,7 @@ foreach inst [$block getInsts] {
     set inst [replace_master $inst [$db findMaster $twin]]
     lappend added $name
   } elseif {[regexp {^ICG} $master]} {
+    replace_master $inst [$db findMaster $eco_clock_gate]
     lappend added $name
     continue
   } else {
