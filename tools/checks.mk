@@ -16,7 +16,17 @@ CHECK_slvt-top = python3 scripts/slvt_share.py $(call latest_netlist,pie_top)
 CHECK_flat-timing = scripts/flat_timing.sh
 CHECK_ir-drop = python3 scripts/ir_drop_sum.py
 
-CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop
+# the same on the ECO 1 top
+ECO_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco1
+CHECK_scan-top-eco1 = tools/scan_shift.sh $(ECO_TOP_BUILD)/final.v $(CHECKS)/scan_top_eco1
+CHECK_control-rtl-eco1 = tools/control_known.sh rtl build/eco/src/rtl eco1
+CHECK_control-netlist-eco1 = tools/control_known.sh netlist $(ECO_TOP_BUILD)/synth/pie_top.v eco1
+CHECK_slvt-top-eco1 = python3 scripts/slvt_share.py $(ECO_TOP_BUILD)/final.v
+CHECK_flat-timing-eco1 = env FLAT_TOP=pie_top_eco1 scripts/flat_timing.sh
+CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --top pie_top_eco1
+
+CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop \
+               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 

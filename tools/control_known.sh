@@ -1,9 +1,9 @@
 #!/bin/bash
 # Four-state run of pie_top in poppy after both resets: fails when a control output is X or Z at a clock edge.
-# tools/control_known.sh rtl [RTL_FOLDER] | netlist [NETLIST]
+# tools/control_known.sh rtl [RTL_FOLDER [NAME]] | netlist [NETLIST [NAME]]; NAME keeps the run's folder apart
 set -u
 view=$1
-folder=build/checks/control_$view
+folder=build/checks/control_$view${3:+_$3}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$folder"
 
