@@ -238,7 +238,7 @@ ECO := $(BUILD)/pie_top_eco1
 
 eco-src: $(ECO_SRC)/applied
 synth-eco1: $(ECO)/synth/pie_top.v
-eco1: $(ECO)/eco.odb
+eco1: $(ECO)/final.odb
 gds-eco1: $(ECO)/final.gds
 
 $(ECO_SRC).sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
@@ -296,6 +296,13 @@ $(ECO)/gds.sum: $(ECO)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds
 $(ECO)/final.gds: $(ECO)/gds.sum
 	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO))
 
+# The run record's picture of the ECO's cells (runs/eco1-cells.png is written by this target)
+.PHONY: eco1-picture
+eco1-picture: $(ECO)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) ECO_LAYOUTS=$(BUILD) \
+	  openroad -exit -no_splash -no_init scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -5 $(ECO)/picture.log; exit 1; }
+
 ECO_VIEWS := $(ECO)/pie_top.lef $(ECO)/pie_top_slow.lib $(ECO)/pie_top_fast.lib $(ECO)/pie_top_typical.lib
 
 $(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
@@ -307,20 +314,30 @@ $(ECO_VIEWS) &: $(ECO)/views.sum
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
-# constraints read back and a manifest
+# constraints read back and a manifest. Release 1.1 is the top of ECO 1 with release 1.0's tile, and handoff-1.0
+# builds release 1.0's own set again.
 HANDOFF := build/handoff
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.0's tile"
 
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) scripts/handoff.sh $(BUILD) $(HANDOFF)
+.PHONY: handoff-1.0
 
-# Sign-off of both levels, the tile first, since the top takes its verdict. SIGNOFF_ARGS=--record renews the
-# figures in runs/signoff.csv. A failure of either fails the target
-# after both have run.
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO)/final.gds $(ECO_VIEWS)
+	$(HANDOFF_SET) HANDOFF_RELEASE=1.1 HANDOFF_TOP=$(ECO) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco1/report.json \
+	  HANDOFF_TOP_ORIGIN="the top of ECO 1, made by the ECO stage on release 1.0's routed top" \
+	  scripts/handoff.sh $(BUILD) $(HANDOFF)
+
+handoff-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
+	$(HANDOFF_SET) HANDOFF_RELEASE=1.0 HANDOFF_TOP=$(TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top/report.json \
+	  HANDOFF_TOP_ORIGIN="release 1.0's top" scripts/handoff.sh $(BUILD) $(HANDOFF)-1.0
+
+# Sign-off of both levels and of the ECO 1 top, the tile first, since the tops take its verdict.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any fails the target after all have run.
 # The project's own checks read the sign-off reports and parasitics, so they run after the command.
-signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied
 	status=0; \
 	signoff run signoff/pie_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_tile || status=1; \
 	signoff run signoff/pie_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_top || status=1; \
+	signoff run signoff/pie_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_top_eco1 || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

@@ -292,7 +292,9 @@ cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layou
 Hand-off files
 --------------
 
-``make handoff`` writes the set to ``build/handoff``, one folder a level.
+``make handoff`` writes the set of release 1.1 to ``build/handoff``, one folder a level. It holds the top of ECO 1,
+which the ECO stage made on release 1.0's routed top, and release 1.0's tile unchanged. ``make handoff-1.0``
+builds release 1.0's set again in ``build/handoff-1.0``. The files keep the level's name in both sets.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -307,7 +309,7 @@ File                                           Contents
 ``pie_top/pie_top_{func,shift}.sdc``           stand-alone constraints of each mode, reference pins resolved
 ``pie_top/pie_top.pins``                       every signal pin with its edge, layer and centre
 ``pie_tile/``                                  the same files for the tile, for flat timing
-``MANIFEST``                                   commit, notes, and the SHA-256 and size of every file
+``MANIFEST``                                   release, commit, origins, notes, the SHA-256 and size of every file
 ``readback.txt``                               worst slack of each SDC read back on its netlist and SPEF
 =============================================  ====================================================================
 

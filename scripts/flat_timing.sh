@@ -2,9 +2,12 @@
 # Flat timing of both levels in OpenSTA: setup and hold at the slow and fast corners in both modes, and the shuffle paths.
 # scripts/flat_timing.sh [--dry]; --dry times the placed netlists without parasitics and is never signed off.
 # FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF_<SS|FF> and FLAT_TILE_SPEF_<SS|FF> override the inputs.
+# FLAT_TOP names the top's build folder and sign-off run: pie_top, or pie_top_eco1 for the ECO's layout.
 set -u
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+top=${FLAT_TOP:-pie_top}
 folder=build/checks/flat
+[ "$top" != pie_top ] && folder=build/checks/flat_$top
 dry=0
 [ "${1:-}" = --dry ] && dry=1
 
@@ -14,7 +17,7 @@ if [ $dry = 1 ]; then
 else
   stage=final
 fi
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/flow/pie_top/$stage.v}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/flow/$top/$stage.v}
 export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-build/flow/pie_tile/$stage.v}
 
 # sign-off's extraction when it is newer than the layout, else the flow's
@@ -38,7 +41,7 @@ for mode in func shift; do
     if [ $dry = 1 ]; then
       export FLAT_TOP_SPEF= FLAT_TILE_SPEF=
     else
-      export FLAT_TOP_SPEF=${!top_spef:-$(parasitics pie_top $code)}
+      export FLAT_TOP_SPEF=${!top_spef:-$(parasitics $top $code)}
       export FLAT_TILE_SPEF=${!tile_spef:-$(parasitics pie_tile $code)}
     fi
     echo "${mode}_$corner: $FLAT_TOP_NETLIST ${FLAT_TOP_SPEF:-(no parasitics)}, $FLAT_TILE_NETLIST ${FLAT_TILE_SPEF:-(no parasitics)}"

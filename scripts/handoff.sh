@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Hand-off set of both levels
-#   scripts/handoff.sh BUILD OUT                         the set of the layouts in BUILD, written to OUT
+#   scripts/handoff.sh BUILD OUT                         a release's set of the layouts in BUILD, written to OUT
 #   scripts/handoff.sh --read-back OUT LEVEL MODE SDC    one SDC read back on the netlist and SPEF of the set in OUT
+# A set is named by HANDOFF_RELEASE, HANDOFF_TOP_ORIGIN and HANDOFF_TILE_ORIGIN, and takes its top from HANDOFF_TOP
+# (BUILD/pie_top when unset) with the sign-off report HANDOFF_TOP_REPORT.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -16,7 +18,7 @@ fail() {
 }
 
 usage() {
-  sed -n '3,4s/^#  */usage: /p' "$0" >&2
+  sed -n -e '3,4s/^#  */usage: /p' -e '5,6s/^# //p' "$0" >&2
   exit 2
 }
 
@@ -105,11 +107,13 @@ stands_alone() {
   fi
 }
 
-# A level's sign-off report, where one lies beside the build, is compared with the set's files.
+# A level's sign-off report, where one lies beside the build, is compared with the set's files. The report's
+# inputs map to the set by the folder that each level was taken from, since the top's need not be named after it.
 signoff_record() {
-  python3 - "$1" "$2" "$root" "$out" "$build" << 'EOF'
+  python3 - "$1" "$2" "$root" "$out" "${folder[pie_tile]}" "${folder[pie_top]}" << 'EOF'
 import hashlib, json, os, sys
-level, report, root, out, build = sys.argv[1:]
+level, report, root, out, tile_folder, top_folder = sys.argv[1:]
+levels = {os.path.realpath(tile_folder): "pie_tile", os.path.realpath(top_folder): "pie_top"}
 if not os.path.exists(report):
     print(f"{level}: no sign-off report at {os.path.relpath(report, root)}, so the set was not compared with one.")
     sys.exit(0)
@@ -117,8 +121,8 @@ record = json.load(open(report))
 same, other = [], []
 for path, digest in sorted(record.get("inputs", {}).items()):
     folder, name = os.path.split(os.path.realpath(os.path.join(root, path)))
-    handed_level = os.path.basename(folder)
-    if folder != os.path.join(os.path.realpath(build), handed_level):
+    handed_level = levels.get(folder)
+    if handed_level is None:
         continue
     handed = {"final.gds": f"{handed_level}.gds", "final.def": f"{handed_level}.def"}.get(name, name)
     copy = os.path.join(out, handed_level, handed)
@@ -168,17 +172,23 @@ if [ "${1:-}" = --read-back ]; then
 fi
 
 [ $# -eq 2 ] || usage
+: "${HANDOFF_RELEASE:?HANDOFF_RELEASE must name the release of the set}"
+: "${HANDOFF_TOP_ORIGIN:?HANDOFF_TOP_ORIGIN must say what made the top of the set}"
+: "${HANDOFF_TILE_ORIGIN:?HANDOFF_TILE_ORIGIN must say what made the tile of the set}"
 build=$(realpath -s -m "$1")
 out=$(realpath -s -m "$2")
+top=$(realpath -s -m "${HANDOFF_TOP:-$build/pie_top}")
+top_report=$(realpath -s -m "${HANDOFF_TOP_REPORT:-$(dirname "$build")/signoff/$(basename "$top")/report.json}")
 
 # inputs
+declare -A folder=([pie_tile]="$build/pie_tile" [pie_top]="$top")
 for level in $levels; do
   for file in final.gds final.def final.odb final.v final.spef $level.lef \
               ${level}_slow.lib ${level}_typical.lib ${level}_fast.lib; do
-    [ -s "$build/$level/$file" ] || fail "$build/$level/$file is missing or empty"
+    [ -s "${folder[$level]}/$file" ] || fail "${folder[$level]}/$file is missing or empty"
   done
 done
-[ -s "$build/pie_top/final.sum" ] || fail "$build/pie_top/final.sum is missing or empty"
+[ -s "$top/final.sum" ] || fail "$top/final.sum is missing or empty"
 
 rm -rf "$out"
 logs=$out/logs
@@ -187,21 +197,22 @@ mkdir -p "$logs" "$work"
 
 # layout, views, netlist and parasitics
 for level in $levels; do
+  from=${folder[$level]}
   mkdir -p "$out/$level"
-  cp "$build/$level/final.gds" "$out/$level/$level.gds"
-  cp "$build/$level/final.def" "$out/$level/$level.def"
-  cp "$build/$level/final.odb" "$out/$level/$level.odb"
-  cp "$build/$level/final.v" "$out/$level/$level.v"
-  cp "$build/$level/final.spef" "$out/$level/$level.spef"
-  cp "$build/$level/$level.lef" "$build/$level/${level}_slow.lib" "$build/$level/${level}_typical.lib" \
-     "$build/$level/${level}_fast.lib" "$out/$level/"
+  cp "$from/final.gds" "$out/$level/$level.gds"
+  cp "$from/final.def" "$out/$level/$level.def"
+  cp "$from/final.odb" "$out/$level/$level.odb"
+  cp "$from/final.v" "$out/$level/$level.v"
+  cp "$from/final.spef" "$out/$level/$level.spef"
+  cp "$from/$level.lef" "$from/${level}_slow.lib" "$from/${level}_typical.lib" "$from/${level}_fast.lib" \
+     "$out/$level/"
 done
 
 # The tile's views in the set must be those that the top's final stage read, by the sums it recorded.
 for file in pie_tile.lef pie_tile_slow.lib pie_tile_typical.lib pie_tile_fast.lib; do
   recorded=$(awk -v name="/pie_tile/$file" 'substr($2, length($2) - length(name) + 1) == name { print $1 }' \
-    "$build/pie_top/final.sum")
-  [ -n "$recorded" ] || fail "$build/pie_top/final.sum has no sum of $file"
+    "$top/final.sum")
+  [ -n "$recorded" ] || fail "$top/final.sum has no sum of $file"
   [ "$(sha256sum < "$out/pie_tile/$file" | cut -d' ' -f1)" = "$recorded" ] \
     || fail "pie_tile/$file differs from the view that the top's final stage read"
 done
@@ -259,7 +270,7 @@ commit=$(git rev-parse HEAD)
 tree=clean
 [ -z "$(git status --porcelain)" ] || tree="dirty, the working tree held uncommitted changes"
 tile_record=$(signoff_record pie_tile "$(dirname "$build")/signoff/pie_tile/report.json")
-top_record=$(signoff_record pie_top "$(dirname "$build")/signoff/pie_top/report.json")
+top_record=$(signoff_record pie_top "$top_report")
 signed=yes
 for file in pie_tile.lef pie_tile_slow.lib pie_tile_typical.lib pie_tile_fast.lib; do
   [[ $top_record == *"gives PASS and read"*"pie_tile/$file"* && $top_record != *"other versions"*"pie_tile/$file"* ]] \
@@ -267,7 +278,10 @@ for file in pie_tile.lef pie_tile_slow.lib pie_tile_typical.lib pie_tile_fast.li
 done
 {
   echo "# Athi-PIE hand-off set, written by scripts/handoff.sh"
+  echo "release $HANDOFF_RELEASE"
   echo "commit $commit ($tree)"
+  echo "pie_top: $HANDOFF_TOP_ORIGIN, from $(realpath -s --relative-to="$root" "$top")"
+  echo "pie_tile: $HANDOFF_TILE_ORIGIN, from $(realpath -s --relative-to="$root" "${folder[pie_tile]}")"
   echo
   echo "Notes"
   if [ $signed = yes ]; then

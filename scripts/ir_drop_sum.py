@@ -32,15 +32,17 @@ def drop(level, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--top", default="pie_top", help="sign-off run of the top (pie_top_eco1 for the ECO)")
     args = parser.parse_args()
     drops = {}
     for level, limit in LIMITS.items():
-        value, reason = drop(level, args.reports)
+        run = args.top if level == "pie_top" else level
+        value, reason = drop(run, args.reports)
         if reason:
-            print(f"FAIL IR drop {level}: {reason}")
+            print(f"FAIL IR drop {run}: {reason}")
             continue
         drops[level] = value
-        print(f"{'PASS' if value <= limit else 'FAIL'} IR drop {level}: {value:.3f}% (limit {limit:g}%)")
+        print(f"{'PASS' if value <= limit else 'FAIL'} IR drop {run}: {value:.3f}% (limit {limit:g}%)")
     if len(drops) < len(LIMITS):
         print("FAIL IR drop sum: not every level has a figure")
         sys.exit(1)
