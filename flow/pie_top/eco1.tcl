@@ -64,14 +64,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The netlist change hangs each new clock gate on a leaf of the tree. It moves one level up, to the net that
-# feeds that leaf's buffer, so that the gate's own delay stands in for the buffer's and the gated flops are
-# clocked with their neighbours.
+# The netlist change places each new clock gate beside its inputs and hangs it on a leaf of the tree. The gate
+# moves to the middle of its flops, so that the gated clock net stays short, and its clock moves one level up, to
+# the net that feeds that leaf's buffer, so that the gate's own delay stands in for the buffer's and the gated
+# flops are clocked with their neighbours.
 global_route -start_incremental
+set new_gates {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" || ![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
+  if {[$inst getPlacementStatus] ne "LOCKED" && [regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend new_gates $inst
   }
+}
+foreach inst $new_gates {
+  set x 0
+  set y 0
+  set flops 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+      incr flops
+    }
+  }
+  $inst setLocation [expr {$x / $flops}] [expr {$y / $flops}]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+detailed_placement
+foreach inst $new_gates {
   set clock [$inst findITerm CLK]
   set leaf [$clock getNet]
   set leaf_buffer "NULL"
@@ -105,6 +130,22 @@ check_antennas -report_file $build/eco1.antenna.rpt
 
 # Routed parasitics of the changed layout, by which the ECO stage's repair judges it
 extract_wires route
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+
+# The new flops' clock edges are held to the tree's own limit, which repair does not mend.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set slew [get_property $pin slew_max]
+    puts [format "eco1: clock edge %.1f ps at %s" $slew [get_full_name $pin]]
+    if {$slew > $clock_slew_limit} {
+      fail [format "the clock edge at %s is %.1f ps, over the tree's limit of %s ps" [get_full_name $pin] $slew \
+        $clock_slew_limit]
+    }
+  }
+}
 write_db $build/eco1_routed.odb
 eco_stage
 
