@@ -228,7 +228,7 @@ $(TOP_VIEWS) &: $(TOP)/views.sum
 # model changes are patches that apply to a copy of the sources; the layout change is a stage on the release's
 # final database, and the tile is the release's.
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/eco1-rtl.patch
+ECO_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py tests/run_bench.sh tests/cases/* \
                  tests/unit/*/* designs/*.json))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))

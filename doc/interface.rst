@@ -128,9 +128,26 @@ Code   Name                Meaning, and bits 11:0
 0x7    configuration good  a configuration packet was accepted; 0
 =====  ==================  ==============================================================
 
-The code is in bits 31:28, and bits 27:12 are zero. Status words leave in the order of their events. The status FIFO
-holds eight words. When it is full, the unit that wants to post waits, so a stalled ``sts_ready`` first stops the
-parser (and so ``est_ready``) and the coefficient port after its next commit. No status word is lost.
+The code is in bits 31:28. A commit word also carries the tone's configuration, which is the one in force when the
+tone's matrix header was accepted, so a configuration that arrives while the tone is loaded, computing or waiting to
+be drained doesn't change it. Every other word has bits 27:12 at zero.
+
+=====  ==============  =============================================================
+Bits   Field           Value in a commit word
+=====  ==============  =============================================================
+31:28  code            0x1
+27:18  reserved        0
+17     store_xh        ``store_xh`` of the tone's configuration
+16     warm_start      ``warm_start`` of the tone's configuration
+15:12  iterations      ``iterations`` of the tone's configuration, 1 to 15
+11:0   tone            tone index
+=====  ==============  =============================================================
+
+Bits 17:12 of the commit word come with release 1.1. Release 1.0 sends zeros there, as in every other word.
+
+Status words leave in the order of their events. The status FIFO holds eight words. When it is full, the unit that
+wants to post waits, so a stalled ``sts_ready`` first stops the parser (and so ``est_ready``) and the coefficient port
+after its next commit. No status word is lost.
 
 Processing a tone
 -----------------
@@ -221,7 +238,7 @@ drain of a result and its last row's writes       the drain starts after the las
 loading a bank set and draining its previous      the load uses the set's other banks; the tone waits for the
 result                                            commit before it starts
 a configuration packet while tones are loaded     it applies from the next matrix header; accepted tones keep
-or running                                        theirs
+or running                                        theirs and report it in their commit words
 drain and warm-start read both due                the drain goes first
 ``coef_wr_ready`` or ``coef_req_ready`` held low  the drain waits; the other set's tone may still run, then the
                                                   array idles; nothing is overwritten

@@ -1,0 +1,14 @@
+deliberate test bug: store_xh of the commit word stuck at 0
+Planted in the patched RTL copy for the bench's fault check; never apply to rtl/.
+
+--- a/build/eco/src/rtl/pie_coef_port.sv
++++ b/build/eco/src/rtl/pie_coef_port.sv
+@@ -350,7 +350,7 @@
+   end
+ 
+   assign post_valid = post_valid_q;
+-  assign post_data = {STS_COMMIT, 10'h0, xh_q, warm_q, iterations_q, tone_q};
++  assign post_data = {STS_COMMIT, 10'h0, 1'b0, warm_q, iterations_q, tone_q};
+   assign drain_done = (state_q == COMMIT_WAIT) && request_accepted_q;
+ 
+   // transfer sequence
