@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and each finding
 below came with a failing case. The plan was changed for every one. A second set of cases (S1 to S4) came from a later
 reading of the plan. Where the implementation then changed the architecture (A1 to A3), the change was worked through
-the same cases. The last column names the bench run (``+test=NAME``) or flow run that covers each row, and its state.
+the same cases. ECO 1, which puts the tone's configuration into the commit word for release 1.1, was reviewed the
+same way on its RTL change and the interface specification (E1 to E5), and its rows name runs of the ECO's patched
+bench. The last column names the bench run (``+test=NAME``) or flow run that covers each row, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,38 @@ the same cases. The last column names the bench run (``+test=NAME``) or flow run
      - Warm starts are always read from the store, after the commits that S3 orders. The store returns the latest
        commit, so the outcome is the same.
      - ``warm``
+   * - E1
+     - No run finished a tone while a commit word waited in the port. A port that read the drained set's result
+       registers when posting, not its own copy, passed every run, and would post tone 43's configuration (3, 0, 0)
+       in tone 41's word (1, 1, 1) when the word waits behind a full status FIFO while tone 43 finishes in the same
+       set.
+     - medium
+     - None in the design, which keeps its own copy. The bench now holds a commit word behind a full status FIFO
+       while tones of both sets finish, and that port is a planted fault.
+     - ``config_change``; fault ``config-at-post``
+   * - E2
+     - A result register gate enabled by any tone's finish, not its own set's, passed every run: a result waiting
+       undrained behind a held commit word took the next finishing tone's configuration (tone 52 reported 1 iteration
+       for its 3).
+     - medium
+     - None in the design. The bench now holds a result undrained behind a held commit request and a full status
+       FIFO while the other set finishes, and the wider enable is a planted fault.
+     - ``config_change``; fault ``result-gate-any-set``
+   * - E3
+     - The specification said that no status word is lost, but a commit that the store takes in the first three core
+       cycles of a fabric reset posts its word into the FIFO that the reset clears. The matrix is committed and the
+       word, now the only report of the tone's configuration, never appears.
+     - medium
+     - The specification now says so under Resets. It was so in release 1.0 too.
+     - ``fab_reset``, ``reset_sweep`` (such a word is optional in the bench)
+   * - E4
+     - The plan listed clock gates on the column buffers, accumulators and bank registers only.
+     - low
+     - The plan names ECO 1's three gates on the configuration registers.
+     - the ECO's sign-off (clocks, equiv)
+   * - E5
+     - A warm-start read command loads the port's configuration registers with the drain set's result, which no
+       commit word of the read carries.
+     - low
+     - None: only drains post, and every drain loads them again before its commit.
+     - ``warm``, ``config_change``

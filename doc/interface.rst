@@ -147,7 +147,8 @@ Bits 17:12 of the commit word come with release 1.1. Release 1.0 sends zeros the
 
 Status words leave in the order of their events. The status FIFO holds eight words. When it is full, the unit that
 wants to post waits, so a stalled ``sts_ready`` first stops the parser (and so ``est_ready``) and the coefficient port
-after its next commit. No status word is lost.
+after its next commit. No status word is lost to a full FIFO. A reset clears the FIFO, and what that loses is given
+under Resets.
 
 Processing a tone
 -----------------
@@ -220,7 +221,9 @@ A port may therefore still take a transfer at any of the first four rising edges
 falls. That transfer happens before the reset and is then dropped like any other in flight. From the fifth edge
 until release, ``est_ready`` and ``sts_valid`` are low, and during a core reset every coefficient output valid and
 ``coef_rd_ready`` are low as well. A status word waiting at ``sts_data`` is cleared with the FIFO and never appears
-after the reset. After release the ports become ready only
+after the reset. This includes the commit word of a tone whose commit the store takes in the first three core cycles
+after ``fab_rst_n`` falls: the matrix is committed, but its word is lost with the FIFO. A commit that the store takes
+later waits in the port and its word follows the reset. After release the ports become ready only
 when both sides are out of reset. No port accepts a transfer while the logic behind
 it is in reset. A packet cut by a reset is dropped. Its remaining beats arrive after the reset, are discarded while the
 parser hunts and are reported as discarded. A write transfer cut by a core reset is never committed, so the store keeps

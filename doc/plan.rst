@@ -162,7 +162,7 @@ The clocks are asynchronous. Words cross between them only through the two Gray-
 through two-stage synchronizers, and the resets through their own synchronizers. Uncertainty is 27 ps for setup and
 8 ps for hold, with 5% on-chip variation. Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1.
 Clock gates (``pie_clock_gate``, an ICG cell with SE on ``scan_en``) cover the column buffers, the accumulators and
-the bank registers. Scan is full, each level's chains stay inside that level, the fabric-clock flops have a chain of
+the bank registers, and in release 1.1 the registers that keep a result's configuration for its commit word. Scan is full, each level's chains stay inside that level, the fabric-clock flops have a chain of
 their own and no chain is longer than 1,000 flops.
 
 Resets are asynchronous at the pins and synchronized into each clock domain, and every other flop has a synchronous

@@ -148,7 +148,7 @@ max = 500
 
 [[goal]]
 figure = "bench_config_commits"
-min = 29
+min = 38
 
 # Bugs of the new fields, planted in the patched copy of the RTL, which the bench must catch
 [[fault]]
@@ -169,4 +169,12 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/config-every-cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/config-at-post.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/result-gate-any-set.patch"
 fails = "bench"
