@@ -26,3 +26,18 @@ pie_top,setup_slack_ns,0.083574
 pie_top,synth_cells,11445
 pie_top,timed_endpoints,16520
 pie_top,wire_length_um,294291
+pie_top_eco1,bench_config_commits,38
+pie_top_eco1,bench_tone_cycles,1024
+pie_top_eco1,cell_area_um2,2843.41
+pie_top_eco1,core_area_um2,60636.9
+pie_top_eco1,die_area_um2,62828.6
+pie_top_eco1,excepted_endpoints,1944
+pie_top_eco1,exceptions,14
+pie_top_eco1,hold_slack_ns,0.004323
+pie_top_eco1,max_delays_ns,10.8889
+pie_top_eco1,period_ns,0.88889
+pie_top_eco1,power_mw,112.916
+pie_top_eco1,setup_slack_ns,0.069452
+pie_top_eco1,synth_cells,11352
+pie_top_eco1,timed_endpoints,16586
+pie_top_eco1,wire_length_um,296208
