@@ -7,9 +7,14 @@ asynchronous clocks, ``clk`` at 1.125 GHz (888.89 ps) and ``fab_clk`` at 500 MHz
 those of the interface specification. These notes give what the chip needs to place, route, clock, power and time
 the block.
 
-Unless a section names another source, the figures were read from the final DEF, netlist, parasitics and reports that
-the flow builds at commit 88f7239, or timed on them. The corners are those of the ASAP7 libraries: SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+These notes are for release 1.1. Its top is the layout of ECO 1, which the ECO stage made on release 1.0's routed
+top so that the commit status word carries the tone's configuration (the interface specification, section Status
+words), and its tile is release 1.0's. The ECO added 90 cells and removed 48 in free sites of the top's core and
+moved none, so the outline, pins, pin order, grid and tile are release 1.0's. Unless a section names another
+source, the figures of those were read from the final DEF, netlist, parasitics and reports that the flow builds at
+commit 88f7239, and the figures of the top's registers, clock tree, timing and power from the ECO's layout, which
+the flow builds unchanged from commit 7d492c1 on. The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
 ------------------
@@ -96,7 +101,7 @@ Clocks
 ===========  ==================  =====  =========  ==========================================================
 Clock        Pin                 Layer  Period     Sinks
 ===========  ==================  =====  =========  ==========================================================
-``clk``      north, x = 104.028  M5     888.89 ps  2,503 top registers, 8 banks, 8 tiles (26,208 registers)
+``clk``      north, x = 104.028  M5     888.89 ps  2,518 top registers, 8 banks, 8 tiles (26,208 registers)
 ``fab_clk``  south, x = 109.136  M7     2,000 ps   595 top registers
 ===========  ==================  =====  =========  ==========================================================
 
@@ -107,27 +112,34 @@ clock pins is given below for balancing at the chip level.
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,503)    307.2 ps  286.0 ps  322.9 ps
+``clk``      SS      top registers (2,518)    308.6 ps  286.7 ps  340.1 ps
 ``clk``      SS      tile registers (26,208)  302.5 ps  296.3 ps  312.1 ps
 ``clk``      SS      bank clock pins (8)      238.2 ps  221.6 ps  261.2 ps
-``clk``      FF      top registers            183.9 ps  172.6 ps  192.5 ps
+``clk``      FF      top registers            184.7 ps  172.9 ps  208.0 ps
 ``clk``      FF      tile registers           187.3 ps  178.9 ps  198.3 ps
 ``clk``      FF      bank clock pins          143.3 ps  131.8 ps  157.2 ps
-``fab_clk``  SS      top registers (595)      109.9 ps  108.0 ps  112.0 ps
-``fab_clk``  FF      top registers            66.0 ps   64.3 ps   68.6 ps
+``fab_clk``  SS      top registers (595)      110.3 ps  108.4 ps  112.4 ps
+``fab_clk``  FF      top registers            66.1 ps   64.4 ps   68.8 ps
 ===========  ======  =======================  ========  ========  ========
 
-These were timed on the final netlist and SPEF at 88f7239, one corner a session, with the constraints' 5% derate
-and the edge at the pin given below. Each figure lies midway between a register's early and late arrival, as the
-constraints count it. A tile register's figure is the arrival at its tile's clock pin plus the tile's own delay to
-that register, timed on the tile's final netlist and SPEF at the slew measured at that pin. The banks are clocked
-ahead of the registers around them on purpose, to give their 50 ps hold time room.
+The top registers' rows were timed on the ECO's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner
+a session, with the constraints' 5% derate and the edge at the pin given below. Each figure lies midway between a
+register's early and late arrival, as the constraints count it. The tile and bank rows were timed the same way on
+release 1.0's layout at 88f7239, and the script reads the tiles' clock pins and the banks' within 0.2 ps of that on
+the ECO's. A tile register's figure is the arrival at its tile's clock pin plus the tile's own delay to that
+register, timed on the tile's final netlist and SPEF at the slew measured at that pin. The banks are clocked ahead
+of the registers around them on purpose, to give their 50 ps hold time room.
+
+ECO 1 moved the top registers' mean by +1.1 ps at SS and +0.7 ps at FF (the script reads 307.5 and 184.0 ps on
+release 1.0's top). Its fifteen flops sit behind three clock gates and are the latest sinks, 16.8 ps after release
+1.0's latest at SS, which is why the maximum rose.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. The chip should therefore balance the neighbours' registers against 307.2 ps (SS) and 183.9 ps (FF) on
-``clk``, and against 109.9 ps (SS) and 66.0 ps (FF) on ``fab_clk``. The Liberty views carry the spread of all sinks
+mean arrival. The chip should therefore balance the neighbours' registers against 308.6 ps (SS) and 184.7 ps (FF) on
+``clk``, and against 110.3 ps (SS) and 66.1 ps (FF) on ``fab_clk``. The Liberty views carry the spread of all sinks
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on both clock pins, with the derates applied. At SS and
-the edge below, the views at 88f7239 give 218.6 to 330.5 ps on ``clk`` and 104.8 to 115.6 ps on ``fab_clk``.
+the edge below, the ECO's views give about 218.7 to 348.5 ps on ``clk`` (release 1.0's 218.6 to 330.5 ps) and
+104.8 to 115.6 ps on ``fab_clk``, read from the tables at the edge below.
 
 The constraints drive every input, the clocks included, from ``BUFx2_ASAP7_75t_R``. Into the pins' own load this
 gives the following edges (late transition, from the same sessions), with which the block was timed:
@@ -180,19 +192,19 @@ port, with an edge at the ``clk`` pin at 0 ps:
 =================================================  ========================  ==========
 Event                                              SS                        FF
 =================================================  ========================  ==========
-the edge reaches the top's registers (mean)        307.2 ps                  183.9 ps
-``coef_rd_data`` for the next edge at the pin by   307.2 + 578 = 885.2 ps
-``coef_rd_data`` held at the pin until at least                              183.9 ps
-``coef_wr_data`` at the pin by                     307.2 + 310.9 = 618.1 ps
-the next edge reaches the top's registers          1,196.1 ps                1,072.8 ps
+the edge reaches the top's registers (mean)        308.6 ps                  184.7 ps
+``coef_rd_data`` for the next edge at the pin by   308.6 + 578 = 886.6 ps
+``coef_rd_data`` held at the pin until at least                              184.7 ps
+``coef_wr_data`` at the pin by                     308.6 + 310.9 = 619.5 ps
+the next edge reaches the top's registers          1,197.5 ps                1,073.6 ps
 =================================================  ========================  ==========
 
-A neighbour balanced to 307.2 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 308.6 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
-work alike on ``fab_clk``, with inputs at the pin by 109.9 + 900 = 1,009.9 ps and outputs by 109.9 + 1,100 =
-1,209.9 ps at SS, and no change before 66.0 ps at FF.
+work alike on ``fab_clk``, with inputs at the pin by 110.3 + 900 = 1,010.3 ps and outputs by 110.3 + 1,100 =
+1,210.3 ps at SS, and no change before 66.1 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
 the mean at every corner, so a timer that reads ``pie_top_func.sdc`` sees the same budgets.
@@ -232,18 +244,19 @@ reset no configuration is in force until the stream sends one.
 Scan
 ----
 
-Scan is full and each chain stays inside its level. The chain lengths come from the scan check of the placed layout
-at 88f7239, tile and top.
+Scan is full and each chain stays inside its level. The chain lengths come from the scan check of the tile's placed
+layout at 88f7239 and of the ECO's final netlist.
 
 =====================  ===========  ==================  ==============================================
 Chains (ports)         Clock        Flops               Contents
 =====================  ===========  ==================  ==============================================
 0 to 31 (``4t + c``)   ``clk``      819 each            chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      625, 626, 626, 626  the top's core-clock flops
+32, 33, 34, 35         ``clk``      625, 626, 641, 626  the top's core-clock flops
 36                     ``fab_clk``  595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==============================================
 
-The block holds 29,306 scan flops in 37 chains, the longest of 819. ``scan_en`` is 1 while the chains shift and 0
+ECO 1's fifteen flops are in chain 34, which was 626 flops long in release 1.0. The block holds 29,321 scan flops
+in 37 chains, the longest of 819. ``scan_en`` is 1 while the chains shift and 0
 otherwise, and it also enables the clock gates. The shift mode (``pie_top_shift.sdc``) runs both clocks at 10 ns and
 gives the tester 40% of the period on the scan ports. No chain crosses between the clocks, so the tester may shift
 both at that rate in any phase. Because ``scan_en`` is untimed in both modes, the chip should change it only while
@@ -275,10 +288,11 @@ whole block, worst sum        1.68%                               3%
 ============================  ================  ================  =======
 
 The block draws 112.9 mW at TT on the sign-off workload in the functional mode, of which 106.2 mW is counted in the
-tiles and banks. A tile draws 7.09 mW in its own run. The power comes from the sign-off run of commit 88f7239
-(``runs/signoff.csv`` and the sign-off report), tile and top, on the layout that is handed off. The IR drop is not
-recorded in ``runs/signoff.csv``, so its figures are taken from the sign-off report of that run (its ir check). The
-worst sum adds the worse rail of the top to that of a tile.
+tiles and banks. A tile draws 7.09 mW in its own run. The top's figures come from the sign-off run of the ECO's
+top at commit 988741b (``runs/signoff.csv``, ``pie_top_eco1``, and its report), and the tile's from the sign-off
+run of commit 88f7239. ECO 1 left the power and the drop as they were in release 1.0 to the last digit shown. The
+IR drop is not recorded in ``runs/signoff.csv``, so its figures are taken from the sign-off reports (their ir
+check). The worst sum adds the worse rail of the top to that of a tile.
 
 Banks
 -----

@@ -237,3 +237,9 @@ static IR drop (limit)             0.364% (1%)                1.315% (2%), sum 1
 =================================  =========================  ==============================
 
 The top's power and the figures of the bank paths rest on the banks' typical view and are estimates.
+
+Release 1.1 is release 1.0 with ECO 1, which puts the tone's configuration into the commit word. It was made on
+release 1.0's routed top by a scripted ECO stage, with the tile unchanged (``runs/11-eco1.rst``). Its top keeps
+the outline, pins, grid and every release cell, adds 90 cells and removes 48, and signs off with setup +69.5 ps at
+SS and +173.9 ps at FF, hold +22.2 ps at SS and +4.3 ps at FF, 21,438 placed cells, 112.9 mW and an IR drop of
+1.315% (sum 1.678%).

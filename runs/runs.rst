@@ -149,3 +149,43 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,841, 45,003
      - 10-release
+   * - ECO 1, new clock gates where the netlist update put them (4489913)
+     - top
+     - GDS (flow); repair at hold -83.8
+     - +77.0
+     - 0
+     - +9.4 after repair; clock edge 235.8 ps
+     - 0
+     - 0
+     - 45,028
+     - 11-eco1
+   * - ECO 1, LVT x2 gates fed one tree level up (5f2ea43)
+     - top
+     - sign-off FAIL (clocks, 70.8 ps edge at TT)
+     - +70.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 45,014
+     - 11-eco1
+   * - ECO 1, gates among their flops (7d492c1); sign-off recorded at 988741b
+     - top (ECO)
+     - sign-off, PASS
+     - +69.5
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 45,014
+     - 11-eco1
+   * - release run of 545a651 (release bars, record compared), release 1.1
+     - tile, top, top (ECO)
+     - sign-off, PASS; hand-off
+     - +32.3, +83.6, +69.5
+     - 0
+     - +5.9, +8.4, +4.3 (flat +5.9, +4.3)
+     - 0
+     - 0
+     - 2,841, 45,003, 45,014
+     - 12-release-1.1

@@ -14,14 +14,54 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst) and the
 [doc/design_review.rst](doc/design_review.rst). The runs that decided something are
 recorded in [runs/](runs/runs.rst).
 
+## Release 1.1
+
+**Release 1.1 is commit `545a651`. It is release 1.0 with ECO 1: the commit status word carries the configuration that
+the committed tone ran with** (`store_xh` in bit 17, `warm_start` in bit 16, `iterations` in bits 15:12; the
+interface specification, section Status words). The change was made as a functional ECO on release 1.0's routed
+`pie_top`: a patch to a copy of the RTL, bench and model (`eco/`), the patched RTL synthesized as the ECO's reference
+netlist, and a scripted ECO stage that has the routed top take on the change with every release cell locked, puts
+the fifteen new flops into scan chain 34 behind three new clock gates, routes only the changed nets and runs the
+ECO stage's repair. The tile is release 1.0's. A run from a fresh clone with an empty `build/` gave SIGNOFF PASS for
+`pie_tile`, `pie_top` and `pie_top_eco1` under the release bars, with every recorded figure compared, and the
+project's checks passed on both tops (14 passed, 0 failed); `make handoff` then built the release 1.1 set with its
+SDC read back (`runs/12-release-1.1.rst`). The figures below come from that run of commit `545a651`, which equal
+those that the ECO's sign-off recorded at `988741b`; the commits after `545a651` add records and documents only.
+
+| Figure (sign-off) | Release 1.0 top | Release 1.1 top (ECO 1) | Bound |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | |
+| Setup WNS at SS / FF | +83.6 / +175.3 ps | +69.5 / +173.9 ps | 0 |
+| Hold WNS at SS / FF | +22.2 / +8.4 ps | +22.2 / +4.3 ps | 0 |
+| Flat setup / hold, both levels | +32.3 / +5.9 ps | +32.3 / +4.3 ps | 0 |
+| Cells added, removed, moved, resized | | 90, 48, 0, 0 | at most 136, 48, 0 |
+| Nets routed again | | 294 | at most 500 |
+| Placed cells of the top | 21,396 | 21,438 | |
+| Scan chain 34 | 626 flops | 641 flops (the new ones) | 1,000 |
+| Power at TT (estimate: bank view) | 112.9 mW | 112.9 mW | |
+| IR drop, top (sum with the tile) | 1.315% (1.678%) | 1.315% (1.678%) | 2% (3%) |
+| New bench run `config_change` | | 38 commit words checked | at least 38 |
+
+The setup figure fell because the coefficient port's `xh_q` now also drives the status bit, and its worst path into
+a bank's request gate has more load; hold at FF fell on a release scan path whose capture leaf is fed from the net
+that the new clock gates load. The run record is `runs/11-eco1.rst`, with the trials of the clock-gate hookup, in
+the first of which the ECO stage's repair found hold at -83.8 ps and added 153 hold buffers.
+
+How each release is rebuilt: `make signoff` builds release 1.0's databases from a clean checkout, applies ECO 1,
+and signs off `pie_tile`, `pie_top` (release 1.0's top) and `pie_top_eco1` (release 1.1's top), then runs the
+project's checks on both tops; `make handoff` builds the release 1.1 set and `make handoff-1.0` the release 1.0 set.
+Checking out commit `a5c1cbd` and running `make signoff` and `make handoff` there rebuilds release 1.0 as it was
+released.
+
 ## Release 1.0
 
 **Release 1.0 is commit `a5c1cbd`. `pie_tile` and `pie_top` both give SIGNOFF PASS** under the sign-off command's
 release bars (`--release`) in a run from a fresh clone with an empty `build/`, with the outline goals of the
 specification and every main figure compared with the record, and the project's own checks pass
 (`runs/10-release.rst`). The figures below were recorded in `runs/signoff.csv` by the clean sign-off run of commit
-`88f7239` (`runs/09-clean-signoff.rst`), which the release run repeated exactly; commits after `a5c1cbd` add records
-and documents only. The RTL is frozen (see the plan, section RTL freeze).
+`88f7239` (`runs/09-clean-signoff.rst`), which the release run repeated exactly; the commits between `a5c1cbd` and
+ECO 1 add records and documents only. The RTL is frozen (see the plan, section RTL freeze), and ECO 1 changes a copy
+of it. The targets below hold for release 1.1 too, with the top's figures of the release 1.1 table.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,7 +89,7 @@ The plan's cell estimate was high: the tile synthesizes to 15,465 cells at P = 2
 `runs/01-tile-first-synthesis.rst`). Bank timing and power rest on the SRAM's typical view, so those figures are
 estimates.
 
-Signed off: both levels, every check of the sign-off command (tile 28 passed, top 30 passed, the record included;
+Signed off in release 1.0: both levels, every check of the sign-off command (tile 28 passed, top 30 passed, the record included;
 the rest not applicable, with the command's reasons) and the project's scan shift, four-state control, SLVT share,
 flat timing and IR sum checks. `signoff/pending` is empty.
 
@@ -64,7 +104,11 @@ Open items:
 - About 4,500 repeaters that the router's repair adds after global routing on nets into and over the tiles stay, with
   a planned distribution of the broadcast nets and scan stitching by clock gate left untried
   (`runs/08-closure.rst`).
-- The ECO stage's repair branch has not run on a real miss yet; on this layout it had nothing to repair.
+- ECO 1: hold at FF fell from +8.4 to +4.3 ps at the top, above zero but under the ECO stage's 5 ps margin, which
+  it judges on the flow's parasitics (+5.1 ps). The repair branch did real work on the first clock-gate hookup
+  (hold -83.8 ps, 153 buffers), not on the final one, which needs none. No mutant of the sign-off's draw lies in the
+  new fields; seven planted bugs of them fail the bench instead. The ECO's configuration registers have no reset,
+  which no output shows.
 
 The release contains the RTL and testbench, the bit-exact model and vectors, constraints per level and mode, the
 flow from synthesis to GDS with its ECO stage, the sign-off configurations and records, the project's checks, the
@@ -78,14 +122,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the unit benches (tile, stream side, core at P = 2 and P = 1), the sign-off command's
-function checks (lock, design, bench, coverage, mutants) at both levels, the flow of both levels through placement
-(the top on the routed tile), the floorplan and scan check, the equivalence of the placed tile with its RTL, and the
-early sign-off of both levels. It ends on one line `N passed, N failed` and takes about ten minutes.
+function checks (lock, design, bench, coverage, mutants) at both levels and on the ECO 1 top, the flow of both levels
+through placement (the top on the routed tile), the floorplan and scan check, the equivalence of the placed tile
+with its RTL, the early sign-off of both levels, and ECO 1's stage on the routed top with the scan shift through its
+chains. It ends on one line `N passed, N failed` and takes about 18 minutes (a clean clone, sharing the machine with a release run).
 
-`make signoff` rebuilds every level from a clean checkout to GDS (about two minutes at eight threads) and runs the
-sign-off command on the tile and then the top (about 40 minutes in all with `THREADS=8`), then the project's own
-checks (`make signoff-scripts`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` then builds the
-hand-off set of both levels in `build/handoff/` (see `doc/integration.rst`).
+`make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 (about three minutes at eight threads)
+and runs the sign-off command on the tile, the release 1.0 top and the ECO 1 top (about 100 minutes in
+all with `THREADS=8`, in the release 1.1 run), then the project's own checks on both tops (`make signoff-scripts`). `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. `make handoff` then builds the release 1.1 hand-off set in `build/handoff/`, and
+`make handoff-1.0` the release 1.0 set (see `doc/integration.rst`).
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD and KLayout with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3 and the synthesis, layout, simulation and
@@ -94,6 +140,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst). Only SIGNOFF PA
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | ECO 1's patches to the RTL, bench and model, and its planted bugs |
 | `tb/`, `tests/` | top-level testbench, unit benches, vectors (`tests/cases/`, written by `model/gen_cases.py`) |
 | `model/` | bit-exact reference model and its tests |
 | `constraints/` | SDC per level and mode |
