@@ -17,3 +17,16 @@ proc stage_checks {stage} {
     }
   }
 }
+
+# The target netlist goes onto the placed database by laypnr's netlist update, with its repair left to the ECO
+# stage.
+proc apply_target_netlist {netlist} {
+  update_layout -skip_repair $netlist
+}
+
+# An ECO keeps every release cell, so its repairs may take out no buffer that laypnr finds does not pay.
+rename layout_settings release_layout_settings
+proc layout_settings {} {
+  release_layout_settings
+  set_opt_config -keep_port_buffers 1
+}

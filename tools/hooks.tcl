@@ -22,13 +22,30 @@ proc stage_checks {stage} {
 }
 
 # The tree builder spends skew on data paths unless a limit bounds it, and aims its slew at the level's limit.
+# Hold repair pads only the ends that miss the margin; by default laypnr also pads ends that meet it narrowly.
 proc step_options {step} {
   switch -- $step {
     clock_tree {
       return [list -max_skew $::clock_skew_limit -max_slew $::clock_slew_limit]
     }
+    hold_repair {
+      return [list -hold_missed_only]
+    }
     default {
       return {}
     }
   }
+}
+
+# The repairs keep to the edges and limits that the constraints state. Without these settings, laypnr sharpens
+# the edges of resets, block inputs and wires over hardened blocks by rules of its own (RSZ-9972), and keeps
+# buffers behind ports that do not pay.
+proc layout_settings {} {
+  set_signoff_parts -noise_cures 0
+  set_opt_config -keep_port_buffers 0
+}
+
+# Routing tracks on the cells' pin grid
+proc snap_tracks {} {
+  align_tracks
 }
