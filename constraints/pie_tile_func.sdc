@@ -21,6 +21,10 @@ set outputs [get_ports {res_data* scan_out*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $outputs
 
+# The top's nets into the tile keep an edge of 200 ps (the plan, section Edges over the tiles), which the views
+# carry to the top as each input pin's limit.
+set_max_transition 200 [all_inputs -no_clocks]
+
 # Every input is registered at the pin and the top keeps 60% of the period on its side. Results leave the
 # element registers and the top keeps 55% for its route to the bank write registers.
 source /opt/signoff/sdc.tcl

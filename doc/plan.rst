@@ -147,6 +147,49 @@ Static IR drop
 The specification allows 3% on each rail. It is shared out as 2% in the top, measured at the tile supply pins, and 1%
 inside a tile, with 3 mW for each SRAM macro.
 
+Edges over the tiles
+~~~~~~~~~~~~~~~~~~~~
+
+A top net that runs into or over a tile crosses the tile's M6 wires on M7, at right angles. Each crossing couples
+the two wires, so a tile wire that switches against the top net while the net is in transition moves the net's
+delay. The slower the net's edge, the more a given coupled charge moves it, so the coupling sets an upper bound on
+the edge. We state that bound in the tile's constraints, as the limit on the edge at every tile input, and let the
+top's repairs meet it, instead of the layout tool's own guard on such nets, which no constraint states.
+
+The coupling comes from the extraction rules and the tile's final layout:
+
+====================================================  ==========================================
+Quantity                                              Value
+====================================================  ==========================================
+M7 wire over a full M6 plane, no neighbours           0.064 fF/um (extraction rules, M7 over M6)
+tile's M6 signal wire over its tracks                 11,334 um of 71,080 um, so 16% in use
+coupling to the tile's M6, per um of top wire         0.010 fF/um (0.064 x 0.16)
+crossings per um of top wire (M6 pitch 0.064 um)      2.5, so 0.0041 fF each
+top net's own capacitance on M7                       0.157 fF/um with the coupling, plus 1 fF of pins
+weakest driver the repairs may use (INVx1, LVT, SS)   11.6 ps of edge per fF of load
+tiles' input transition limit (views, all corners)    310.9 ps at the lowest pin
+====================================================  ==========================================
+
+The tile wires under a top net carry unrelated bits, so their directions are independent and their coupled charge
+adds up as a random sum. For N crossings we take three standard deviations, so 3 sqrt(N) crossings switch against
+the net, and a run of L um over a tile couples C = 3 sqrt(2.5 L) x 0.0041 fF. The driver must supply twice that
+charge during the edge, which moves the net's threshold crossing by about 2 C s, where s is the driver's edge per
+unit of load. The same driver gives the net an edge of E = s (0.157 L + 1), so the longer the run, the slower
+the edge and the larger the shift. With the weakest driver, the shift reaches the flow's 5 ps hold margin at
+L = 123 um, where the edge is 235 ps. Below the tiles' own input limit of 310.9 ps, this is the bound that binds,
+so every net into or over a tile keeps an edge of at most 200 ps at every corner, which also leaves room for the
+wire's own resistance. Stronger drivers reach a given edge only over longer runs, where the shift stays smaller.
+
+The tile's M6 wires see the top's M7 wires too. The top uses about 9% of its M7 tracks, so even with every top wire
+above it switching the same way, a tile wire couples about 3% of its capacitance (0.061 fF/um to a full M7 plane
+against 0.176 fF/um in all), and its glitch stays far from a gate's threshold whatever the top's edges are.
+
+The tile's constraints state the limit with ``set_max_transition`` on every input but the clock. The timing views
+don't carry a port's limit on their own, so the views stage writes it into each input pin of the views, where the
+top's repairs and sign-off's electrical check read it. A net that only passes over a tile has no pin there, so the
+project's edge check reads the edge of every net with a pin on a tile or a wire over one on the final layout, in
+both modes and at the slow, typical and fast corners, and fails where one is over the limit.
+
 Clocks and modes
 ----------------
 

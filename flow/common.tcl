@@ -111,6 +111,18 @@ proc step_options {step} {
   return {}
 }
 
+# The layout tool's own settings of a loaded design and its track alignment, which its hooks give
+proc layout_settings {} {
+}
+
+proc snap_tracks {} {
+}
+
+# A functional ECO's netlist change on a placed database needs the layout tool's own command.
+proc apply_target_netlist {netlist} {
+  fail "no netlist update for $netlist without the layout tool's hooks"
+}
+
 # A stage fails on what it must not hand on.
 proc fail {message} {
   puts "FLOW ERROR: $message"
@@ -203,7 +215,7 @@ proc check_stage {stage} {
 # ECO on a routed database: what the routed parasitics still show under the level's margins is repaired, and the
 # nets whose pins changed are routed again. A database with nothing to repair is saved as it came.
 proc eco_stage {} {
-  global build hold_margin filler_cells
+  global build routed_hold_margin filler_cells
   foreach corner {slow fast} {
     read_spef -corner $corner $build/route.spef
   }
@@ -215,7 +227,7 @@ proc eco_stage {} {
   set report [open $build/eco.changes.rpt w]
   puts $report [format "routed: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, %d capacitance, %d fanout violations" \
     $setup $hold $slews $loads $fanouts]
-  if {$setup >= 0 && $hold >= $hold_margin && $slews + $loads + $fanouts == 0} {
+  if {$setup >= 0 && $hold >= $routed_hold_margin && $slews + $loads + $fanouts == 0} {
     puts $report "eco: nothing to repair, the routed database is saved unchanged"
     close $report
     return
@@ -226,7 +238,7 @@ proc eco_stage {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin {*}[step_options hold_repair]
   detailed_placement
   set changed 0
   set after [net_pins]

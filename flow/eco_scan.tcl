@@ -1,4 +1,4 @@
-# Scan chains of a routed database, through the buffers that repair put on them
+# Scan chains of a routed database, through the buffers and inverters that repair put on them
 
 # The flop or the scan_out pin that a chain net reaches
 proc chain_successor {net chain} {
@@ -18,7 +18,7 @@ proc chain_successor {net chain} {
       if {[[$term getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

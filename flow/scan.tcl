@@ -75,48 +75,147 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Orders flops in a serpentine over strips of the given width, so that a chain begins and ends near its pins
-# on the given side: strips run along that side's edge for east and west, and across it for north and south.
-proc serpentine {flops strip side} {
-  set across [expr {$side in {east west}}]
-  set strips {}
+# Flops grouped by the net on their clock pin before the tree: the clock itself or a clock gate's output
+proc clock_domains {flops} {
+  set domains {}
   foreach inst $flops {
-    lassign [inst_center $inst] x y
-    if {$across} {
-      dict lappend strips [expr {int($y / $strip)}] [list $x $inst]
-    } else {
-      dict lappend strips [expr {int($x / $strip)}] [list $y $inst]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      fail "flop [$inst getName] has no clock"
+    }
+    dict lappend domains [$net getName] $inst
+  }
+  return [dict values $domains]
+}
+
+proc mean_position {flops index} {
+  set sum 0.0
+  foreach inst $flops {
+    set sum [expr {$sum + [lindex [inst_center $inst] $index]}]
+  }
+  expr {$sum / [llength $flops]}
+}
+
+# Chains of whole clock-gate domains where their sizes allow, so that neighbours in a chain share their clock
+# gate and the hold check between them sees little of the tree. Domains go to the chains in bands along the
+# axis; one is split only where a chain would otherwise miss its share by more than a quarter.
+proc domain_chains {flops count limit axis side} {
+  set index [expr {$axis eq "x" ? 0 : 1}]
+  set domains {}
+  foreach domain [clock_domains $flops] {
+    set placed {}
+    foreach inst $domain {
+      lappend placed [list [lindex [inst_center $inst] $index] $inst]
+    }
+    lappend domains [list [mean_position $domain $index] [lmap entry [lsort -real -index 0 $placed] {lindex $entry 1}]]
+  }
+  set left [llength $flops]
+  set open_chains $count
+  set share [expr {double($left) / $open_chains}]
+  set pieces {}
+  set chain {}
+  set size 0
+  foreach entry [lsort -real -index 0 $domains] {
+    set domain [lindex $entry 1]
+    while {[llength $domain]} {
+      set length [llength $domain]
+      set short [expr {$share - $size}]
+      set over [expr {$size + $length - $share}]
+      if {$open_chains == 1 || $over <= 0} {
+        lappend chain $domain
+        incr size $length
+        set domain {}
+        continue
+      }
+      set close_short [expr {$size > 0 && $short <= $over && $short <= $share / 4}]
+      if {!$close_short && $over <= $share / 4 && $size + $length <= $limit} {
+        lappend chain $domain
+        incr size $length
+        set domain {}
+      } elseif {!$close_short} {
+        set taken [expr {int(round($short))}]
+        lappend chain [lrange $domain 0 [expr {$taken - 1}]]
+        incr size $taken
+        set domain [lrange $domain $taken end]
+      }
+      lappend pieces $chain
+      set left [expr {$left - $size}]
+      incr open_chains -1
+      set share [expr {double($left) / $open_chains}]
+      set chain {}
+      set size 0
     }
   }
+  if {[llength $chain]} {
+    lappend pieces $chain
+  }
+  if {[llength $pieces] != $count} {
+    fail "clock domains fill [llength $pieces] chains, not $count"
+  }
+
+  set chains {}
+  foreach chain $pieces {
+    lappend chains [nearest_order $chain $side]
+  }
+  return $chains
+}
+
+# A path through the domains of a chain, from the chain's side of the block: each step goes to the nearest flop
+# of the current domain, and once a domain is done, to the nearest flop of any domain left.
+proc nearest_order {domains side} {
+  set points {}
+  foreach domain $domains {
+    lappend points [lmap inst $domain { list {*}[inst_center $inst] $inst }]
+  }
+  set all [concat {*}$points]
+  set xs [lmap point $all { lindex $point 0 }]
+  set ys [lmap point $all { lindex $point 1 }]
+  switch -- $side {
+    east { set here [list [tcl::mathfunc::max {*}$xs] [mean $ys]] }
+    west { set here [list [tcl::mathfunc::min {*}$xs] [mean $ys]] }
+    north { set here [list [mean $xs] [tcl::mathfunc::max {*}$ys]] }
+    south { set here [list [mean $xs] [tcl::mathfunc::min {*}$ys]] }
+  }
   set ordered {}
-  set count 0
-  foreach key [lsort -integer [dict keys $strips]] {
-    set outward [expr {($count % 2 == 0) == ($side in {east north})}]
-    set strip_flops [lsort -real -index 0 [expr {$outward ? "-decreasing" : "-increasing"}] [dict get $strips $key]]
-    foreach entry $strip_flops {
-      lappend ordered [lindex $entry 1]
+  while {[llength $points]} {
+    set best_domain 0
+    set best_distance inf
+    set index 0
+    foreach domain $points {
+      foreach point $domain {
+        set distance [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_domain $index
+        }
+      }
+      incr index
     }
-    incr count
+    set left [lindex $points $best_domain]
+    set points [lreplace $points $best_domain $best_domain]
+    while {[llength $left]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach point $left {
+        set distance [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      set point [lindex $left $best]
+      set left [lreplace $left $best $best]
+      set here [lrange $point 0 1]
+      lappend ordered [lindex $point 2]
+    }
   }
   return $ordered
 }
 
-# Splits flops into bands of equal count along x or y, one a chain.
-proc split_bands {flops count axis} {
-  set index [expr {$axis eq "x" ? 0 : 1}]
-  set placed {}
-  foreach inst $flops {
-    lappend placed [list [lindex [inst_center $inst] $index] $inst]
-  }
-  set placed [lsort -real -index 0 $placed]
-  set total [llength $placed]
-  set bands {}
-  for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last [expr {($band + 1) * $total / $count - 1}]
-    lappend bands [lmap entry [lrange $placed $first $last] {lindex $entry 1}]
-  }
-  return $bands
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # Removes a net that nothing reads any more, with its driver and whatever fed only that driver: the RTL's

@@ -19,7 +19,7 @@ set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(ceil($side / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um" $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 

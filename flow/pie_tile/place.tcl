@@ -4,11 +4,10 @@ load_stage floorplan
 
 global_placement -timing_driven -density 0.65
 
-# Four chains in bands of equal count, each a serpentine that starts and ends at the east edge.
-set strip [expr {8 * $row_height * 1000}]
+# Four chains by clock-gate domain, each starting at the east edge
 set chain 0
-foreach band [split_bands [scan_flops] $scan_chains y] {
-  stitch_chain $chain [serpentine $band $strip east]
+foreach flops [domain_chains [scan_flops] $scan_chains 1000 y east] {
+  stitch_chain $chain $flops
   incr chain
 }
 check_scan_chains {0 1 2 3} 1000

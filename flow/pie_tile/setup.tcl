@@ -13,6 +13,10 @@ set clock_slew_limit 45
 set setup_margin 10
 set hold_margin 5
 
+# Sign-off's extraction read hold on release 1.1's final layouts up to 0.8 ps (top) and 1.1 ps (tile) below the
+# flow's at the endpoints under 10 ps, so the repairs on routed wires keep 7 ps for sign-off's 5.
+set routed_hold_margin 7
+
 # routing
 set route_adjustment 0.25
 
@@ -55,6 +59,7 @@ proc load_netlist {} {
   read_constraints
   set_wire_values
   set_dont_use $dont_use_cells
+  layout_settings
 }
 
 proc load_stage {stage {corners {slow fast}}} {
@@ -64,4 +69,5 @@ proc load_stage {stage {corners {slow fast}}} {
   read_constraints
   set_wire_values
   set_dont_use $dont_use_cells
+  layout_settings
 }

@@ -236,6 +236,97 @@ while {$error > $tile_lag_limit && $rounds < 3} {
   puts [format "cts: %s before the %s, tile registers %.1f ps (slow) and %.1f ps (fast) after" $cell $side \
     [tile_lag slow] [tile_lag fast]]
 }
+# The registers that capture the coefficient port's inputs hold against the registers' mean clock arrival, while
+# the tree clocks them about 20 ps after it. Each leaf's group of them gets a buffer of its own, tapped a few levels
+# above the leaf, which clocks them earlier, inside the port window, and spares most of the three or four hold
+# buffers that each of the 128 read-data inputs took.
+set nets {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [string match $early_inputs [$port getName]]} {
+    lappend nets [$port getNet]
+  }
+}
+set early_flops {}
+set seen {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      if {[[$term getMTerm] getName] eq "D"} {
+        dict set early_flops [$inst getName] $inst
+      }
+    } elseif {![[$inst getMaster] isBlock] && ![regexp {^ICG} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set early_leaves {}
+foreach inst [dict values $early_flops] {
+  set term [$inst findITerm CLK]
+  dict lappend early_leaves [[$term getNet] getName] $term
+}
+proc mean_fast_arrival {terms} {
+  set total 0.0
+  foreach term $terms {
+    set total [expr {$total + [clock_arrival [sta::db_to_sta_pin $term] fast]}]
+  }
+  expr {$total / [llength $terms]}
+}
+set early_terms [concat {*}[dict values $early_leaves]]
+if {![llength $early_terms]} {
+  fail "no register captures $early_inputs"
+}
+estimate_parasitics -placement
+set before [mean_fast_arrival $early_terms]
+set index 0
+dict for {leaf terms} $early_leaves {
+  set leaf_net [$block findNet $leaf]
+  set leaf_buffer [net_driver $leaf_net]
+  set tap $leaf_net
+  for {set level 0} {$level < $early_clock_lead} {incr level} {
+    set upper [net_driver $tap]
+    if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+      fail "the leaf $leaf of the early registers has fewer than $early_clock_lead buffers above it"
+    }
+    set tap [[$upper findITerm A] getNet]
+  }
+  set name early_clock_$index
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+    lassign [$term getAvgXY] found term_x term_y
+    incr x $term_x
+    incr y $term_y
+  }
+  $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+puts [format "cts: %d early registers on %d buffers, clocked at %.1f ps (fast) instead of %.1f" \
+  [llength $early_terms] $index [mean_fast_arrival $early_terms] $before]
+
 read_constraints
 estimate_parasitics -placement
 report_corners cts_tree

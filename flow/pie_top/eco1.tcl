@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 # The target netlist: only registers, blocks and ports whose signals differ get new logic.
-update_layout -skip_repair $build/target.v
+apply_target_netlist $build/target.v
 
 # A new cell may carry the name of a release cell that it replaces; it takes a name of its own.
 foreach inst [$block getInsts] {
@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
 # The netlist change places each new clock gate beside its inputs and hangs it on a leaf of the tree. The gate
 # moves to the middle of its flops, so that the gated clock net stays short, and its clock moves one level up, to
 # the net that feeds that leaf's buffer, so that the gate's own delay stands in for the buffer's and the gated
-# flops are clocked with their neighbours.
+# flops are clocked with their neighbours. On the recovered top the gates' flops lie further apart than the
+# netlist change's ICGx2 can drive within the tree's edge, so each gate is an ICGx4.
+set gate_master ICGx4_ASAP7_75t_L
 global_route -start_incremental
 set new_gates {}
 foreach inst [$block getInsts] {
@@ -88,6 +90,7 @@ foreach inst $new_gates {
     }
   }
   $inst setLocation [expr {$x / $flops}] [expr {$y / $flops}]
+  $inst swapMaster [[ord::get_db] findMaster $gate_master]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$term getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -128,11 +131,13 @@ check_placement -verbose
 detailed_route -output_drc $build/eco1.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco1.antenna.rpt
 
-# Routed parasitics of the changed layout, by which the ECO stage's repair judges it
+# Routed parasitics of the changed layout, by which the ECO stage's repair judges it. The port budgets count from
+# the register nearest the mean clock arrival, which the new flops can change, so the constraints are read again.
 extract_wires route
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
+read_constraints
 
 # The new flops' clock edges are held to the tree's own limit, which repair does not mend.
 foreach inst [$block getInsts] {

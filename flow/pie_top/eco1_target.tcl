@@ -97,10 +97,14 @@ foreach name [lsort -dictionary $added] {
   dict for {chain flops} $chains {
     set position [lsearch -exact $flops $after]
     if {$position >= 0} {
+      # A chain keeps its last flop, so that the scan output's buffers stay.
+      if {$after eq $anchor && $position == [llength $flops] - 1} {
+        incr position -1
+      }
       dict set chains $chain [linsert $flops [expr {$position + 1}] $name]
       dict set last $anchor $name
       set placed 1
-      puts "eco1: $name joins chain $chain after $after"
+      puts "eco1: $name joins chain $chain after [lindex $flops $position]"
       break
     }
   }

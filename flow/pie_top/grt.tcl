@@ -12,7 +12,7 @@ report_corners grt_first
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[step_options setup_repair]
-repair_timing -hold -hold_margin $hold_margin {*}[step_options hold_repair]
+repair_timing -hold -hold_margin $routed_hold_margin {*}[step_options hold_repair]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt

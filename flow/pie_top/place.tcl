@@ -4,20 +4,19 @@ load_stage floorplan
 
 global_placement -timing_driven -density 0.60
 
-# Core-clock flops in four chains, one a band of the center column; fabric-clock flops in a chain of their own.
-# Every chain starts and ends at the south edge, where its pins are.
+# Core-clock flops in four chains by clock-gate domain; fabric-clock flops in a chain of their own. Every chain
+# starts at the south edge, where its pins are.
 set core_flops [flops_of_clock clk]
 set fabric_flops [flops_of_clock fab_clk]
 set unchained [expr {[llength [scan_flops]] - [llength $core_flops] - [llength $fabric_flops]}]
 if {$unchained} {
   fail "$unchained flops belong to neither clock"
 }
-set strip [expr {4.32 * 1000}]
 set chains {}
-foreach chain $core_chains band [split_bands $core_flops [llength $core_chains] x] {
-  lappend chains $chain [serpentine $band $strip south]
+foreach chain $core_chains flops [domain_chains $core_flops [llength $core_chains] 1000 x south] {
+  lappend chains $chain $flops
 }
-lappend chains $fabric_chain [serpentine $fabric_flops $strip south]
+lappend chains $fabric_chain [lindex [domain_chains $fabric_flops 1 1000 x south] 0]
 
 # A chain must not end on a synchronizer's first stage: such a flop moves to the front of its chain.
 foreach {chain flops} $chains {

@@ -15,13 +15,19 @@ set fabric_chain 36
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
-set bank_clock_lead 2
+set bank_clock_lead 3
+set early_inputs coef_*
+set early_clock_lead 3
 set clock_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tile_lag_limit 5
 set clock_skew_limit 25
 set clock_slew_limit 45
 set setup_margin 10
 set hold_margin 5
+
+# Sign-off's extraction read hold on release 1.1's final layouts up to 0.8 ps (top) and 1.1 ps (tile) below the
+# flow's at the endpoints under 10 ps, so the repairs on routed wires keep 7 ps for sign-off's 5.
+set routed_hold_margin 7
 
 # routing
 set route_adjustment 0.25
@@ -96,6 +102,7 @@ proc load_netlist {} {
   read_constraints
   set_wire_values
   set_dont_use $dont_use_cells
+  layout_settings
 }
 
 proc load_stage {stage {corners {slow fast}}} {
@@ -105,6 +112,7 @@ proc load_stage {stage {corners {slow fast}}} {
   read_constraints
   set_wire_values
   set_dont_use $dont_use_cells
+  layout_settings
 }
 
 # The banks have one typical view, read at every corner. The timer refuses a library name twice, so each corner
