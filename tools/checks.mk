@@ -13,8 +13,9 @@ CHECK_control-rtl = tools/control_known.sh rtl
 CHECK_control-netlist = tools/control_known.sh netlist $(CHECK_BUILD)/pie_top/synth/pie_top.v
 CHECK_slvt-tile = python3 scripts/slvt_share.py $(call latest_netlist,pie_tile)
 CHECK_slvt-top = python3 scripts/slvt_share.py $(call latest_netlist,pie_top)
-CHECK_flat-timing = scripts/flat_timing.sh
+CHECK_flat-timing = env FLAT_BUILD=$(CHECK_BUILD) scripts/flat_timing.sh
 CHECK_ir-drop = python3 scripts/ir_drop_sum.py
+CHECK_edge = env EDGE_BUILD=$(CHECK_BUILD) scripts/edge_check.sh
 
 # the same on the ECO 1 top
 ECO_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco1
@@ -22,11 +23,12 @@ CHECK_scan-top-eco1 = tools/scan_shift.sh $(ECO_TOP_BUILD)/final.v $(CHECKS)/sca
 CHECK_control-rtl-eco1 = tools/control_known.sh rtl build/eco/src/rtl eco1
 CHECK_control-netlist-eco1 = tools/control_known.sh netlist $(ECO_TOP_BUILD)/synth/pie_top.v eco1
 CHECK_slvt-top-eco1 = python3 scripts/slvt_share.py $(ECO_TOP_BUILD)/final.v
-CHECK_flat-timing-eco1 = env FLAT_TOP=pie_top_eco1 scripts/flat_timing.sh
+CHECK_flat-timing-eco1 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco1 scripts/flat_timing.sh
 CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --top pie_top_eco1
+CHECK_edge-eco1 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco1 scripts/edge_check.sh
 
-CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop \
-               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1
+CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
+               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 
@@ -35,7 +37,7 @@ $(addprefix check-,$(CHECK_NAMES)):
 
 # The flat timing of the placed netlists without parasitics, which never passes
 flat-timing-dry:
-	@FLOW_HOME=$(CHECK_FLOW_HOME) scripts/flat_timing.sh --dry
+	@FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_BUILD=$(CHECK_BUILD) scripts/flat_timing.sh --dry
 
 # Runs every check, whatever fails, and ends on one summary line.
 signoff-scripts:
