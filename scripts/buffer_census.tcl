@@ -1,8 +1,13 @@
-# Census of the buffers and inverters that the layout flow added to pie_top, by net group and by repair
+# Census of the buffers and inverters that the layout flow added to a level, by net group, repair and cause, with
+# sign-off's power by group
 #
 # openroad -exit -no_splash -no_init scripts/buffer_census.tcl, from the repository, with FLOW_HOME set.
-# CENSUS_LAYOUTS (default build/flow) holds the stage DEFs and SPEF, CENSUS_OUT (default build/census) gets the
-# reports. The layout tool's databases are read as DEF, which every stage writes beside its database.
+# CENSUS_LEVEL (pie_top, pie_tile or an ECO of the top such as pie_top_eco1; default pie_top) names the layout folder
+# in CENSUS_LAYOUTS (default build/flow), which holds the stage DEFs and SPEF. An ECO folder without the early stages
+# takes the origin of the release's cells from CENSUS_RELEASE (default CENSUS_LAYOUTS/pie_top). CENSUS_POWER names
+# sign-off's per-instance power table of the same layout. CENSUS_OUT (default build/census) gets census_LEVEL.rpt and
+# census_LEVEL.tsv, and the detail tables, in CENSUS_OUT for pie_top and in CENSUS_OUT/LEVEL for the others. The
+# layout tool's databases are read as DEF, which every stage writes beside its database.
 
 proc stop {message} {
   puts "CENSUS ERROR: $message"
@@ -26,30 +31,39 @@ if {![info exists ::env(FLOW_HOME)]} {
 set repository [file normalize [file dirname [info script]]/..]
 set layouts [file normalize [setting CENSUS_LAYOUTS $repository/build/flow]]
 set out [file normalize [setting CENSUS_OUT $repository/build/census]]
-set top_build $layouts/pie_top
-file mkdir $out
+set census_level [setting CENSUS_LEVEL pie_top]
+if {![regexp {^(pie_tile|pie_top)(?:_(eco[0-9]+))?$} $census_level -> design eco_name]} {
+  stop "CENSUS_LEVEL is pie_tile, pie_top or an ECO such as pie_top_eco1, not $census_level"
+}
+set level_build $layouts/$census_level
+set power_file [setting CENSUS_POWER ""]
+if {$power_file ne ""} {
+  set power_file [need [file normalize $power_file]]
+}
+set is_top [expr {$design eq "pie_top"}]
+set details [expr {$census_level eq "pie_top" ? $out : "$out/$census_level"}]
+file mkdir $details
 
 # The flow's own settings and library readers. The bank library's copy for the second corner goes to the
 # census folder, not to the layout's.
-set ::env(FLOW_LEVEL) pie_top
-set ::env(FLOW_BUILD) $out
+set ::env(FLOW_LEVEL) $design
+set ::env(FLOW_BUILD) $details
 set ::env(FLOW_THREADS) [setting CENSUS_THREADS 4]
 source [need $repository/flow/common.tcl]
-source [need $repository/flow/pie_top/setup.tcl]
+source [need $repository/flow/$design/setup.tcl]
 set tile_build $layouts/pie_tile
-set stages {floorplan place cts grt final}
-foreach stage $stages {
-  need $top_build/$stage.def
+if {!$is_top} {
+  set tile_master ""
 }
 
-# stage where each instance first appears
+# DEF sections
 proc component_names {def} {
   set names {}
   set source [open $def]
-  set inside 0
+  set declared -1
   while {[gets $source line] >= 0} {
-    if {!$inside} {
-      set inside [string match "COMPONENTS *" $line]
+    if {$declared < 0} {
+      regexp {^COMPONENTS\s+([0-9]+)\s*;} $line -> declared
       continue
     }
     if {[string match "END COMPONENTS*" $line]} {
@@ -60,8 +74,11 @@ proc component_names {def} {
     }
   }
   close $source
-  if {!$inside} {
+  if {$declared < 0} {
     stop "$def has no COMPONENTS section"
+  }
+  if {[llength $names] != 2 * $declared} {
+    stop "$def declares $declared components, and [expr {[llength $names] / 2}] were read"
   }
   return $names
 }
@@ -70,20 +87,104 @@ proc is_buffer_master {name} {
   regexp {^(BUF|INV|HB|CKINV)} $name
 }
 
+# Stage DEFs of a layout folder, in the flow's order
+set flow_stages {floorplan place cts grt route eco final}
+proc stage_defs {folder} {
+  global flow_stages
+  if {![file isdirectory $folder]} {
+    stop "no layout folder $folder"
+  }
+  set found {}
+  foreach def [glob -nocomplain -directory $folder *.def] {
+    set stage [file rootname [file tail $def]]
+    if {$stage ni $flow_stages} {
+      stop "$def is not a stage of the flow"
+    }
+    lappend found $stage
+  }
+  lmap stage $flow_stages { if {$stage in $found} { set stage } else continue }
+}
+
+proc need_stages {folder stages} {
+  global flow_stages
+  set missing [lmap stage $flow_stages { if {$stage ni $stages} { set stage } else continue }]
+  if {[llength $missing]} {
+    stop "$folder lacks the stage DEFs of [join $missing {, }]"
+  }
+}
+
+# stage where each instance first appears
 array set origin {}
 array set stage_buffers {}
-foreach stage $stages {
+proc read_stage {label def} {
+  global origin stage_buffers
   set found 0
-  foreach {name master} [component_names $top_build/$stage.def] {
+  set names {}
+  foreach {name master} [component_names [need $def]] {
     if {![info exists origin($name)]} {
-      set origin($name) $stage
+      set origin($name) $label
     }
     if {[is_buffer_master $master]} {
-      set stage_buffers($stage,$name) 1
+      set stage_buffers($label,$name) 1
       incr found
     }
+    lappend names $name
   }
-  puts "census: $stage has $found buffers and inverters"
+  puts "census: $label has $found buffers and inverters"
+  return $names
+}
+
+set level_stages [stage_defs $level_build]
+if {"final" ni $level_stages} {
+  stop "$level_build has no final.def"
+}
+set release ""
+if {"floorplan" in $level_stages || $eco_name eq ""} {
+  need_stages $level_build $level_stages
+  foreach stage $level_stages {
+    read_stage $stage $level_build/$stage.def
+  }
+  set stages $level_stages
+} else {
+  # The ECO started from the release's final database, whose hash the ECO's stamp records.
+  set release [file normalize [setting CENSUS_RELEASE $layouts/pie_top]]
+  set stamp [need $level_build/$eco_name.sum]
+  set source [open $stamp]
+  set recorded ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> hash path] && [file tail $path] eq "final.odb" &&
+        [file tail [file dirname $path]] eq [file tail $release]} {
+      set recorded $hash
+    }
+  }
+  close $source
+  if {$recorded eq ""} {
+    stop "$stamp records no final.odb of [file tail $release]"
+  }
+  if {[lindex [exec sha256sum [need $release/final.odb]] 0] ne $recorded} {
+    stop "$release/final.odb is not the database that $census_level started from, by $stamp"
+  }
+  set release_stages [stage_defs $release]
+  need_stages $release $release_stages
+  foreach stage $release_stages {
+    set release_names [read_stage $stage $release/$stage.def]
+  }
+
+  # Release cells keep the release's stage; only the cells that the ECO added take one of its stages.
+  array set in_release {}
+  foreach name $release_names {
+    set in_release($name) 1
+  }
+  foreach name [array names origin] {
+    if {![info exists in_release($name)]} {
+      unset origin($name)
+    }
+  }
+  set stages $release_stages
+  foreach stage $level_stages {
+    read_stage $eco_name:$stage $level_build/$stage.def
+    lappend stages $eco_name:$stage
+  }
 }
 
 # Buffers that a stage removed: present in the stage before it and in none after
@@ -98,61 +199,161 @@ foreach earlier [lrange $stages 0 end-1] later [lrange $stages 1 end] {
   }
 }
 
+# A tile counts as often as the top places it.
+set copies 1
+if {$design eq "pie_tile"} {
+  set copies 0
+  foreach {name master} [component_names [need $layouts/pie_top/final.def]] {
+    if {$master eq "pie_tile"} {
+      incr copies
+    }
+  }
+  if {!$copies} {
+    stop "$layouts/pie_top/final.def places no pie_tile"
+  }
+}
+
 # final layout with timing at both corners
-read_block_libraries {slow fast}
-read_lefs [list $bank_lef $tile_build/$tile_master.lef]
-read_def $top_build/final.def
+if {$is_top} {
+  read_block_libraries {slow fast}
+  read_lefs [list $bank_lef $tile_build/$tile_master.lef]
+} else {
+  read_libraries {} {slow fast}
+  read_lefs
+}
 set ::clock_tree_built 1
-read_sdc [need $repository/constraints/pie_top_func.sdc]
-read_spef [need $top_build/final.spef]
+set constraints [need $repository/constraints/${design}_func.sdc]
+foreach {command path} [list read_def [need $level_build/final.def] read_sdc $constraints \
+    read_spef [need $level_build/final.spef]] {
+  if {[catch {$command $path} message]} {
+    stop "$command $path failed: $message"
+  }
+}
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# Floorplan regions, from the macros
-set tile_boxes {}
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  set rect [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
-    [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
-  if {$master eq $tile_master} {
-    lappend tile_boxes $rect
-  } elseif {$master eq $bank_master} {
-    lappend bank_boxes $rect
-  }
+# Sign-off's power at TT, one row per instance of the same layout, in whole attowatts so that sums are exact. It is
+# read before the long work, so that a bad table stops the census at once.
+proc attowatts {watts} {
+  expr {round($watts * 1e18)}
 }
+
+proc milliwatts {attowatts} {
+  expr {$attowatts / 1e15}
+}
+
+set power_parts {internal switching leakage total}
+array set power_of {}
+if {$power_file ne ""} {
+  array set layout_inst {}
+  foreach inst [$block getInsts] {
+    set layout_inst([string map {\\ ""} [$inst getName]]) $inst
+  }
+  if {[array size layout_inst] != [llength [$block getInsts]]} {
+    stop "instance names of the layout collide once their escapes are dropped"
+  }
+  set source [open $power_file]
+  set header [gets $source]
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    stop "$power_file line 1 is not the header instance, cell, internal_w, switching_w, leakage_w, total_w"
+  }
+  set row 1
+  while {[gets $source line] >= 0} {
+    incr row
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      stop "$power_file line $row has [llength $fields] fields, not 6"
+    }
+    set values [lrange $fields 2 end]
+    foreach value $values {
+      if {![string is double -strict $value]} {
+        stop "$power_file line $row has the value '$value', which is not a number"
+      }
+    }
+    lassign $fields name cell internal switching leakage total
+    if {![info exists layout_inst($name)]} {
+      stop "$power_file line $row names $name, which the layout lacks"
+    }
+    set inst $layout_inst($name)
+    if {[info exists power_of([$inst getName])]} {
+      stop "$power_file line $row names $name a second time"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      stop "$power_file line $row gives $name as $cell, and the layout as [[$inst getMaster] getName]"
+    }
+    # The timer sums the parts in single precision.
+    if {abs($internal + $switching + $leakage - $total) > 1e-6 * abs($total) + 1e-15} {
+      stop "$power_file line $row: the parts of $name do not add up to its total"
+    }
+    set power_of([$inst getName]) [lmap value $values { attowatts $value }]
+  }
+  close $source
+  if {[array size power_of] != [array size layout_inst]} {
+    stop "$power_file holds [array size power_of] of the layout's [array size layout_inst] instances"
+  }
+  puts "census: power of [array size power_of] instances read from $power_file"
+}
+
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / $units}]
 set die_height [expr {[$die yMax] / $units}]
-set column_west [tcl::mathfunc::max {*}[lmap box $tile_boxes { if {[lindex $box 0] < $die_width / 2} { lindex $box 2 } else continue }]]
-set column_east [tcl::mathfunc::min {*}[lmap box $tile_boxes { if {[lindex $box 0] > $die_width / 2} { lindex $box 0 } else continue }]]
-set banks_west [tcl::mathfunc::max {*}[lmap box $bank_boxes { if {[lindex $box 0] < $die_width / 2} { lindex $box 2 } else continue }]]
-set banks_east [tcl::mathfunc::min {*}[lmap box $bank_boxes { if {[lindex $box 0] > $die_width / 2} { lindex $box 0 } else continue }]]
-set banks_bottom [tcl::mathfunc::min {*}[lmap box $bank_boxes { lindex $box 1 }]]
-set banks_top [tcl::mathfunc::max {*}[lmap box $bank_boxes { lindex $box 3 }]]
 
-proc region {x y} {
-  global column_west column_east banks_west banks_east banks_bottom banks_top
-  if {$x < $column_west} {
-    return "west tiles"
+# Floorplan regions: at the top from the macros, in the tile by the distance from its pins on the east edge
+if {$is_top} {
+  set tile_boxes {}
+  set bank_boxes {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set rect [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+      [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+    if {$master eq $tile_master} {
+      lappend tile_boxes $rect
+    } elseif {$master eq $bank_master} {
+      lappend bank_boxes $rect
+    }
   }
-  if {$x > $column_east} {
-    return "east tiles"
+  set column_west [tcl::mathfunc::max {*}[lmap box $tile_boxes { if {[lindex $box 0] < $die_width / 2} { lindex $box 2 } else continue }]]
+  set column_east [tcl::mathfunc::min {*}[lmap box $tile_boxes { if {[lindex $box 0] > $die_width / 2} { lindex $box 0 } else continue }]]
+  set banks_west [tcl::mathfunc::max {*}[lmap box $bank_boxes { if {[lindex $box 0] < $die_width / 2} { lindex $box 2 } else continue }]]
+  set banks_east [tcl::mathfunc::min {*}[lmap box $bank_boxes { if {[lindex $box 0] > $die_width / 2} { lindex $box 0 } else continue }]]
+  set banks_bottom [tcl::mathfunc::min {*}[lmap box $bank_boxes { lindex $box 1 }]]
+  set banks_top [tcl::mathfunc::max {*}[lmap box $bank_boxes { lindex $box 3 }]]
+
+  proc region {x y} {
+    global column_west column_east banks_west banks_east banks_bottom banks_top
+    if {$x < $column_west} {
+      return "west tiles"
+    }
+    if {$x > $column_east} {
+      return "east tiles"
+    }
+    if {$y > $banks_top} {
+      return "center north"
+    }
+    if {$y < $banks_bottom} {
+      return "center south"
+    }
+    if {$x < $banks_west} {
+      return "west gap"
+    }
+    if {$x > $banks_east} {
+      return "east gap"
+    }
+    return "between banks"
   }
-  if {$y > $banks_top} {
-    return "center north"
+} else {
+  proc region {x y} {
+    global die_width
+    set from_pins [expr {$die_width - $x}]
+    if {$from_pins < 10} {
+      return "pins to 10 um"
+    }
+    if {$from_pins < 30} {
+      return "10 to 30 um"
+    }
+    return "over 30 um"
   }
-  if {$y < $banks_bottom} {
-    return "center south"
-  }
-  if {$x < $banks_west} {
-    return "west gap"
-  }
-  if {$x > $banks_east} {
-    return "east gap"
-  }
-  return "between banks"
 }
 
 # Cell classes by master
@@ -178,60 +379,90 @@ proc cell_class {master} {
   return $cell_class($name)
 }
 
-proc register_class {name} {
-  set name [string map {\\ ""} $name]
-  if {[regexp {^u_bank[0-9]+\.(data_q|address_q|write_q|valid_q)} $name]} {
-    return bankreq
+# Labels of registers, ports and blocks
+if {$is_top} {
+  proc register_class {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^u_bank[0-9]+\.(data_q|address_q|write_q|valid_q)} $name]} {
+      return bankreq
+    }
+    if {[regexp {^u_bank[0-9]+\.read_data} $name]} {
+      return bankread
+    }
+    if {[regexp {^u_bank[0-9]+\.} $name]} {
+      return bankctl
+    }
+    if {[regexp {^(u_\w*reset\w*\.|tile_rst_n)} $name]} {
+      return reset
+    }
+    foreach module {coef_port packet sequencer} {
+      if {[string match u_$module.* $name]} {
+        return $module
+      }
+    }
+    return top
   }
-  if {[regexp {^u_bank[0-9]+\.read_data} $name]} {
-    return bankread
-  }
-  if {[regexp {^u_bank[0-9]+\.} $name]} {
-    return bankctl
-  }
-  if {[regexp {^(u_\w*reset\w*\.|tile_rst_n)} $name]} {
-    return reset
-  }
-  foreach module {coef_port packet sequencer} {
-    if {[string match u_$module.* $name]} {
-      return $module
+
+  proc port_label {name} {
+    switch -regexp -- $name {
+      {^scan_in} { return port:si }
+      {^scan_out} { return port:so }
+      {^scan_en$} { return port:se }
+      {^(fab_)?rst_n$} { return port:rst }
+      {^(fab_)?clk$} { return clk }
+      {^coef_} { return port:coef }
+      default { return port:stream }
     }
   }
-  return top
-}
 
-proc port_label {name} {
-  switch -regexp -- $name {
-    {^scan_in} { return port:si }
-    {^scan_out} { return port:so }
-    {^scan_en$} { return port:se }
-    {^(fab_)?rst_n$} { return port:rst }
-    {^(fab_)?clk$} { return clk }
-    {^coef_} { return port:coef }
-    default { return port:stream }
-  }
-}
-
-proc block_label {inst pin} {
-  global tile_master
-  if {[[$inst getMaster] getName] ne $tile_master} {
-    switch -- $pin {
-      clk { return clk }
-      rd_out { return macro:out }
-      default { return macro:in }
+  proc block_label {inst pin} {
+    global tile_master
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      switch -- $pin {
+        clk { return clk }
+        rd_out { return macro:out }
+        default { return macro:in }
+      }
+    }
+    switch -regexp -- $pin {
+      {^bc_data} { return tile:bc }
+      {^col_data} { return tile:col }
+      {^(ctl_|col_)} { return tile:ctl }
+      {^rst_n$} { return tile:rst }
+      {^scan_en$} { return tile:se }
+      {^scan_in} { return tile:si }
+      {^scan_out} { return tile:so }
+      {^res_data} { return tile:res }
+      {^clk$} { return clk }
+      default { return tile:tie }
     }
   }
-  switch -regexp -- $pin {
-    {^bc_data} { return tile:bc }
-    {^col_data} { return tile:col }
-    {^(ctl_|col_)} { return tile:ctl }
-    {^rst_n$} { return tile:rst }
-    {^scan_en$} { return tile:se }
-    {^scan_in} { return tile:si }
-    {^scan_out} { return tile:so }
-    {^res_data} { return tile:res }
-    {^clk$} { return clk }
-    default { return tile:tie }
+} else {
+  # The tile's input registers sit at its pins: the broadcast and column words and the control beside them.
+  proc register_class {name} {
+    set name [string map {\\ ""} $name]
+    switch -regexp -- $name {
+      {^rst_n_q} { return reset }
+      {^bc_data_q} { return bc_in }
+      {^col_data_q} { return col_in }
+      {^(ctl_\w+|col_\w+|tile_index|current_buffer)_q} { return ctl_in }
+      {^g_element\[[0-9]+\]\.u_element\.result\[} { return result }
+      default { return element }
+    }
+  }
+
+  proc port_label {name} {
+    switch -regexp -- $name {
+      {^scan_in} { return port:si }
+      {^scan_out} { return port:so }
+      {^scan_en$} { return port:se }
+      {^rst_n$} { return port:rst }
+      {^clk$} { return clk }
+      {^bc_data} { return port:bc }
+      {^col_data} { return port:col }
+      {^res_data} { return port:res }
+      default { return port:ctl }
+    }
   }
 }
 
@@ -345,50 +576,90 @@ proc subset {labels allowed} {
   return 1
 }
 
-# Net groups, first match wins. The bank read data feeds the broadcast, column and drain multiplexers at once,
-# so a buffer there counts for the first of them that it reaches.
-set groups {broadcast column results bank_inputs coefficient control scan scan_en resets clock other}
-array set group_title {
-  broadcast "broadcast to tiles" column "column route" results "results" bank_inputs "bank inputs"
-  coefficient "drain and coef port" control "control to tiles" scan "scan chains" scan_en "scan_en"
-  resets "resets" clock "clock tree" other "other"
-}
-proc net_group {sources sinks} {
-  if {[subset $sinks {clk}] || [subset $sources {clk port:clk}]} {
-    return clock
+if {$is_top} {
+  # Net groups, first match wins. The bank read data feeds the broadcast, column and drain multiplexers at once,
+  # so a buffer there counts for the first of them that it reaches.
+  set groups {broadcast column results bank_inputs coefficient control scan scan_en resets clock other}
+  array set group_title {
+    broadcast "broadcast to tiles" column "column route" results "results" bank_inputs "bank inputs"
+    coefficient "drain and coef port" control "control to tiles" scan "scan chains" scan_en "scan_en"
+    resets "resets" clock "clock tree" other "other"
   }
-  if {"port:se" in $sources} {
-    return scan_en
+  proc net_group {sources sinks} {
+    if {[subset $sinks {clk}] || [subset $sources {clk port:clk}]} {
+      return clock
+    }
+    if {"port:se" in $sources} {
+      return scan_en
+    }
+    if {[subset $sinks {si port:so tile:si}]} {
+      return scan
+    }
+    if {"tile:rst" in $sinks || [subset $sources {ff:reset port:rst}]} {
+      return resets
+    }
+    if {"tile:bc" in $sinks} {
+      return broadcast
+    }
+    if {"tile:col" in $sinks} {
+      return column
+    }
+    if {"tile:res" in $sources} {
+      return results
+    }
+    if {"tile:ctl" in $sinks} {
+      return control
+    }
+    if {"ff:bankreq" in $sinks || "macro:in" in $sinks || "gate:bankctl" in $sinks} {
+      return bank_inputs
+    }
+    if {"ff:coef_port" in $sinks || "ff:coef_port" in $sources || "port:coef" in $sinks || "port:coef" in $sources} {
+      return coefficient
+    }
+    return other
   }
-  if {[subset $sinks {si port:so tile:si}]} {
-    return scan
+} else {
+  # Net groups, first match wins. The input groups hold the path from the pins to the input registers and the
+  # registers' fanout into the elements, so a net that mixes the column word with control counts as column.
+  set groups {broadcast column control element results scan scan_en resets clock other}
+  array set group_title {
+    broadcast "broadcast inputs" column "column inputs" control "control inputs" element "element datapath"
+    results "results" scan "scan chains" scan_en "scan_en" resets "resets" clock "clock tree" other "other"
   }
-  if {"tile:rst" in $sinks || [subset $sources {ff:reset port:rst}]} {
-    return resets
+  proc net_group {sources sinks} {
+    if {[subset $sinks {clk}] || [subset $sources {clk port:clk}]} {
+      return clock
+    }
+    if {"port:se" in $sources} {
+      return scan_en
+    }
+    if {[subset $sinks {si port:so}]} {
+      return scan
+    }
+    if {[subset $sources {ff:reset port:rst}]} {
+      return resets
+    }
+    foreach {group port register} {broadcast port:bc ff:bc_in column port:col ff:col_in control port:ctl ff:ctl_in} {
+      if {$port in $sources || $register in $sources} {
+        return $group
+      }
+    }
+    if {"port:res" in $sinks} {
+      return results
+    }
+    if {[llength [lsearch -all -regexp [concat $sources $sinks] {^(ff|gate):}]]} {
+      return element
+    }
+    return other
   }
-  if {"tile:bc" in $sinks} {
-    return broadcast
-  }
-  if {"tile:col" in $sinks} {
-    return column
-  }
-  if {"tile:res" in $sources} {
-    return results
-  }
-  if {"tile:ctl" in $sinks} {
-    return control
-  }
-  if {"ff:bankreq" in $sinks || "macro:in" in $sinks || "gate:bankctl" in $sinks} {
-    return bank_inputs
-  }
-  if {"ff:coef_port" in $sinks || "ff:coef_port" in $sources || "port:coef" in $sinks || "port:coef" in $sources} {
-    return coefficient
-  }
-  return other
 }
 
+# Repair by stage, for the first table. Cells that an ECO added carry the ECO's label in their stage.
 proc repair_kind {name stage} {
-  if {[regexp {^(clkbuf|top_clock_delay)} $name] || [string match *_clock_buffer $name]} {
+  if {[string match *:* $stage]} {
+    return [lindex [split $stage :] 0]
+  }
+  if {[regexp {^(clkbuf|(top|tile)_clock_delay)} $name] || [string match *_clock_buffer $name]} {
     return clock
   }
   if {[string match hold* $name]} {
@@ -400,6 +671,52 @@ proc repair_kind {name stage} {
   return repair_$stage
 }
 set kinds {port repair_place repair_cts repair_grt hold_cts hold_grt clock}
+
+# Cause of each buffer by the stage that added it and the name that the tool gave it: the rule, the cause and
+# whether the cause is read off the stage script and log or inferred. At placement the timing-driven global
+# placement keeps its rebuffering (repair_design itself names its buffers load_slew and max_length). It buffers
+# for timing, so it counts as setup, except on nets without setup paths, which the buffer loop below moves to
+# slew/cap.
+set causes {slew_cap setup hold grt_repair clock port eco}
+array set cause_title {
+  slew_cap slew/cap setup setup hold hold grt_repair grt_repair clock clock port port eco ECO
+}
+proc buffer_cause {name stage} {
+  if {[string match *:* $stage]} {
+    return {eco* eco read "in the ECO's layout and not in the release's final one"}
+  }
+  if {[string match *_clock_buffer $name]} {
+    return {*_clock_buffer clock read "the top's bank clock buffers (cts.tcl)"}
+  }
+  if {[regexp {^(top|tile)_clock_delay} $name]} {
+    return {*_clock_delay* clock read "the top's delay cells that meet the tiles' insertion delay (cts.tcl)"}
+  }
+  if {[regexp {^clk(buf|load|inv)} $name]} {
+    return {clk* clock read "clock_tree_synthesis"}
+  }
+  if {$stage eq "place" && [regexp {^(input|output)[0-9]+$} $name]} {
+    return {input*/output* port read "buffer_ports"}
+  }
+  if {[regexp {^hold[0-9]+$} $name]} {
+    return {hold* hold read "repair_timing -hold"}
+  }
+  if {[regexp {^(load_slew|max_cap|fanout|wire|max_length)[0-9]+$} $name -> prefix]} {
+    if {$stage eq "grt"} {
+      return [list $prefix* grt_repair read "repair_design on the global route's wires (grt.tcl)"]
+    }
+    if {$prefix eq "max_length"} {
+      return {max_length* slew_cap inferred "repair_design's long-wire repeaters, counted with slew and capacitance"}
+    }
+    return [list $prefix* slew_cap read "repair_design"]
+  }
+  if {[regexp {^(rebuffer|split|clone)[0-9]+$} $name -> prefix]} {
+    if {$stage eq "place"} {
+      return [list $prefix* setup inferred "the timing-driven global placement's rebuffering, kept in the layout"]
+    }
+    return [list $prefix* setup read "repair_timing -setup"]
+  }
+  stop "no cause for $name, which $stage added"
+}
 
 # Routed length of every net, by layer, in um
 proc wire_lengths {net} {
@@ -499,10 +816,22 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
+# A net without setup paths, such as scan_en under case analysis, is buffered for its slew and load alone.
+proc has_setup_path {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set slack [get_property [get_pins "[[$term getInst] getName]/[pin_name $term]"] slack_max]
+      return [expr {[string is double -strict $slack] && $slack < 1e20}]
+    }
+  }
+  return 0
+}
+
 # Every buffer and inverter of the final layout that was not in the floorplan's netlist
 set synthesis_buffers 0
 set buffers {}
 array set buffer_group {}
+array set buffer_cause_of {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[cell_class $master] ne "buffer"} {
@@ -529,6 +858,11 @@ foreach inst [$block getInsts] {
     stop "$name has an unconnected input or output"
   }
   set kind [repair_kind $name $origin($name)]
+  lassign [buffer_cause $name $origin($name)] rule cause basis note
+  if {$cause eq "setup" && $origin($name) eq "place" && ![has_setup_path $output_net]} {
+    lassign {slew_cap inferred "the timing-driven global placement's rebuffering of nets without setup paths"} \
+      cause basis note
+  }
   set sources [source_labels $input_net]
   set sinks [sink_labels $output_net]
   if {$kind eq "clock" || [$output_net getSigType] eq "CLOCK"} {
@@ -541,11 +875,17 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $units}]
   set cell_area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
   set buffer_group($name) $group
+  set buffer_cause_of($name) $cause
   lappend buffers [dict create name $name inst $inst master [$master getName] stage $origin($name) kind $kind \
     group $group x $x y $y area $cell_area region [region $x $y] input $input_net output $output_net \
-    sources $sources sinks $sinks]
+    sources $sources sinks $sinks cause $cause rule $rule basis $basis note $note]
 }
 puts "census: [llength $buffers] buffers and inverters added by the flow, $synthesis_buffers from synthesis"
+foreach buffer $buffers {
+  if {[dict get $buffer kind] ni $kinds} {
+    lappend kinds [dict get $buffer kind]
+  }
+}
 
 # Nets of each group: those a group's buffer drives, and the net into the first buffer of a chain
 array set net_group_of {}
@@ -694,18 +1034,18 @@ foreach {net group} [array get net_group_of] {
 }
 
 # buffer table
-set table [open $out/buffers.csv w]
-puts $table "name,master,stage,kind,group,x,y,region,area,input_net,output_net,output_length,sources,sinks"
+set table [open $details/buffers.csv w]
+puts $table "name,master,stage,kind,group,x,y,region,area,input_net,output_net,output_length,sources,sinks,cause"
 foreach buffer [lsort -index 1 $buffers] {
   puts $table [join [list [dict get $buffer name] [dict get $buffer master] [dict get $buffer stage] [dict get $buffer kind] \
     [dict get $buffer group] [format %.2f [dict get $buffer x]] [format %.2f [dict get $buffer y]] [dict get $buffer region] \
     [format %.4f [dict get $buffer area]] [[dict get $buffer input] getName] [[dict get $buffer output] getName] \
     [format %.1f [total_length $net_lengths([[dict get $buffer output] getName])]] \
-    [join [dict get $buffer sources] " "] [join [dict get $buffer sinks] " "]] ,]
+    [join [dict get $buffer sources] " "] [join [dict get $buffer sinks] " "] [dict get $buffer cause]] ,]
 }
 close $table
 
-set table [open $out/nets.csv w]
+set table [open $details/nets.csv w]
 puts $table "net,group,pins,hpwl,length,[join $layers ,]"
 foreach net [lsort [array names net_group_of]] {
   set lengths $net_lengths($net)
@@ -719,7 +1059,7 @@ foreach net [lsort [array names net_group_of]] {
 }
 close $table
 
-set table [open $out/trees.csv w]
+set table [open $details/trees.csv w]
 puts $table "group,root_net,driver,driver_class,buffers,leaves,depth,length,hpwl"
 foreach tree [lsort -real -decreasing -index 6 $trees] {
   lassign $tree group net driver count_buffers leaves depth total hpwl class
@@ -730,8 +1070,10 @@ close $table
 # Timing: the hold paths that hold buffers serve, at the fast corner
 package require json
 set tile_latency {}
-foreach corner {slow fast} {
-  set tile_latency [dict merge $tile_latency [read [open [need $tile_build/pie_tile_$corner.latency]]]]
+if {$is_top} {
+  foreach corner {slow fast} {
+    set tile_latency [dict merge $tile_latency [read [open [need $tile_build/pie_tile_$corner.latency]]]]
+  }
 }
 
 proc endpoint_pins {net} {
@@ -887,7 +1229,7 @@ foreach endpoint [lsort [array names hold_endpoint_group]] {
     $skew $margin $crpr $slack $hold_count $hold_delay $unbuffered [expr {$unbuffered + $skew}] \
     $start_leaf $end_leaf $start_gate $end_gate]
 }
-set table [open $out/hold_paths.csv w]
+set table [open $details/hold_paths.csv w]
 puts $table "group,endpoint,startpoint,launch_clock,capture_clock,skew_after_crpr,hold_time,crpr,slack,hold_buffers,hold_buffer_delay,slack_unbuffered,slack_unbuffered_at_zero_skew,launch_leaf,capture_leaf,launch_gate,capture_gate"
 foreach row $hold_rows {
   puts $table [join [lmap value $row { expr {[string is double -strict $value] ? [format %.1f $value] : "\"$value\""} }] ,]
@@ -994,7 +1336,7 @@ foreach key [array names group_endpoints] {
     set worst_setup_pin($group) [get_full_name $pin]
   }
 }
-set paths_report $out/group_paths.rpt
+set paths_report $details/group_paths.rpt
 close [open $paths_report w]
 foreach group $groups {
   if {[info exists worst_setup_pin($group)]} {
@@ -1007,10 +1349,157 @@ foreach group $groups {
   }
 }
 
+proc table_value {table key {default 0}} {
+  upvar #0 $table values
+  expr {[info exists values($key)] ? $values($key) : $default}
+}
+
+# Causes by group and by stage, and the rule that gave each
+array set cause_count {}
+array set cause_area {}
+array set stage_count {}
+array set stage_area {}
+array set rules {}
+foreach buffer $buffers {
+  lassign [lmap field {group stage cause rule basis note area} { dict get $buffer $field }] \
+    group stage cause rule basis note cell_area
+  incr cause_count($group,$cause)
+  set cause_area($group,$cause) [expr {[table_value cause_area $group,$cause 0.0] + $cell_area}]
+  incr stage_count($stage,$cause)
+  set stage_area($stage,$cause) [expr {[table_value stage_area $stage,$cause 0.0] + $cell_area}]
+  set key [list $stage $rule $cause]
+  if {![info exists rules($key)]} {
+    set rules($key) [list 0 $basis $note]
+  }
+  lset rules($key) 0 [expr {[lindex $rules($key) 0] + 1}]
+}
+foreach {name table} {groups cause_count stages stage_count} {
+  set sum 0
+  foreach {key value} [array get $table] {
+    incr sum $value
+  }
+  if {$sum != [llength $buffers]} {
+    stop "the $name by cause count $sum buffers, not [llength $buffers]"
+  }
+}
+
+# Power by group. Each row's switching is that of the nets its cell drives, so the clock buffers and gates carry
+# the clock nets.
+set power_groups {clock_buffers clock_gates registers logic buffers hold banks tiles physical}
+array set power_title {
+  clock_buffers "clock buffers" clock_gates "clock gates" registers "registers" logic "combinational logic"
+  buffers "flow buffers" hold "hold buffers" banks "macros: banks" tiles "macros: tiles" physical "fillers and taps"
+}
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc power_group {inst} {
+  global buffer_group buffer_cause_of bank_master tile_master
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    return physical
+  }
+  switch -- [cell_class $master] {
+    block {
+      if {[$master getName] eq $bank_master} {
+        return banks
+      }
+      if {[$master getName] eq $tile_master} {
+        return tiles
+      }
+      stop "no power group for the block $name ([$master getName])"
+    }
+    gate {
+      return clock_gates
+    }
+    register {
+      return registers
+    }
+    buffer {
+      if {[info exists buffer_group($name)]} {
+        if {$buffer_group($name) eq "clock"} {
+          return clock_buffers
+        }
+        return [expr {$buffer_cause_of($name) eq "hold" ? "hold" : "buffers"}]
+      }
+      set net [output_net $inst]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return clock_buffers
+      }
+      return logic
+    }
+  }
+  return logic
+}
+
+array set power_sum {}
+array set power_cells {}
+array set power_area {}
+array set buffer_power {}
+set power_total {internal 0 switching 0 leakage 0 total 0}
+if {$power_file ne ""} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set group [power_group $inst]
+    incr power_cells($group)
+    set master [$inst getMaster]
+    set power_area($group) [expr {[table_value power_area $group 0.0] + \
+      [$master getWidth] * [$master getHeight] / $units / $units}]
+    foreach part $power_parts amount $power_of($name) {
+      set power_sum($group,$part) [expr {[table_value power_sum $group,$part] + $amount}]
+      dict incr power_total $part $amount
+    }
+    if {[info exists buffer_group($name)]} {
+      set buffer_power($name) [lindex $power_of($name) end]
+    }
+  }
+  foreach part $power_parts {
+    set sum 0
+    set file_sum 0
+    foreach group $power_groups {
+      incr sum [table_value power_sum $group,$part]
+    }
+    foreach {name amounts} [array get power_of] {
+      incr file_sum [lindex $amounts [lsearch $power_parts $part]]
+    }
+    if {$sum != $file_sum || $sum != [dict get $power_total $part]} {
+      stop "the power groups' $part sums to [milliwatts $sum] mW and the file's to [milliwatts $file_sum] mW"
+    }
+  }
+}
+
+# Power of the flow's buffers by group and cause and by stage and cause
+array set cause_power {}
+array set stage_power {}
+foreach buffer $buffers {
+  lassign [lmap field {name group stage cause} { dict get $buffer $field }] name group stage cause
+  set amount [table_value buffer_power $name]
+  set cause_power($group,$cause) [expr {[table_value cause_power $group,$cause] + $amount}]
+  set stage_power($stage,$cause) [expr {[table_value stage_power $stage,$cause] + $amount}]
+}
+
+proc power_text {attowatts {digits 4}} {
+  global power_file
+  if {$power_file eq ""} {
+    return -
+  }
+  format %.${digits}f [milliwatts $attowatts]
+}
+
 # report
-set report [open $out/census.rpt w]
-puts $report "Buffer census of pie_top from $top_build (final.def, final.spef; stage DEFs for the origin)"
-puts $report "Layouts written [clock format [file mtime $top_build/final.def] -format {%Y-%m-%d %H:%M} -gmt 1] UTC\n"
+set report [open $out/census_$census_level.rpt w]
+puts $report "Buffer census of $census_level from $level_build (final.def, final.spef; stage DEFs for the origin)"
+if {$release ne ""} {
+  puts $report "Cells of the release take their stage from $release; the ECO's own cells, from $level_build"
+}
+puts $report "Layouts written [clock format [file mtime $level_build/final.def] -format {%Y-%m-%d %H:%M} -gmt 1] UTC\n"
 set placed 0
 foreach inst [$block getInsts] {
   if {[cell_class [$inst getMaster]] ne "block" && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
@@ -1025,8 +1514,11 @@ foreach key [lsort [dict keys $removed]] {
 }
 puts $report ""
 
-set header [format "%-20s %6s %6s %6s %6s %6s %6s %6s %7s %8s %6s %9s %9s" group port place cts grt hold_cts hold_grt clock \
-  total "area_um2" nets "wire_um" "M6+M7_%"]
+set header [format "%-20s" group]
+foreach kind $kinds {
+  append header [format " %6s" [regsub {^repair_} $kind ""]]
+}
+append header [format " %7s %8s %6s %9s %9s" total "area_um2" nets "wire_um" "M6+M7_%"]
 puts $report $header
 puts $report [string repeat - [string length $header]]
 set totals {}
@@ -1055,8 +1547,196 @@ append row [format " %7d %8.1f" [dict get $totals all] [tcl::mathop::+ {*}[lmap 
 puts $report "$row\n"
 puts $report "port: port buffers after placement; place, cts, grt: design and setup repair of that stage (the"
 puts $report "placement's count includes the timing-driven placement's buffers); hold_cts, hold_grt: hold repair; clock:"
-puts $report "the tree, the bank clock buffers and the delay buffer. Nets: those the group's buffers drive and the nets"
-puts $report "into the first buffer of each chain; wire: their routed length in final.def.\n"
+if {$is_top} {
+  puts $report "the tree, the bank clock buffers and the delay buffer. Nets: those the group's buffers drive and the nets"
+  puts $report "into the first buffer of each chain; wire: their routed length in final.def."
+} else {
+  puts $report "the tree. Nets: those the group's buffers drive and the nets into the first buffer of each chain; wire:"
+  puts $report "their routed length in final.def."
+}
+if {$eco_name ne ""} {
+  puts $report "$eco_name: the cells that the ECO added."
+}
+puts $report ""
+
+# causes by group
+set cause_header [format "%-20s" group]
+foreach cause $causes {
+  append cause_header [format " %10s" $cause_title($cause)]
+}
+append cause_header [format " %7s %9s %9s" total area_um2 power_mW]
+if {$copies > 1} {
+  append cause_header [format " %8s" "x$copies"]
+}
+puts $report "Flow-added buffers and inverters by cause (count; area and TT power of the group's buffers)"
+puts $report $cause_header
+puts $report [string repeat - [string length $cause_header]]
+set cause_totals {}
+foreach group $groups {
+  if {![info exists count($group,all)]} {
+    continue
+  }
+  set row [format "%-20s" $group_title($group)]
+  set group_area 0.0
+  set group_power 0
+  foreach cause $causes {
+    set value [table_value cause_count $group,$cause]
+    dict incr cause_totals $cause $value
+    set group_area [expr {$group_area + [table_value cause_area $group,$cause 0.0]}]
+    set group_power [expr {$group_power + [table_value cause_power $group,$cause]}]
+    append row [format " %10d" $value]
+  }
+  append row [format " %7d %9.1f %9s" $count($group,all) $group_area [power_text $group_power]]
+  if {$copies > 1} {
+    append row [format " %8d" [expr {$copies * $count($group,all)}]]
+  }
+  puts $report $row
+}
+set all_area [tcl::mathop::+ 0.0 {*}[lmap {key value} [array get cause_area] { set value }]]
+set all_power [tcl::mathop::+ 0 {*}[lmap {key value} [array get cause_power] { set value }]]
+set row [format "%-20s" total]
+foreach cause $causes {
+  append row [format " %10d" [dict get $cause_totals $cause]]
+}
+append row [format " %7d %9.1f %9s" [llength $buffers] $all_area [power_text $all_power]]
+if {$copies > 1} {
+  append row [format " %8d" [expr {$copies * [llength $buffers]}]]
+  puts $report $row
+  set row [format "%-20s" "total x$copies"]
+  foreach cause $causes {
+    append row [format " %10d" [expr {$copies * [dict get $cause_totals $cause]}]]
+  }
+  append row [format " %7d %9.1f %9s" [expr {$copies * [llength $buffers]}] [expr {$copies * $all_area}] \
+    [power_text [expr {$copies * $all_power}]]]
+}
+puts $report "$row\n"
+
+# causes by stage
+set stage_header [format "%-20s" stage]
+foreach cause $causes {
+  append stage_header [format " %10s" $cause_title($cause)]
+}
+append stage_header [format " %7s %9s %9s" total area_um2 power_mW]
+puts $report "Flow-added buffers and inverters by the stage that added them and by cause"
+puts $report $stage_header
+puts $report [string repeat - [string length $stage_header]]
+foreach stage $stages {
+  set values [lmap cause $causes { table_value stage_count $stage,$cause }]
+  if {![tcl::mathop::+ {*}$values]} {
+    continue
+  }
+  set row [format "%-20s" $stage]
+  foreach value $values {
+    append row [format " %10d" $value]
+  }
+  append row [format " %7d %9.1f %9s" [tcl::mathop::+ {*}$values] \
+    [tcl::mathop::+ 0.0 {*}[lmap cause $causes { table_value stage_area $stage,$cause 0.0 }]] \
+    [power_text [tcl::mathop::+ 0 {*}[lmap cause $causes { table_value stage_power $stage,$cause }]]]]
+  puts $report $row
+}
+puts $report ""
+
+puts $report "How each cause was found: stage, name, buffers, cause, and whether the stage script and log give it"
+foreach key [lsort -command {apply {{a b} {
+  global stages
+  set order [expr {[lsearch $stages [lindex $a 0]] - [lsearch $stages [lindex $b 0]]}]
+  expr {$order ? $order : [string compare [lrange $a 1 end] [lrange $b 1 end]]}
+}}} [array names rules]] {
+  lassign $key stage rule cause
+  lassign $rules($key) number basis note
+  puts $report [format "  %-14s %-16s %6d  %-10s %-8s %s" $stage $rule $number $cause_title($cause) $basis $note]
+}
+puts $report "slew/cap: repair_design of the stage; grt_repair: repair_design on the global route's wires; setup:"
+puts $report "repair_timing -setup, and at placement the timing-driven placement's rebuffering of nets with setup paths;"
+puts $report "hold: repair_timing -hold (the setup repair's own hold step included); clock: the tree and the cells that"
+puts $report "cts.tcl adds to it; port: buffer_ports. An inferred cause follows from the stage, the name and the net, and"
+puts $report "the stage log's counts agree with it.\n"
+
+# hold buffers of the scan chains
+set scan_hold [lmap buffer $buffers { if {[dict get $buffer group] eq "scan" && [dict get $buffer cause] eq "hold"} { set buffer } else continue }]
+set by_stage {}
+foreach stage $stages {
+  set number [llength [lmap buffer $scan_hold { if {[dict get $buffer stage] eq $stage} { set buffer } else continue }]]
+  if {$number} {
+    dict set by_stage $stage $number
+  }
+}
+set connections 0
+set buffered 0
+foreach key [array names stitch] {
+  incr connections [llength $stitch($key)]
+  incr buffered [tcl::mathop::+ 0 {*}$stitch($key)]
+}
+set scan_area [tcl::mathop::+ 0.0 {*}[lmap buffer $scan_hold { dict get $buffer area }]]
+set scan_power [tcl::mathop::+ 0 {*}[lmap buffer $scan_hold { table_value buffer_power [dict get $buffer name] }]]
+set scan_line [format "Hold buffers on the scan chains: %d (%s), %.1f um2" [llength $scan_hold] \
+  [join [lmap {stage number} $by_stage { format "%s %d" $stage $number }] ", "] $scan_area]
+if {$power_file ne ""} {
+  append scan_line ", [power_text $scan_power] mW"
+}
+puts $report $scan_line
+puts $report "$buffered of $connections scan connections between registers have a hold buffer"
+if {$copies > 1} {
+  set scan_line [format "x%d at the top: %d hold buffers on the tiles' scan chains, %.1f um2" $copies \
+    [expr {$copies * [llength $scan_hold]}] [expr {$copies * $scan_area}]]
+  if {$power_file ne ""} {
+    append scan_line ", [power_text [expr {$copies * $scan_power}]] mW"
+  }
+  puts $report $scan_line
+}
+puts $report ""
+
+# power by group
+if {$power_file eq ""} {
+  puts $report "Power: no per-instance table given (CENSUS_POWER)\n"
+} else {
+  puts $report "Power at TT by group, mW, from $power_file"
+  set power_header [format "%-22s %7s %10s %10s %10s %10s %7s" group cells internal switching leakage total share]
+  puts $report $power_header
+  puts $report [string repeat - [string length $power_header]]
+  set file_total [dict get $power_total total]
+  proc power_row {title cells parts {share 1}} {
+    global file_total
+    set row [format "%-22s %7d" $title $cells]
+    foreach amount $parts {
+      append row [format " %10.4f" [milliwatts $amount]]
+    }
+    if {$share} {
+      append row [format " %6.1f%%" [expr {$file_total ? 100.0 * [lindex $parts end] / $file_total : 0.0}]]
+    }
+    return $row
+  }
+  foreach group $power_groups {
+    if {![info exists power_cells($group)]} {
+      continue
+    }
+    puts $report [power_row $power_title($group) $power_cells($group) [lmap part $power_parts { table_value power_sum $group,$part }]]
+    if {$group eq "clock_gates"} {
+      set parts [lmap part $power_parts { expr {[table_value power_sum clock_buffers,$part] + [table_value power_sum clock_gates,$part]} }]
+      puts $report [power_row "  clock network" [expr {[table_value power_cells clock_buffers] + [table_value power_cells clock_gates]}] $parts]
+    }
+  }
+  set parts [lmap part $power_parts { dict get $power_total $part }]
+  puts $report [power_row "file total" [array size power_of] $parts]
+  if {$copies > 1} {
+    puts $report [power_row "file total x$copies" [expr {$copies * [array size power_of]}] \
+      [lmap amount $parts { expr {$copies * $amount} }] 0]
+  }
+  set terms [lmap group $power_groups {
+    if {![info exists power_cells($group)]} continue
+    format "%.4f" [milliwatts $power_sum($group,total)]
+  }]
+  puts $report "[join $terms " + "] = [format %.4f [milliwatts $file_total]] mW, the file's total"
+  puts $report "The groups add up to the file's total in every column, to the attowatt. Clock network: the clock"
+  puts $report "buffers and inverters and the clock gates, whose switching is the clock nets' (the registers' clock pins"
+  puts $report "stay with the registers). Flow buffers: the flow's other buffers and inverters; synthesis's own are logic."
+  if {[info exists power_cells(tiles)]} {
+    puts $report [format "The tiles' rows hold what the tile's Liberty states, %.4f mW in all. Sign-off's figure for the\
+      level adds" [milliwatts [table_value power_sum tiles,total]]]
+    puts $report "the macros' stated power and each tile at its own sign-off, which this table does not hold."
+  }
+  puts $report ""
+}
 
 puts $report "Routed length by layer, um, of the group's nets (all nets / nets of 30 um or more)"
 puts $report [format "%-20s %s" group [join [lmap layer $layers { format %15s $layer }] ""]]
@@ -1074,9 +1754,14 @@ foreach group $groups {
 }
 puts $report ""
 
-puts $report "Where the buffers sit (tiles: the channels between the tiles; gap: between a tile column and its bank"
-puts $report "column; center north and south: above and below the banks), and the distance from each repair buffer to"
-puts $report "the driver of its input (um)"
+if {$is_top} {
+  puts $report "Where the buffers sit (tiles: the channels between the tiles; gap: between a tile column and its bank"
+  puts $report "column; center north and south: above and below the banks), and the distance from each repair buffer to"
+  puts $report "the driver of its input (um)"
+} else {
+  puts $report "Where the buffers sit (by the distance from the pins on the east edge), and the distance from each repair"
+  puts $report "buffer to the driver of its input (um)"
+}
 foreach group $groups {
   if {![info exists places($group)]} {
     continue
@@ -1144,8 +1829,13 @@ foreach group $groups {
 }
 puts $report ""
 
-puts $report "Hold-buffered endpoints at the fast corner (ps): launch and capture clock at the registers (a tile's"
-puts $report "registers come [dict get $tile_latency fast] ps after its clock pin; a port launches at its input delay),"
+if {$is_top} {
+  puts $report "Hold-buffered endpoints at the fast corner (ps): launch and capture clock at the registers (a tile's"
+  puts $report "registers come [dict get $tile_latency fast] ps after its clock pin; a port launches at its input delay),"
+} else {
+  puts $report "Hold-buffered endpoints at the fast corner (ps): launch and capture clock at the registers (a port"
+  puts $report "launches at its input delay),"
+}
 puts $report "skew as capture less launch after the pessimism removal, the hold time, slack without the hold buffers"
 puts $report "on the path, and that slack had the skew been zero"
 puts $report [format "%-20s %5s %8s %8s %8s %8s %9s %9s %10s" group ends launch capture skew hold_t "buffers" unbuffered "zero_skew"]
@@ -1191,7 +1881,7 @@ foreach key [lsort [array names sharing]] {
 }
 puts $report ""
 
-puts $report "Scan connections between the top's registers by the clock of the two ends (connections, with a hold buffer)"
+puts $report "Scan connections between the [expr {$is_top ? "top's" : "tile's"}] registers by the clock of the two ends (connections, with a hold buffer)"
 foreach key [lsort [array names stitch]] {
   puts $report [format "  %-30s %5d %5d" $key [llength $stitch($key)] [tcl::mathop::+ {*}$stitch($key)]]
 }
@@ -1240,4 +1930,69 @@ foreach group $groups {
   }
 }
 close $report
-puts "census: wrote $out/census.rpt, buffers.csv, nets.csv, trees.csv, hold_paths.csv and group_paths.rpt"
+
+# Rows to diff against a later run: level, table, group (or stage), cause, count, area um2, power mW
+set rows {}
+proc tsv_row {table group cause number cell_area power} {
+  global rows census_level
+  if {$cell_area ne "-"} {
+    set cell_area [format %.4f $cell_area]
+  }
+  lappend rows [join [list $census_level $table $group $cause $number $cell_area $power] \t]
+}
+foreach group $groups {
+  foreach kind $kinds {
+    if {[info exists count($group,$kind)]} {
+      tsv_row group_kind $group $kind $count($group,$kind) - -
+    }
+  }
+}
+foreach scale [lsort -unique [list 1 $copies]] {
+  set table [expr {$scale == 1 ? "group_cause" : "group_cause_x$scale"}]
+  foreach group $groups {
+    foreach cause $causes {
+      if {[info exists cause_count($group,$cause)]} {
+        tsv_row $table $group $cause [expr {$scale * $cause_count($group,$cause)}] \
+          [expr {$scale * $cause_area($group,$cause)}] [power_text [expr {$scale * [table_value cause_power $group,$cause]}] 6]
+      }
+    }
+  }
+  tsv_row $table total all [expr {$scale * [llength $buffers]}] [expr {$scale * $all_area}] \
+    [power_text [expr {$scale * $all_power}] 6]
+}
+foreach stage $stages {
+  foreach cause $causes {
+    if {[info exists stage_count($stage,$cause)]} {
+      tsv_row stage_cause $stage $cause $stage_count($stage,$cause) $stage_area($stage,$cause) \
+        [power_text [table_value stage_power $stage,$cause] 6]
+    }
+  }
+}
+foreach key [lsort [array names rules]] {
+  lassign $key stage rule cause
+  tsv_row rule_cause $stage/$rule $cause [lindex $rules($key) 0] - -
+}
+foreach {stage number} $by_stage {
+  tsv_row scan_hold $stage hold $number - -
+}
+tsv_row scan_hold all hold [llength $scan_hold] $scan_area [power_text $scan_power 6]
+foreach key [lsort [dict keys $removed]] {
+  tsv_row removed [join $key /] - [dict get $removed $key] - -
+}
+if {$power_file ne ""} {
+  foreach group $power_groups {
+    if {[info exists power_cells($group)]} {
+      foreach part $power_parts {
+        tsv_row power $group $part $power_cells($group) $power_area($group) [power_text $power_sum($group,$part) 6]
+      }
+    }
+  }
+  foreach part $power_parts {
+    tsv_row power file $part [array size power_of] - [power_text [dict get $power_total $part] 6]
+  }
+}
+set table [open $out/census_$census_level.tsv w]
+puts $table [join {level table group cause count area_um2 power_mw} \t]
+puts $table [join $rows \n]
+close $table
+puts "census: wrote census_$census_level.rpt and census_$census_level.tsv in $out, and the detail tables in $details"
