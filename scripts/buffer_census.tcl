@@ -688,6 +688,9 @@ proc buffer_cause {name stage} {
   if {[string match *_clock_buffer $name]} {
     return {*_clock_buffer clock read "the top's bank clock buffers (cts.tcl)"}
   }
+  if {[regexp {^early_clock_[0-9]+_buffer$} $name]} {
+    return {early_clock_* clock read "the top's early taps of the coefficient port's input registers (cts.tcl)"}
+  }
   if {[regexp {^(top|tile)_clock_delay} $name]} {
     return {*_clock_delay* clock read "the top's delay cells that meet the tiles' insertion delay (cts.tcl)"}
   }
@@ -709,7 +712,7 @@ proc buffer_cause {name stage} {
     }
     return [list $prefix* slew_cap read "repair_design"]
   }
-  if {[regexp {^(rebuffer|split|clone)[0-9]+$} $name -> prefix]} {
+  if {[regexp {^(rebuffer|split|clone|remap)[0-9]+$} $name -> prefix]} {
     if {$stage eq "place"} {
       return [list $prefix* setup inferred "the timing-driven global placement's rebuffering, kept in the layout"]
     }
