@@ -293,9 +293,11 @@ for run in "${runs[@]}"; do
   done
   # The scan enable blocks the shuffle paths while shifting, so only the functional mode must have them.
   shuffle=$(awk -v mode="${run%_*}" '/^shuffle/ && !($7 == "none" && mode == "shift") {print $7}' "$log")
-  for value in $setup $hold $shuffle; do
-    if [ "$value" = none ] || awk -v v="$value" 'BEGIN {exit !(v < 0)}'; then
-      echo "FAIL flat timing $run: slack $value ps"
+  # Release 1.2 keeps 30 ps of setup and 5 ps of hold across the hierarchy, and every shuffle path positive.
+  for entry in "setup $setup 30" "hold $hold 5" $(for value in $shuffle; do echo "shuffle:$value:0"; done); do
+    read -r check value least <<< "${entry//:/ }"
+    if [ "$value" = none ] || awk -v v="$value" -v least="$least" 'BEGIN {exit !(v < least)}'; then
+      echo "FAIL flat timing $run: $check slack $value ps, under $least ps"
       failed=1
     fi
   done

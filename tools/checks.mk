@@ -1,4 +1,5 @@
-# The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum
+# The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum,
+# the edge into the tiles and the buffer targets
 
 CHECKS := build/checks
 CHECK_BUILD ?= $(or $(BUILD),build/flow)
@@ -16,6 +17,7 @@ CHECK_slvt-top = python3 scripts/slvt_share.py $(call latest_netlist,pie_top)
 CHECK_flat-timing = env FLAT_BUILD=$(CHECK_BUILD) scripts/flat_timing.sh
 CHECK_ir-drop = python3 scripts/ir_drop_sum.py
 CHECK_edge = env EDGE_BUILD=$(CHECK_BUILD) scripts/edge_check.sh
+CHECK_census = env CENSUS_LAYOUTS=$(CHECK_BUILD) scripts/census_check.sh
 
 # the same on the ECO 1 top
 ECO_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco1
@@ -28,7 +30,7 @@ CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --top pie_top_eco1
 CHECK_edge-eco1 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco1 scripts/edge_check.sh
 
 CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
-               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1
+               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 census
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 
