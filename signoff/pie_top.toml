@@ -105,3 +105,17 @@ reason = "Gray-coded FIFO pointers and the FIFOs' reset hold requests and echoes
 scheme = "qualified"
 from = ["u_packet.u_est_fifo.memory", "u_packet.u_status_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# Release 1.2 targets: slack kept above the margins of the recovery, and less power than release 1.1's
+# 112.903 mW with the tiles
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 112.9

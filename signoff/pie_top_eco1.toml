@@ -150,6 +150,20 @@ max = 500
 figure = "bench_config_commits"
 min = 38
 
+# Release 1.2 targets: slack kept above the margins of the recovery, and less power than release 1.1's
+# 112.916 mW with the tiles
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 112.91
+
 # Bugs of the new fields, planted in the patched copy of the RTL, which the bench must catch
 [[fault]]
 patch = "eco/faults/xh-stuck-low.patch"
