@@ -237,9 +237,10 @@ while {$error > $tile_lag_limit && $rounds < 3} {
     [tile_lag slow] [tile_lag fast]]
 }
 # The registers that capture the coefficient port's inputs hold against the registers' mean clock arrival, while
-# the tree clocks them about 20 ps after it. Each leaf's group of them gets a buffer of its own, tapped a few levels
-# above the leaf, which clocks them earlier, inside the port window, and spares most of the three or four hold
-# buffers that each of the 128 read-data inputs took.
+# the tree clocks them about 20 ps after it. Each leaf's group of them gets a buffer of its own, tapped from the net
+# above the leaf's parent buffer, which clocks them one stage earlier and spares hold buffers on the 128 read-data
+# inputs. A stage is about 45 ps at SS, and sign-off holds port registers to 44 ps of the mean at every corner, so
+# one stage is all the port window allows.
 set nets {}
 foreach port [$block getBTerms] {
   if {[$port getIoType] eq "INPUT" && [string match $early_inputs [$port getName]]} {

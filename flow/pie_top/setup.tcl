@@ -17,7 +17,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set bank_clock_lead 3
 set early_inputs coef_*
-set early_clock_lead 3
+set early_clock_lead 2
 set clock_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tile_lag_limit 5
 set clock_skew_limit 25
