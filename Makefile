@@ -314,21 +314,15 @@ $(ECO_VIEWS) &: $(ECO)/views.sum
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
-# constraints read back and a manifest. Release 1.1 is the top of ECO 1 with release 1.0's tile, and handoff-1.0
-# builds release 1.0's own set again.
+# constraints read back and a manifest. Release 1.2 is the top of ECO 1 on the recovered top, with the recovered
+# tile. Earlier releases are built from their own commits.
 HANDOFF := build/handoff
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.0's tile"
-
-.PHONY: handoff-1.0
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.2's recovered tile"
 
 handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO)/final.gds $(ECO_VIEWS)
-	$(HANDOFF_SET) HANDOFF_RELEASE=1.1 HANDOFF_TOP=$(ECO) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco1/report.json \
-	  HANDOFF_TOP_ORIGIN="the top of ECO 1, made by the ECO stage on release 1.0's routed top" \
+	$(HANDOFF_SET) HANDOFF_RELEASE=1.2 HANDOFF_TOP=$(ECO) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco1/report.json \
+	  HANDOFF_TOP_ORIGIN="the top of ECO 1, made by the ECO stage on release 1.2's recovered top" \
 	  scripts/handoff.sh $(BUILD) $(HANDOFF)
-
-handoff-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	$(HANDOFF_SET) HANDOFF_RELEASE=1.0 HANDOFF_TOP=$(TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top/report.json \
-	  HANDOFF_TOP_ORIGIN="release 1.0's top" scripts/handoff.sh $(BUILD) $(HANDOFF)-1.0
 
 # Sign-off of both levels and of the ECO 1 top, the tile first, since the tops take its verdict.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any fails the target after all have run.

@@ -75,8 +75,9 @@ proc loads_of {driver} {
   if {![llength $pin]} {
     stop "the annotation report names $driver, which is not in the design"
   }
+  # The timer gives NULL for a pin that no net joins, such as an adder's unused carry output.
   set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} {
+  if {![llength $net] || $net eq "NULL"} {
     return 0
   }
   expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}
