@@ -239,16 +239,17 @@ Sizes from the layout
 Item                            pie_tile                   pie_top
 ==============================  =========================  ===============================
 synthesized cells               15,465 (3,276 flip-flops)  11,416 besides tiles and banks
-placed cells, routed            17,922                     21,396
+placed cells, routed            17,115                     15,320 (15,379 with ECO 1)
 die                             67.39 x 67.50 um           204.66 x 306.99 um
 die area                        4,549 um2                  62,829 um2
 utilization                     59.8% at the start         74% with the tiles and banks
-scan chains                     4 of 819 flops             32 through the tiles, 4 core, 1 fabric
+scan chains                     4 of 800 to 832 flops      32 through the tiles, 4 core, 1 fabric
 ==============================  =========================  ===============================
 
 The first synthesis came well under the plan's 25,000 cells a tile, because the multipliers map to adders more
 densely than the estimate assumed, so the planned size is now about 15,500 cells a tile and 21,400 placed cells in
-the top, about 165,000 in all. P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
+the top, about 165,000 in all (release 1.2's recovered layouts place 17,115 a tile and 15,379 in the top, 152,299 in
+all). P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
 its synthesized area (counting each flip-flop as its scan twin) at 60%, and the top's from four tiles, three
 channels of 10.79 um and a central column of 65.4 um for two columns of banks and the logic between them.
 
@@ -286,3 +287,19 @@ release 1.0's routed top by a scripted ECO stage, with the tile unchanged (``run
 the outline, pins, grid and every release cell, adds 90 cells and removes 48, and signs off with setup +69.5 ps at
 SS and +173.9 ps at FF, hold +22.2 ps at SS and +4.3 ps at FF, 21,438 placed cells, 112.9 mW and an IR drop of
 1.315% (sum 1.678%).
+
+Release 1.2 keeps release 1.1's RTL and bench and recovers both layouts: the layout tool's own edge guard on nets
+into and over the tiles is off and the edge that those nets keep is stated instead (section Edges over the tiles),
+the scan chains run by clock-gate domain, and hold repair pads only the ends that miss its margin
+(``runs/14-recovery.rst``). ECO 1 was applied to the recovered top by its stage.
+
+=================================  =========================  ==============================
+Figure                             pie_tile                   pie_top (ECO 1)
+=================================  =========================  ==============================
+placed cells                       17,115                     15,379 (152,299 with the tiles)
+flow-added buffers and inverters   1,715                      3,890
+hold buffers                       369 (52 on scan paths)     307
+setup WNS at SS                    +33.5 ps                   +91.9 ps
+hold WNS at FF                     +6.5 ps                    +6.4 ps
+power at TT                        7.06 mW                    112.2 mW with the tiles (estimate)
+=================================  =========================  ==============================

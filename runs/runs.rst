@@ -189,3 +189,53 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,841, 45,003, 45,014
      - 12-release-1.1
+   * - census of release 1.1 (545a651)
+     - tile, top (ECO)
+     - census of the final layouts; power
+     - +32.3, +69.5
+     - 0
+     - +5.9, +4.3
+     - 0
+     - 0
+     - 2,841, 45,014
+     - 13-census
+   * - router's edge guard off, 100 ps on every top net (trial)
+     - top
+     - GDS (flow)
+     - +50.6
+     - 0
+     - +7.3
+     - 0
+     - not run
+     - 45,059
+     - 14-recovery
+   * - 200 ps on every top net (trial)
+     - top
+     - GDS (flow)
+     - +47.8
+     - 0
+     - +7.9; 1,938 hold buffers
+     - 0
+     - not run
+     - not recorded
+     - 14-recovery
+   * - early port registers three stages up (trial)
+     - top, top (ECO)
+     - sign-off --only, FAIL (clocks, port skew 74.2 ps)
+     - +60.5, +53.2
+     - 0
+     - +6.6, +7.2
+     - 0
+     - not run
+     - not recorded
+     - 14-recovery
+   * - recovered layouts, record run (a6a07c3)
+     - tile, top, top (ECO)
+     - sign-off PASS (tile); --only and --record (tops)
+     - +33.5, +93.5, +91.9
+     - 0
+     - +6.5, +6.4, +6.4
+     - 0
+     - 0 (tile)
+     - 2,765, 44,475, 44,487
+     - 14-recovery
