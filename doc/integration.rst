@@ -7,14 +7,13 @@ asynchronous clocks, ``clk`` at 1.125 GHz (888.89 ps) and ``fab_clk`` at 500 MHz
 those of the interface specification. These notes give what the chip needs to place, route, clock, power and time
 the block.
 
-These notes are for release 1.1. Its top is the layout of ECO 1, which the ECO stage made on release 1.0's routed
-top so that the commit status word carries the tone's configuration (the interface specification, section Status
-words), and its tile is release 1.0's. The ECO added 90 cells and removed 48 in free sites of the top's core and
-moved none, so the outline, pins, pin order, grid and tile are release 1.0's. Unless a section names another
-source, the figures of those were read from the final DEF, netlist, parasitics and reports that the flow builds at
-commit 88f7239, and the figures of the top's registers, clock tree, timing and power from the ECO's layout, which
-the flow builds unchanged from commit 7d492c1 on. The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
-TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+These notes are for release 1.2. Its top is the layout of ECO 1, which puts the tone's configuration into the commit
+status word (the interface specification, section Status words), made by the ECO stage on release 1.2's recovered
+top, and its tile is release 1.2's recovered tile. The recovery kept the floorplan, so the outline, pins, pin order
+and grid are those of release 1.0 and 1.1. Unless a section names another source, the figures of those were read
+from the final DEF and abstract that the flow builds at commit 88f7239, and the figures of the registers, clock
+tree, scan chains, timing and power from the layouts that the flow builds at commit a6a07c3. The corners are those
+of the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
 ------------------
@@ -112,37 +111,32 @@ clock pins is given below for balancing at the chip level.
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,518)    308.6 ps  286.7 ps  340.1 ps
-``clk``      SS      tile registers (26,208)  302.5 ps  296.3 ps  312.1 ps
-``clk``      SS      bank clock pins (8)      238.2 ps  221.6 ps  261.2 ps
-``clk``      FF      top registers            184.7 ps  172.9 ps  208.0 ps
-``clk``      FF      tile registers           187.3 ps  178.9 ps  198.3 ps
-``clk``      FF      bank clock pins          143.3 ps  131.8 ps  157.2 ps
-``fab_clk``  SS      top registers (595)      110.3 ps  108.4 ps  112.4 ps
-``fab_clk``  FF      top registers            66.1 ps   64.4 ps   68.8 ps
+``clk``      SS      top registers (2,518)    306.5 ps  265.5 ps  342.4 ps
+``clk``      SS      tile clock pins (8)      152.5 ps  148.2 ps  157.8 ps
+``clk``      SS      bank clock pins (8)      213.0 ps  206.6 ps  221.0 ps
+``clk``      FF      top registers            188.2 ps  165.6 ps  221.7 ps
+``clk``      FF      tile clock pins          98.7 ps   93.9 ps   104.0 ps
+``clk``      FF      bank clock pins          133.8 ps  129.7 ps  140.5 ps
+``fab_clk``  SS      top registers (595)      110.5 ps  108.8 ps  112.4 ps
+``fab_clk``  FF      top registers            66.1 ps   64.4 ps   68.3 ps
 ===========  ======  =======================  ========  ========  ========
 
-The top registers' rows were timed on the ECO's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner
-a session, with the constraints' 5% derate and the edge at the pin given below. Each figure lies midway between a
-register's early and late arrival, as the constraints count it. The tile and bank rows were timed the same way on
-release 1.0's layout at 88f7239, and the script reads the tiles' clock pins and the banks' within 0.2 ps of that on
-the ECO's. A tile register's figure is the arrival at its tile's clock pin plus the tile's own delay to that
-register, timed on the tile's final netlist and SPEF at the slew measured at that pin. The banks are clocked ahead
-of the registers around them on purpose, to give their 50 ps hold time room.
-
-ECO 1 moved the top registers' mean by +1.1 ps at SS and +0.7 ps at FF (the script reads 307.5 and 184.0 ps on
-release 1.0's top). Its fifteen flops sit behind three clock gates and are the latest sinks, 16.8 ps after release
-1.0's latest at SS, which is why the maximum rose.
+Every row was timed on the ECO top's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner a session,
+with the constraints' 5% derate and the edge at the pin given below. Each figure lies midway between a register's
+early and late arrival, as the constraints count it. The tile's own registers come the tile's insertion delay after
+its clock pin, 153.3 ps at SS and 92.8 ps at FF (the tile's final netlist and SPEF at the edge that its tree is built
+for), so on average 305.8 ps at SS and 191.5 ps at FF. The banks are clocked ahead of the registers around them on
+purpose, to give their 50 ps hold time room, and the 133 registers behind the coefficient port's inputs one tree
+stage ahead of the rest, which spares their hold buffers. The earliest top registers are those.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. The chip should therefore balance the neighbours' registers against 308.6 ps (SS) and 184.7 ps (FF) on
-``clk``, and against 110.3 ps (SS) and 66.1 ps (FF) on ``fab_clk``. The Liberty views carry the spread of all sinks
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on both clock pins, with the derates applied. At SS and
-the edge below, the ECO's views give about 218.7 to 348.5 ps on ``clk`` (release 1.0's 218.6 to 330.5 ps) and
-104.8 to 115.6 ps on ``fab_clk``, read from the tables at the edge below.
+mean arrival. The chip should therefore balance the neighbours' registers against 306.5 ps (SS) and 188.2 ps (FF) on
+``clk``, and against 110.5 ps (SS) and 66.1 ps (FF) on ``fab_clk``. The Liberty views carry the spread of all sinks
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on both clock pins, with the derates applied.
 
 The constraints drive every input, the clocks included, from ``BUFx2_ASAP7_75t_R``. Into the pins' own load this
-gives the following edges (late transition, from the same sessions), with which the block was timed:
+gives the following edges (late transition, timed on release 1.1's layout, whose clock pins drive the same root
+buffers), with which the block was timed:
 
 ===========  =======  =======
 Pin          SS       FF
@@ -192,14 +186,14 @@ port, with an edge at the ``clk`` pin at 0 ps:
 =================================================  ========================  ==========
 Event                                              SS                        FF
 =================================================  ========================  ==========
-the edge reaches the top's registers (mean)        308.6 ps                  184.7 ps
-``coef_rd_data`` for the next edge at the pin by   308.6 + 578 = 886.6 ps
-``coef_rd_data`` held at the pin until at least                              184.7 ps
-``coef_wr_data`` at the pin by                     308.6 + 310.9 = 619.5 ps
-the next edge reaches the top's registers          1,197.5 ps                1,073.6 ps
+the edge reaches the top's registers (mean)        306.5 ps                  188.2 ps
+``coef_rd_data`` for the next edge at the pin by   306.5 + 578 = 884.5 ps
+``coef_rd_data`` held at the pin until at least                              188.2 ps
+``coef_wr_data`` at the pin by                     306.5 + 310.9 = 617.4 ps
+the next edge reaches the top's registers          1,195.4 ps                1,077.1 ps
 =================================================  ========================  ==========
 
-A neighbour balanced to 308.6 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 306.5 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
@@ -250,13 +244,13 @@ layout at 88f7239 and of the ECO's final netlist.
 =====================  ===========  ==================  ==============================================
 Chains (ports)         Clock        Flops               Contents
 =====================  ===========  ==================  ==============================================
-0 to 31 (``4t + c``)   ``clk``      819 each            chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      625, 626, 641, 626  the top's core-clock flops
+0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  chain c of tile t, with no flop of the top
+32, 33, 34, 35         ``clk``      548, 662, 760, 548  the top's core-clock flops
 36                     ``fab_clk``  595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==============================================
 
-ECO 1's fifteen flops are in chain 34, which was 626 flops long in release 1.0. The block holds 29,321 scan flops
-in 37 chains, the longest of 819. ``scan_en`` is 1 while the chains shift and 0
+Each level's chains hold whole clock-gate domains where their sizes allow. ECO 1's fifteen flops are in chains 33
+(ten) and 34 (five). The block holds 29,321 scan flops in 37 chains, the longest of 832. ``scan_en`` is 1 while the chains shift and 0
 otherwise, and it also enables the clock gates. The shift mode (``pie_top_shift.sdc``) runs both clocks at 10 ns and
 gives the tester 40% of the period on the scan ports. No chain crosses between the clocks, so the tester may shift
 both at that rate in any phase. Because ``scan_en`` is untimed in both modes, the chip should change it only while
@@ -282,17 +276,18 @@ M9. The chip's own grid adds its drop to the block's.
 ============================  ================  ================  =======
 Static IR drop (of 0.70 V)    VDD               VSS               Limit
 ============================  ================  ================  =======
-top level                     1.221% (8.54 mV)  1.315% (9.20 mV)  2%
-inside a tile                 0.364% (2.55 mV)  0.333% (2.33 mV)  1%
-whole block, worst sum        1.68%                               3%
+top level                     1.227% (8.59 mV)  1.316% (9.21 mV)  2%
+inside a tile                 0.436% (3.05 mV)  0.348% (2.44 mV)  1%
+whole block, worst sum        1.75%                               3%
 ============================  ================  ================  =======
 
-The block draws 112.9 mW at TT on the sign-off workload in the functional mode, of which 106.2 mW is counted in the
-tiles and banks. A tile draws 7.09 mW in its own run. The top's figures come from the sign-off run of the ECO's
-top at commit 988741b (``runs/signoff.csv``, ``pie_top_eco1``, and its report), and the tile's from the sign-off
-run of commit 88f7239. ECO 1 left the power and the drop as they were in release 1.0 to the last digit shown. The
-IR drop is not recorded in ``runs/signoff.csv``, so its figures are taken from the sign-off reports (their ir
-check). The worst sum adds the worse rail of the top to that of a tile.
+The block draws 112.2 mW at TT on the sign-off workload in the functional mode, of which 56.5 mW is counted in the
+tiles and 49.6 mW in the banks. A tile draws 7.06 mW in its own run. The figures come from the release run of
+commit a6a07c3 (``runs/15-release-1.2.rst``; ``runs/signoff.csv``, ``pie_top_eco1`` and ``pie_tile``), and the
+rails' drops from that run's voltage files of the ir check, since the IR drop is not recorded in
+``runs/signoff.csv``. The recovery took 0.7 mW off the block's power (``runs/14-recovery.rst``) and raised the
+tile's drop, whose VDD rail is now its worse one, from 0.364% to 0.436%. The top's rails read as before, since the
+banks draw most of the top's current. The worst sum adds the worse rail of the top to that of a tile.
 
 Banks
 -----
@@ -306,9 +301,9 @@ cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layou
 Hand-off files
 --------------
 
-``make handoff`` writes the set of release 1.1 to ``build/handoff``, one folder a level. It holds the top of ECO 1,
-which the ECO stage made on release 1.0's routed top, and release 1.0's tile unchanged. ``make handoff-1.0``
-builds release 1.0's set again in ``build/handoff-1.0``. The files keep the level's name in both sets.
+``make handoff`` writes the set of release 1.2 to ``build/handoff``, one folder a level. It holds the top of ECO 1,
+which the ECO stage made on release 1.2's recovered top, and the recovered tile. The sets of earlier releases are
+built at their own commits.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -371,6 +366,6 @@ Known limits and open items
   control draw, and seven of the tile's (1, 6, 18, 93, 95, 96 and 98). None of them can change the ports. The run
   records "Top mutants: three survivors answered by the bench" and "Clean sign-off and the worst paths" (section
   Mutant survivors) give the reasons.
-- About 4,500 repeaters that the router's repair after global routing adds on long nets into and over the tiles
-  stay in the layout. They are needed for no slew, capacitance or setup limit, and the run record "Closure: pin
-  order, tile balance, ECO stage and the top's buffers" (section Buffers at the top) explains why they were kept.
+- The edge of the nets into and over the tiles is held to 200 ps by the tile's views and checked by the project's
+  edge check, against crosstalk from the tiles' wires that no timing run models. The bound rests on a random sum of
+  the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis.

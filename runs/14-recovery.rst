@@ -96,8 +96,11 @@ gap at endpoints under 15 ps (flow)     -3.24           -1.30
 ======================================  ==============  ==============
 
 The ends near the margin lose at most 1.1 ps at sign-off, so the repairs on routed wires now keep 7 ps, and the tree
-stage keeps 5 ps. On the recovered tile the gap at endpoints under 10 ps was -1.09 ps again (worst +6.65 flow, +6.48
-sign-off).
+stage keeps 5 ps. On the recovered layouts the gap at endpoints under 10 ps was -1.09 ps on the tile (worst +6.65
+flow, +6.48 sign-off) but -2.91 ps on the ECO top, at ``tile_rst_n[0]``'s scan input (worst +7.92 flow, +6.43
+sign-off). Sign-off holds +5 ps at both levels only because no routed endpoint of the top sits exactly at the 7 ps
+margin: an endpoint repaired to 7.0 ps with that gap would read +4.1 ps. The margin is therefore still short of
+what the measured gaps call for, which the README lists as open.
 
 The ECO on the recovered top
 ----------------------------

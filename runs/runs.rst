@@ -239,3 +239,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0 (tile)
      - 2,765, 44,475, 44,487
      - 14-recovery
+   * - release run of a6a07c3 (release bars, record compared), release 1.2
+     - tile, top, top (ECO)
+     - sign-off, PASS; hand-off
+     - +33.5, +93.5, +91.9
+     - 0
+     - +6.5, +6.4, +6.4 (flat +6.4, +6.4)
+     - 0
+     - 0
+     - 2,765, 44,475, 44,487
+     - 15-release-1.2

@@ -14,6 +14,74 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst) and the
 [doc/design_review.rst](doc/design_review.rst). The runs that decided something are
 recorded in [runs/](runs/runs.rst).
 
+## Release 1.2
+
+**Release 1.2 is commit `a6a07c3`. It takes out the cells of both levels' layouts that served no stated requirement,
+with the RTL and the bench of release 1.1 unchanged, and carries ECO 1 onto the recovered top.** The layout tool's
+own edge guard on nets into and over the tiles is off; the edge those nets must keep (200 ps, the plan, section Edges
+over the tiles) is stated in the tile's constraints and carried by its views to the top's repairs. Both levels stitch
+their scan chains by clock-gate domain, the registers behind the coefficient port's inputs are clocked one tree
+stage earlier, hold repair pads only the ends that miss its margin, and the repairs on routed wires keep 7 ps of
+hold, from the gap between the flow's and sign-off's extraction measured on release 1.1's layouts. ECO 1 was applied
+to the recovered top by its scripted stage and `eco/` patches, with three changes to the stage that the recovery
+required (`runs/14-recovery.rst`). A run from a fresh clone with an empty `build/` gave SIGNOFF PASS for `pie_tile`
+(27 passed), `pie_top` (29) and `pie_top_eco1` (31) under the release bars, with every recorded figure compared, and
+the project's checks passed (17 passed, 0 failed); `make handoff` then built the release 1.2 set
+(`runs/15-release-1.2.rst`). The lock check had no locked copy beside that clone and was not applicable there;
+`signoff lock` passes in the working tree. The figures below come from that run of commit `a6a07c3`, and the counts
+from the census of its layouts (`runs/13-census.rst` for release 1.1's); the commits after `a6a07c3` add records
+and documents only.
+
+| Figure | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|
+| Verdicts, tile / top / ECO top | SIGNOFF PASS | SIGNOFF PASS, all three | SIGNOFF PASS |
+| Top flow-added buffers and inverters (ECO top) | 9,939 (9,926 before the ECO) | 3,890 | at most 6,000 |
+| Top hold buffers (ECO top) | 983 | 307 | at most 600 |
+| Tile hold buffers on scan paths | 815 | 52 | at most 407, and fewer in all |
+| Tile hold buffers in all | 1,192 | 369 | fewer |
+| Tile power at TT | 7.0861 mW | 7.0603 mW (-0.026 mW, -0.4%) | lower, drop stated |
+| Top power at TT with tiles (estimate, ECO top) | 112.916 mW | 112.224 mW (-0.692 mW, -0.6%) | lower, drop stated |
+| Setup WNS at SS, tile / top / ECO top / flat | +32.3 / +83.6 / +69.5 / +32.3 ps | +33.5 / +93.5 / +91.9 / +33.5 ps | at least +30 ps |
+| Hold WNS at FF, tile / top / ECO top / flat | +5.9 / +8.4 / +4.3 / +4.3 ps | +6.5 / +6.4 / +6.4 / +6.4 ps | at least +5 ps |
+| Placed cells, tile / ECO top / all | 17,922 / 21,438 / 164,814 | 17,115 / 15,379 / 152,299 | |
+| ECO 1: cells added, removed, moved; nets routed again | 90, 48, 0; 294 | 107, 48, 0; 346 | at most 136, 48, 0; 500 |
+| Worst edge into or over a tile (SS / TT / FF) | 74.7 / 60.7 / 55.9 ps (no limit) | 176.5 / 139.2 / 132.4 ps | at most 200 ps |
+| IR drop, top (sum with the tile) | 1.315% (1.678%) | 1.316% (1.751%) | 2% (3%) |
+| SLVT share, tile / top | 4.4% / 13.0% | 10.0% / 1.1% | 28% |
+| Outlines, channels, global-route overflow | as release 1.0 | unchanged; overflow 0 in the global route's final report, one gcell edge one track over after the incremental route, as in release 1.1 | 0 |
+| Scan chains | 37 at the top, 4 a tile | the same count, at most 832 flops, every chain shifted | 1,000 flops |
+| Hand-off SDC read back (flow parasitics), func setup / hold | tile +26.2 / +6.0, top +60.3 / +5.1 ps | tile +27.4 / +5.5, top +93.2 / +7.9 ps | |
+
+The power falls little because the banks (49.6 mW, untouched) and the tiles' registers, logic and clock network
+take almost all of the top's figure, and most of the buffers taken out switched only with their scan paths. The tile's leakage rose from 0.034
+to 0.044 mW with its SLVT share, while its switching and internal power fell. The top's power is an estimate, since
+the banks have a typical view only.
+
+Open items:
+
+- Hold margin: on release 1.2's ECO top, sign-off read hold up to 2.91 ps below the flow at an endpoint under 10 ps
+  (`tile_rst_n[0]`'s scan input), more than the 2 ps that the 7 ps margin of the repairs on routed wires allows
+  for. Sign-off reads +6.4 ps there, since no routed endpoint sits at the margin, but the margin does not guarantee
+  +5 ps in general (`runs/14-recovery.rst`, section The hold margin).
+- The 200 ps edge into and over the tiles rests on a random sum of the couplings to the tiles' M6 wires and on the
+  extraction rules (the plan, section Edges over the tiles); no timing run here models crosstalk.
+- The tile's SLVT share rose from 4.4% to 10.0% and its leakage from 0.034 to 0.044 mW. Its clock tree and cell
+  sizes were not recovered, and its power fell by 0.4% only.
+- The top's power is an estimate from the banks' typical view, as before.
+- ECO 1's repair branch did real work on the recovered top (routed hold -18.6 ps at the new flops, 13 endpoints,
+  17 hold buffers). No mutant of the sign-off's draw lies in the ECO's new fields; seven planted bugs of them fail
+  the bench instead. The ECO's configuration registers have no reset, which no output shows.
+- Carried from release 1.0: six mutant survivors of the top's draws (19, 25, 91, 99, 100, 108) and seven of the
+  tile's (1, 6, 18, 93, 95, 96, 98) can't change the ports (`runs/04-top-mutants.rst`, `runs/09-clean-signoff.rst`);
+  the P = 1 build is simulated at the top by the core integration bench only; the IR drop is fed at the top's M9
+  pins as ideal sources, since no bump map of the chip was available.
+- No limit misstated the requirements, and `signoff/pending` is empty.
+
+How each release is rebuilt: `make signoff` at this commit builds release 1.2's tile and top from a clean checkout,
+applies ECO 1 to the top, signs off `pie_tile`, `pie_top` (the recovered top) and `pie_top_eco1` (release 1.2's top)
+and runs the project's checks; `make handoff` builds the release 1.2 set. Release 1.1 is rebuilt by checking out
+`545a651` and running `make signoff` and `make handoff` there, and release 1.0 likewise at `a5c1cbd`.
+
 ## Release 1.1
 
 **Release 1.1 is commit `545a651`. It is release 1.0 with ECO 1: the commit status word carries the configuration that
@@ -47,11 +115,9 @@ a bank's request gate has more load; hold at FF fell on a release scan path whos
 that the new clock gates load. The run record is `runs/11-eco1.rst`, with the trials of the clock-gate hookup, in
 the first of which the ECO stage's repair found hold at -83.8 ps and added 153 hold buffers.
 
-How each release is rebuilt: `make signoff` builds release 1.0's databases from a clean checkout, applies ECO 1,
-and signs off `pie_tile`, `pie_top` (release 1.0's top) and `pie_top_eco1` (release 1.1's top), then runs the
-project's checks on both tops; `make handoff` builds the release 1.1 set and `make handoff-1.0` the release 1.0 set.
-Checking out commit `a5c1cbd` and running `make signoff` and `make handoff` there rebuilds release 1.0 as it was
-released.
+At commit `545a651`, `make signoff` builds release 1.0's databases from a clean checkout, applies ECO 1, and signs
+off `pie_tile`, `pie_top` (release 1.0's top) and `pie_top_eco1` (release 1.1's top), then runs the project's checks
+on both tops; `make handoff` there builds the release 1.1 set and `make handoff-1.0` the release 1.0 set.
 
 ## Release 1.0
 
@@ -93,23 +159,6 @@ Signed off in release 1.0: both levels, every check of the sign-off command (til
 the rest not applicable, with the command's reasons) and the project's scan shift, four-state control, SLVT share,
 flat timing and IR sum checks. `signoff/pending` is empty.
 
-Open items:
-
-- Six mutant survivors of the top's draws (19, 25, 91, 99, 100, 108) and seven of the tile's (1, 6, 18, 93, 95, 96,
-  98) can't change the ports; the reasons are in `runs/04-top-mutants.rst` and `runs/09-clean-signoff.rst`. Both
-  levels' mutant checks pass their bars.
-- The P = 1 build is simulated at the top by the core integration bench, not by the sign-off bench, which runs at the
-  built size P = 2.
-- The IR drop is fed at the top's M9 pins as ideal sources; no bump map of the chip was available.
-- About 4,500 repeaters that the router's repair adds after global routing on nets into and over the tiles stay, with
-  a planned distribution of the broadcast nets and scan stitching by clock gate left untried
-  (`runs/08-closure.rst`).
-- ECO 1: hold at FF fell from +8.4 to +4.3 ps at the top, above zero but under the ECO stage's 5 ps margin, which
-  it judges on the flow's parasitics (+5.1 ps). The repair branch did real work on the first clock-gate hookup
-  (hold -83.8 ps, 153 buffers), not on the final one, which needs none. No mutant of the sign-off's draw lies in the
-  new fields; seven planted bugs of them fail the bench instead. The ECO's configuration registers have no reset,
-  which no output shows.
-
 The release contains the RTL and testbench, the bit-exact model and vectors, constraints per level and mode, the
 flow from synthesis to GDS with its ECO stage, the sign-off configurations and records, the project's checks, the
 plan, interface and integration notes, and `make handoff`, which builds per level the GDS, LEF, Liberty at three
@@ -125,13 +174,15 @@ It runs the model's tests, the unit benches (tile, stream side, core at P = 2 an
 function checks (lock, design, bench, coverage, mutants) at both levels and on the ECO 1 top, the flow of both levels
 through placement (the top on the routed tile), the floorplan and scan check, the equivalence of the placed tile
 with its RTL, the early sign-off of both levels, and ECO 1's stage on the routed top with the scan shift through its
-chains. It ends on one line `N passed, N failed` and takes about 18 minutes (a clean clone, sharing the machine with a release run).
+chains. It ends on one line `N passed, N failed` and takes about 22 minutes (a clean clone of `a6a07c3`, 16 passed,
+sharing the machine with the release run).
 
-`make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 (about three minutes at eight threads)
-and runs the sign-off command on the tile, the release 1.0 top and the ECO 1 top (about 100 minutes in
-all with `THREADS=8`, in the release 1.1 run), then the project's own checks on both tops (`make signoff-scripts`). `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. `make handoff` then builds the release 1.1 hand-off set in `build/handoff/`, and
-`make handoff-1.0` the release 1.0 set (see `doc/integration.rst`).
+`make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 (about five minutes at eight threads)
+and runs the sign-off command on the tile, the recovered top and the ECO 1 top, then the project's own checks
+(`make signoff-scripts`): scan shift, known control outputs, SLVT share, flat timing, IR drop sum and the edge into
+the tiles on both tops, and the buffer census against release 1.2's targets. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make handoff` then builds the release 1.2 hand-off set in `build/handoff/` (see
+`doc/integration.rst`).
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD and KLayout with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3 and the synthesis, layout, simulation and
@@ -145,7 +196,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst). Only SIGNOFF PA
 | `model/` | bit-exact reference model and its tests |
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts per level |
-| `scripts/` | floorplan check, scan trace, flat timing, SLVT share, IR sum, CI, hand-off set, buffer census, worst paths |
+| `scripts/` | floorplan check, scan trace, flat timing, edge check, SLVT share, IR sum, CI, hand-off set, buffer census and its targets, hold gap, worst paths |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/`, `runs/` | plan, interface, review, run records |
