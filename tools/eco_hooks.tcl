@@ -9,7 +9,7 @@ proc stage_checks {stage} {
     eco1_scan - eco1_target {
       check_run
     }
-    eco1 {
+    eco1 - eco2 {
       check_run -allow STA-1556 {placement power_grid routed route_violations antennas timed setup hold limits}
     }
     default {
