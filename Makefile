@@ -13,7 +13,7 @@ include tools/eco.mk
 TILE_RTL := rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_element.sv rtl/pie_tile.sv
 TOP_RTL := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BANK_LIB := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
-FLOW_COMMON := flow/run.tcl flow/common.tcl flow/scan.tcl tools/hooks.tcl
+FLOW_COMMON := flow/run.tcl flow/common.tcl flow/scan.tcl flow/spares.tcl tools/hooks.tcl
 
 # GDS by KLayout: the routed DEF with the layouts of the cells and blocks merged in
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
@@ -260,9 +260,29 @@ $(ECO)/synth.sum: $(ECO_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/
 $(ECO)/synth/pie_top.v: $(ECO)/synth.sum
 	$(call synthesize,pie_top,$(@D),$(ECO_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
 
+# ECO 2's sources: ECO 1's patches, then ECO 2's, on a copy of the sources of its own
+ECO2_SRC := build/eco2/src
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2-rtl.patch eco/eco2-bench.patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(TOP_RTL))
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_SRC).sum: $(ECO2_PATCHES) $(ECO_SOURCES) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO2_SRC)/applied: $(ECO2_SRC).sum
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO2_RTL): $(ECO2_SRC)/applied ;
+
 # The release's scan chains and register masters, then the reference netlist with them
 ECO_SETTINGS := FLOW_RELEASE=$(TOP)
-ECO_FLOW := $(FLOW_COMMON) flow/eco_scan.tcl flow/pie_top/setup.tcl tools/eco.mk tools/eco_hooks.tcl
+ECO_FLOW := $(FLOW_COMMON) flow/eco_scan.tcl flow/eco_changes.tcl flow/pie_top/setup.tcl tools/eco.mk tools/eco_hooks.tcl
 
 $(ECO)/eco1_scan.sum: $(TOP)/final.odb $(ECO_FLOW) flow/pie_top/eco1_scan.tcl FORCE
 	$(call sums,$(filter-out FORCE,$^))
@@ -302,6 +322,39 @@ eco1-picture: $(ECO)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) ECO_LAYOUTS=$(BUILD) \
 	  openroad -exit -no_splash -no_init scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1 \
 	  || { tail -5 $(ECO)/picture.log; exit 1; }
+
+# ECO 2 on the ECO 1 top, in the metal layers only: spare cells connected and the changed nets routed again. Its
+# reference netlist is the RTL with both ECOs, synthesized as the release's was.
+ECO2 := $(BUILD)/pie_top_eco2
+
+.PHONY: synth-eco2 eco2 gds-eco2
+synth-eco2: $(ECO2)/synth/pie_top.v
+eco2: $(ECO2)/final.odb
+gds-eco2: $(ECO2)/final.gds
+
+$(ECO2)/synth.sum: $(ECO2_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
+
+$(ECO2)/synth/pie_top.v: $(ECO2)/synth.sum
+	$(call synthesize,pie_top,$(@D),$(ECO2_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
+
+$(ECO2)/eco2.sum: $(ECO)/final.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/eco2.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO2)/eco.odb: $(ECO2)/eco2.sum
+	$(call eco_layout,$(ECO2),eco2,,constraints/pie_top_func.sdc,FLOW_RELEASE=$(ECO))
+
+$(ECO2)/final.sum: $(ECO2)/eco.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/final.tcl FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO2)/final.odb $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/final.spef &: $(ECO2)/final.sum
+	$(call eco_layout,$(ECO2),final,,constraints/pie_top_func.sdc)
+
+$(ECO2)/gds.sum: $(ECO2)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO2)/final.gds: $(ECO2)/gds.sum
+	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO2))
 
 ECO_VIEWS := $(ECO)/pie_top.lef $(ECO)/pie_top_slow.lib $(ECO)/pie_top_fast.lib $(ECO)/pie_top_typical.lib
 

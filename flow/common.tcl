@@ -123,6 +123,24 @@ proc apply_target_netlist {netlist} {
   fail "no netlist update for $netlist without the layout tool's hooks"
 }
 
+# Ends a session of incremental global routing with the congestion table in the log. The router keeps the
+# gcell edges over capacity as markers of the category "Global route", and a report file may still hold those of
+# an earlier route, so the category is cleared first and any marker of this route stops the stage.
+proc end_incremental_route {report} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -end_incremental -verbose -congestion_report_file $report
+  set category [$block findMarkerCategory "Global route"]
+  set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  if {$markers} {
+    fail "the incremental global route leaves $markers gcell edges over capacity, see $report"
+  }
+  puts "grt: the incremental global route leaves no gcell edge over capacity"
+}
+
 # A stage fails on what it must not hand on.
 proc fail {message} {
   puts "FLOW ERROR: $message"
@@ -210,6 +228,9 @@ proc check_stage {stage} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+  if {$stage ne "floorplan"} {
+    check_spares
+  }
 }
 
 # ECO on a routed database: what the routed parasitics still show under the level's margins is repaired, and the
@@ -252,7 +273,7 @@ proc eco_stage {} {
       incr changed
     }
   }
-  global_route -end_incremental
+  end_incremental_route $build/eco.congestion.rpt
   detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter 64 -verbose 0
   filler_placement $filler_cells
   global_connect

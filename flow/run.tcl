@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 source $flow_dir/$level/setup.tcl
 
 # The tool's own hooks, where the Makefile names them

@@ -271,7 +271,7 @@ proc stitch_chain {chain flops} {
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![is_spare $inst]} {
       lappend flops $inst
     }
   }

@@ -3,6 +3,7 @@
 load_stage floorplan
 
 global_placement -timing_driven -density 0.65
+place_spares $spare_pitch clk
 
 # Four chains by clock-gate domain, each starting at the east edge
 set chain 0

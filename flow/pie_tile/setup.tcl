@@ -5,6 +5,9 @@ set utilization 0.60
 set core_margin 1.08
 set tap_distance 25
 
+# A 4 x 4 grid of spare groups, so that every register is within 12 um of one
+set spare_pitch 16.5
+
 # clock tree and repair
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -13,9 +16,10 @@ set clock_slew_limit 45
 set setup_margin 10
 set hold_margin 5
 
-# Sign-off's extraction read hold on release 1.1's final layouts up to 0.8 ps (top) and 1.1 ps (tile) below the
-# flow's at the endpoints under 10 ps, so the repairs on routed wires keep 7 ps for sign-off's 5.
-set routed_hold_margin 7
+# Sign-off's extraction read hold up to 3.24 ps below the flow's at endpoints within 15 ps of slack, over the
+# final layouts of releases 1.1 and 1.2 (tile and ECO top). The repairs on routed wires keep 9 ps, so that an
+# endpoint at the margin keeps sign-off's 5 ps with that gap.
+set routed_hold_margin 9
 
 # routing
 set route_adjustment 0.25

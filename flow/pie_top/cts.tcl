@@ -236,6 +236,17 @@ while {$error > $tile_lag_limit && $rounds < 3} {
   puts [format "cts: %s before the %s, tile registers %.1f ps (slow) and %.1f ps (fast) after" $cell $side \
     [tile_lag slow] [tile_lag fast]]
 }
+# The east tiles' clock pins sit in gcells at the blocks' edge with two free M4 tracks, where the tree's
+# double-spacing rule does not fit: global routing overflowed there. The short net from the last buffer to each
+# tile's pin goes without the rule.
+foreach inst $tiles {
+  set net [[$inst findITerm clk] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "cts: [$net getName] into [$inst getName] keeps the default rule"
+  }
+}
+
 # The registers that capture the coefficient port's inputs hold against the registers' mean clock arrival, while
 # the tree clocks them about 20 ps after it. Each leaf's group of them gets a buffer of its own, tapped from the net
 # above the leaf's parent buffer, which clocks them one stage earlier and spares hold buffers on the 128 read-data

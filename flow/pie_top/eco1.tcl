@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 set release $::env(FLOW_RELEASE)
+file copy -force $release/spares.txt $build/spares.txt
 read_block_libraries
 read_db $release/final.odb
 read_constraints
@@ -13,34 +14,7 @@ set_global_routing_layer_adjustment $signal_layers($level) $route_adjustment
 
 set block [ord::get_db_block]
 
-# Each cell's master and place, and each net's wire, to report what the ECO changed
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^DECAP} [[$inst getMaster] getName]]} {
-      continue
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-proc wire_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set state [$net getName] none
-    } else {
-      set box [$wire getBBox]
-      dict set state [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $state
-}
+source $flow_dir/eco_changes.tcl
 
 set cells_before [cell_state]
 set wires_before [wire_state]
@@ -114,15 +88,22 @@ foreach inst $new_gates {
   set feed [[$leaf_buffer findITerm A] getNet]
   $clock disconnect
   $clock connect $feed
+
+  # Both nets are routed again through the center column, where the tree's double-spacing rule left global
+  # routing over capacity on the first ECO trials, so they go without it.
   foreach net [list $leaf $feed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "eco1: [$net getName] keeps the default rule"
+    }
   }
   puts "eco1: clock gate [$inst getName] moves from [$leaf getName] to [$feed getName]"
 }
-global_route -end_incremental
+end_incremental_route $build/eco1.congestion.rpt
 
 # Fillers go back ahead of the router, as in the release's routing stage, and the new cells join the grid.
 filler_placement $filler_cells
@@ -161,50 +142,7 @@ foreach inst [$block getInsts] {
 }
 
 # What changed against the release: cells added, removed, moved and resized, and nets routed again
-set cells_after [cell_state]
-set wires_after [wire_state]
-set added {}
-set removed {}
-set moved {}
-set resized {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added "$name [lindex $state 0]"
-    continue
-  }
-  lassign [dict get $cells_before $name] master location orient
-  if {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
-    lappend moved $name
-  }
-  if {$master ne [lindex $state 0]} {
-    lappend resized "$name $master [lindex $state 0]"
-  }
-}
-dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    lappend removed "$name [lindex $state 0]"
-  }
-}
-set rerouted {}
-dict for {name state} $wires_after {
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $state} {
-    lappend rerouted $name
-  }
-}
-set report [open $build/eco1.changes.rpt w]
-puts $report "cells_added [llength $added]"
-puts $report "cells_removed [llength $removed]"
-puts $report "cells_moved [llength $moved]"
-puts $report "cells_resized [llength $resized]"
-puts $report "nets_rerouted [llength $rerouted]"
-foreach {title items} [list added $added removed $removed moved $moved resized $resized rerouted $rerouted] {
-  foreach item $items {
-    puts $report "$title $item"
-  }
-}
-close $report
-puts "eco1: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved,\
-  [llength $resized] resized, [llength $rerouted] nets routed again"
+lassign [report_changes $cells_before $wires_before $build/eco1.changes.rpt eco1] added removed moved resized rerouted
 if {[llength $moved]} {
   fail "[llength $moved] release cells moved"
 }

@@ -113,6 +113,13 @@ foreach name [lsort -dictionary $added] {
   }
 }
 
+# The release's spare cells join the target netlist as they were tied, so that the netlist change keeps them.
+set clock [port_net $block clk]
+foreach {name master} $release_spares {
+  tie_spare [odb::dbInst_create $block [$db findMaster $master] $name] $clock
+}
+puts "eco1: [expr {[llength $release_spares] / 2}] spare cells kept"
+
 # chains in the new order
 dict for {chain flops} $chains {
   stitch_chain $chain [lmap name $flops {$block findInst $name}]

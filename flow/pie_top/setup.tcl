@@ -8,6 +8,9 @@ set bank_gap 4.32
 set bank_spacing 2.16
 set aspect 1.5
 set tap_distance 25
+
+# Spare groups on a grid over the center column and the channels
+set spare_pitch 35.0
 set core_chains {32 33 34 35}
 set fabric_chain 36
 
@@ -25,12 +28,16 @@ set clock_slew_limit 45
 set setup_margin 10
 set hold_margin 5
 
-# Sign-off's extraction read hold on release 1.1's final layouts up to 0.8 ps (top) and 1.1 ps (tile) below the
-# flow's at the endpoints under 10 ps, so the repairs on routed wires keep 7 ps for sign-off's 5.
-set routed_hold_margin 7
+# Sign-off's extraction read hold up to 3.24 ps below the flow's at endpoints within 15 ps of slack, over the
+# final layouts of releases 1.1 and 1.2 (tile and ECO top). The repairs on routed wires keep 9 ps, so that an
+# endpoint at the margin keeps sign-off's 5 ps with that gap.
+set routed_hold_margin 9
 
 # routing
 set route_adjustment 0.25
+
+# ECO 2 routes its nets on M2 to M5, so that the layers from V5 up stay as taped out.
+set eco2_layers M2-M5
 
 # Result words pair tile 2p with tile 2p + 1, so each pair shares a height across the center column: even
 # tiles on the west, odd tiles mirrored on the east, tile 0 at the north.
@@ -149,7 +156,7 @@ proc flops_of_clock {clock} {
   set flops {}
   foreach name $names {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [regexp {^SDFH} [[$inst getMaster] getName]] && ![is_spare $inst]} {
       lappend flops $inst
     }
   }
