@@ -1,8 +1,10 @@
 # The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum,
-# the edge into the tiles and the buffer targets
+# the edge into the tiles and the buffer targets. CHECKS moves their outputs and CHECK_SIGNOFF the sign-off runs
+# that they read.
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_BUILD ?= $(or $(BUILD),build/flow)
+CHECK_SIGNOFF ?= $(patsubst %/,%,$(dir $(CHECK_BUILD)))/signoff
 CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 
 # the netlist of a level's latest layout stage
@@ -10,27 +12,52 @@ latest_netlist = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final.v) $(CHECK_BUI
 
 CHECK_scan-tile = tools/scan_shift.sh $(call latest_netlist,pie_tile) $(CHECKS)/scan_tile
 CHECK_scan-top = tools/scan_shift.sh $(call latest_netlist,pie_top) $(CHECKS)/scan_top
-CHECK_control-rtl = tools/control_known.sh rtl
-CHECK_control-netlist = tools/control_known.sh netlist $(CHECK_BUILD)/pie_top/synth/pie_top.v
+CHECK_control-rtl = env CONTROL_OUT=$(CHECKS)/control_rtl tools/control_known.sh rtl
+CHECK_control-netlist = env CONTROL_OUT=$(CHECKS)/control_netlist tools/control_known.sh netlist \
+  $(CHECK_BUILD)/pie_top/synth/pie_top.v
 CHECK_slvt-tile = python3 scripts/slvt_share.py $(call latest_netlist,pie_tile)
 CHECK_slvt-top = python3 scripts/slvt_share.py $(call latest_netlist,pie_top)
-CHECK_flat-timing = env FLAT_BUILD=$(CHECK_BUILD) scripts/flat_timing.sh
-CHECK_ir-drop = python3 scripts/ir_drop_sum.py
-CHECK_edge = env EDGE_BUILD=$(CHECK_BUILD) scripts/edge_check.sh
-CHECK_census = env CENSUS_LAYOUTS=$(CHECK_BUILD) scripts/census_check.sh
+CHECK_flat-timing = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile \
+  FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top FLAT_OUT=$(CHECKS)/flat scripts/flat_timing.sh
+CHECK_ir-drop = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF)
+CHECK_edge = env EDGE_BUILD=$(CHECK_BUILD) EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top EDGE_OUT=$(CHECKS)/edge \
+  scripts/edge_check.sh
+CHECK_census = env CENSUS_LAYOUTS=$(CHECK_BUILD) CENSUS_OUT=$(CHECKS)/census scripts/census_check.sh
 
 # the same on the ECO 1 top
 ECO_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco1
 CHECK_scan-top-eco1 = tools/scan_shift.sh $(ECO_TOP_BUILD)/final.v $(CHECKS)/scan_top_eco1
-CHECK_control-rtl-eco1 = tools/control_known.sh rtl build/eco/src/rtl eco1
-CHECK_control-netlist-eco1 = tools/control_known.sh netlist $(ECO_TOP_BUILD)/synth/pie_top.v eco1
+CHECK_control-rtl-eco1 = env CONTROL_OUT=$(CHECKS)/control_rtl_eco1 tools/control_known.sh rtl \
+  build/eco/src/rtl eco1
+CHECK_control-netlist-eco1 = env CONTROL_OUT=$(CHECKS)/control_netlist_eco1 tools/control_known.sh netlist \
+  $(ECO_TOP_BUILD)/synth/pie_top.v eco1
 CHECK_slvt-top-eco1 = python3 scripts/slvt_share.py $(ECO_TOP_BUILD)/final.v
-CHECK_flat-timing-eco1 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco1 scripts/flat_timing.sh
-CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --top pie_top_eco1
-CHECK_edge-eco1 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco1 scripts/edge_check.sh
+CHECK_flat-timing-eco1 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco1 \
+  FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco1 \
+  FLAT_OUT=$(CHECKS)/flat_pie_top_eco1 scripts/flat_timing.sh
+CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) --top pie_top_eco1
+CHECK_edge-eco1 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco1 EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco1 \
+  EDGE_OUT=$(CHECKS)/edge_pie_top_eco1 scripts/edge_check.sh
+
+# the same on the ECO 2 top, whose RTL holds both ECOs
+ECO2_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco2
+CHECK_scan-top-eco2 = tools/scan_shift.sh $(ECO2_TOP_BUILD)/final.v $(CHECKS)/scan_top_eco2
+CHECK_control-rtl-eco2 = env CONTROL_OUT=$(CHECKS)/control_rtl_eco2 tools/control_known.sh rtl \
+  build/eco2/src/rtl eco2
+CHECK_control-netlist-eco2 = env CONTROL_OUT=$(CHECKS)/control_netlist_eco2 tools/control_known.sh netlist \
+  $(ECO2_TOP_BUILD)/synth/pie_top.v eco2
+CHECK_slvt-top-eco2 = python3 scripts/slvt_share.py $(ECO2_TOP_BUILD)/final.v
+CHECK_flat-timing-eco2 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco2 \
+  FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco2 \
+  FLAT_OUT=$(CHECKS)/flat_pie_top_eco2 scripts/flat_timing.sh
+CHECK_ir-drop-eco2 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) --top pie_top_eco2
+CHECK_edge-eco2 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco2 EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco2 \
+  EDGE_OUT=$(CHECKS)/edge_pie_top_eco2 scripts/edge_check.sh
 
 CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
-               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 census
+               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 \
+               scan-top-eco2 control-rtl-eco2 control-netlist-eco2 slvt-top-eco2 flat-timing-eco2 ir-drop-eco2 edge-eco2 \
+               census
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 
@@ -39,7 +66,7 @@ $(addprefix check-,$(CHECK_NAMES)):
 
 # The flat timing of the placed netlists without parasitics, which never passes
 flat-timing-dry:
-	@FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_BUILD=$(CHECK_BUILD) scripts/flat_timing.sh --dry
+	@FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_BUILD=$(CHECK_BUILD) FLAT_OUT=$(CHECKS)/flat scripts/flat_timing.sh --dry
 
 # Runs every check, whatever fails, and ends on one summary line.
 signoff-scripts:

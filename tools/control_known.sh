@@ -1,9 +1,10 @@
 #!/bin/bash
 # Four-state run of pie_top in poppy after both resets: fails when a control output is X or Z at a clock edge.
-# tools/control_known.sh rtl [RTL_FOLDER [NAME]] | netlist [NETLIST [NAME]]; NAME keeps the run's folder apart
+# tools/control_known.sh rtl [RTL_FOLDER [NAME]] | netlist [NETLIST [NAME]]; NAME (an ECO such as eco1 or eco2) keeps
+# the run's folder apart, and CONTROL_OUT moves it.
 set -u
 view=$1
-folder=build/checks/control_$view${3:+_$3}
+folder=${CONTROL_OUT:-build/checks/control_$view${3:+_$3}}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$folder"
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Shifts a pattern through every scan chain of a stitched netlist in poppy, with scan_en held at 1.
+# Shifts a pattern through every scan chain of a stitched netlist in poppy, with scan_en held at 1. Every scan flop of
+# the netlist but the spares must be on a chain, and no spare flop.
 # tools/scan_shift.sh NETLIST FOLDER
 set -u
 netlist=$1
@@ -11,8 +12,10 @@ mkdir -p "$folder"
 python3 scripts/scan_chains.py "$netlist" "$folder" > "$folder/trace.log" 2>&1
 status=$?
 cat "$folder/trace.log"
-if [ $status -ne 0 ] || ! grep -q '^scan trace:' "$folder/trace.log"; then
-  echo "FAIL $name: the chains could not be traced"
+flops=$(sed -n 's/^scan flops: //p' "$folder/trace.log")
+if [ $status -ne 0 ] || ! grep -q '^scan trace:' "$folder/trace.log" || [ -z "$flops" ]; then
+  reason=$(sed -n 's/^FAIL scan trace: //p' "$folder/trace.log" | head -1)
+  echo "FAIL $name: ${reason:-the chains could not be traced}"
   exit 1
 fi
 
@@ -46,4 +49,4 @@ if [ "$compared" != "$total" ] || [ "$mismatches" != 0 ]; then
   echo "FAIL $name: $mismatches mismatches in $compared of $total bits over $chains chains"
   exit 1
 fi
-echo "PASS $name: $chains chains, $compared bits shifted through unchanged"
+echo "PASS $name: $chains chains, $compared bits shifted through unchanged; scan flops: $flops"
