@@ -125,7 +125,9 @@ Code   Name                Meaning, and bits 11:0
 0x4    header              a header was rejected; 0
 0x5    discarded           beats were discarded while hunting; count, saturating at 4095
 0x6    configuration bad   a configuration packet was rejected; 0
-0x7    configuration good  a configuration packet was accepted; 0
+0x7    configuration good  a configuration packet was accepted; its ``iterations`` (bits
+                           3:0), ``warm_start`` (bit 4) and ``store_xh`` (bit 5), which
+                           release 1.3 (ECO 2) brings, and 0 in earlier releases
 =====  ==================  ==============================================================
 
 The code is in bits 31:28. A commit word also carries the tone's configuration, which is the one in force when the

@@ -1,0 +1,14 @@
+deliberate test bug: bit 0 of the iteration count stuck high in the configuration-good word
+Planted in the patched RTL copy for the bench's fault check; never apply to rtl/.
+
+--- a/build/eco2/src/rtl/pie_packet.sv
++++ b/build/eco2/src/rtl/pie_packet.sv
+@@ -195,7 +195,7 @@
+     end else if (matrix_out_of_range) begin
+       parser_status_data = {STS_RANGE, 16'h0, header_tone};
+     end else if (config_good) begin
+-      parser_status_data = {STS_CONFIG_OK, 22'h0, beat[5], beat[4], beat[3:0]};
++      parser_status_data = {STS_CONFIG_OK, 22'h0, beat[5], beat[4], beat[3:1], 1'b1};
+     end else begin
+       parser_status_data = {STS_CONFIG_BAD, 28'h0};
+     end
