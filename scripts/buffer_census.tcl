@@ -1,10 +1,11 @@
 # Census of the buffers and inverters that the layout flow added to a level, by net group, repair and cause, with
-# sign-off's power by group
+# the spare cells apart and sign-off's power by group
 #
 # openroad -exit -no_splash -no_init scripts/buffer_census.tcl, from the repository, with FLOW_HOME set.
 # CENSUS_LEVEL (pie_top, pie_tile or an ECO of the top such as pie_top_eco1; default pie_top) names the layout folder
 # in CENSUS_LAYOUTS (default build/flow), which holds the stage DEFs and SPEF. An ECO folder without the early stages
-# takes the origin of the release's cells from CENSUS_RELEASE (default CENSUS_LAYOUTS/pie_top). CENSUS_POWER names
+# takes the origin of the release's cells from CENSUS_RELEASE (default: the folder whose final.odb the ECO's stamp
+# records, in CENSUS_LAYOUTS), and a release that is itself an ECO from its own stamp's release. CENSUS_POWER names
 # sign-off's per-instance power table of the same layout. CENSUS_OUT (default build/census) gets census_LEVEL.rpt and
 # census_LEVEL.tsv, and the detail tables, in CENSUS_OUT for pie_top and in CENSUS_OUT/LEVEL for the others. The
 # layout tool's databases are read as DEF, which every stage writes beside its database.
@@ -87,6 +88,12 @@ proc is_buffer_master {name} {
   regexp {^(BUF|INV|HB|CKINV)} $name
 }
 
+# Spare cells are a class of their own: never a flow buffer, a hold buffer or synthesis's logic.
+source [need $repository/flow/spares.tcl]
+proc is_spare_name {name} {
+  regexp $::spare_pattern $name
+}
+
 # Stage DEFs of a layout folder, in the flow's order
 set flow_stages {floorplan place cts grt route eco final}
 proc stage_defs {folder} {
@@ -97,6 +104,10 @@ proc stage_defs {folder} {
   set found {}
   foreach def [glob -nocomplain -directory $folder *.def] {
     set stage [file rootname [file tail $def]]
+    # an ECO's own intermediate layout, such as eco2_routed
+    if {[regexp {^eco[0-9]+_} $stage]} {
+      continue
+    }
     if {$stage ni $flow_stages} {
       stop "$def is not a stage of the flow"
     }
@@ -124,7 +135,7 @@ proc read_stage {label def} {
     if {![info exists origin($name)]} {
       set origin($name) $label
     }
-    if {[is_buffer_master $master]} {
+    if {[is_buffer_master $master] && ![is_spare_name $name]} {
       set stage_buffers($label,$name) 1
       incr found
     }
@@ -134,43 +145,52 @@ proc read_stage {label def} {
   return $names
 }
 
-set level_stages [stage_defs $level_build]
-if {"final" ni $level_stages} {
-  stop "$level_build has no final.def"
-}
-set release ""
-if {"floorplan" in $level_stages || $eco_name eq ""} {
-  need_stages $level_build $level_stages
-  foreach stage $level_stages {
-    read_stage $stage $level_build/$stage.def
+# A layout folder's stages in the flow's order, into the origin table. An ECO folder holds only its own stages: the
+# release that its stamp records is read first, and only the cells that the ECO added take one of its stages.
+set releases {}
+proc read_layout {folder eco release} {
+  global origin layouts releases
+  set found [stage_defs $folder]
+  if {"final" ni $found} {
+    stop "$folder has no final.def"
   }
-  set stages $level_stages
-} else {
+  if {"floorplan" in $found || $eco eq ""} {
+    need_stages $folder $found
+    foreach stage $found {
+      set names [read_stage $stage $folder/$stage.def]
+    }
+    return [list $found $names]
+  }
+
   # The ECO started from the release's final database, whose hash the ECO's stamp records.
-  set release [file normalize [setting CENSUS_RELEASE $layouts/pie_top]]
-  set stamp [need $level_build/$eco_name.sum]
+  set stamp [need $folder/$eco.sum]
   set source [open $stamp]
-  set recorded ""
+  set records {}
   foreach line [split [read $source] \n] {
-    if {[regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> hash path] && [file tail $path] eq "final.odb" &&
-        [file tail [file dirname $path]] eq [file tail $release]} {
-      set recorded $hash
+    if {[regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> hash path] && [file tail $path] eq "final.odb"} {
+      lappend records [file tail [file dirname $path]] $hash
     }
   }
   close $source
-  if {$recorded eq ""} {
+  if {$release eq ""} {
+    if {[llength $records] != 2} {
+      stop "$stamp records [expr {[llength $records] / 2}] final databases, not one"
+    }
+    set release $layouts/[lindex $records 0]
+  }
+  set release [file normalize $release]
+  if {![dict exists $records [file tail $release]]} {
     stop "$stamp records no final.odb of [file tail $release]"
   }
-  if {[lindex [exec sha256sum [need $release/final.odb]] 0] ne $recorded} {
-    stop "$release/final.odb is not the database that $census_level started from, by $stamp"
+  if {[lindex [exec sha256sum [need $release/final.odb]] 0] ne [dict get $records [file tail $release]]} {
+    stop "$release/final.odb is not the database that [file tail $folder] started from, by $stamp"
   }
-  set release_stages [stage_defs $release]
-  need_stages $release $release_stages
-  foreach stage $release_stages {
-    set release_names [read_stage $stage $release/$stage.def]
-  }
+  set release_eco ""
+  regexp {_(eco[0-9]+)$} [file tail $release] -> release_eco
+  lassign [read_layout $release $release_eco ""] stages release_names
+  lappend releases $release
 
-  # Release cells keep the release's stage; only the cells that the ECO added take one of its stages.
+  # Release cells keep the release's stage.
   array set in_release {}
   foreach name $release_names {
     set in_release($name) 1
@@ -180,12 +200,14 @@ if {"floorplan" in $level_stages || $eco_name eq ""} {
       unset origin($name)
     }
   }
-  set stages $release_stages
-  foreach stage $level_stages {
-    read_stage $eco_name:$stage $level_build/$stage.def
-    lappend stages $eco_name:$stage
+  foreach stage $found {
+    set names [read_stage $eco:$stage $folder/$stage.def]
+    lappend stages $eco:$stage
   }
+  return [list $stages $names]
 }
+
+set stages [lindex [read_layout $level_build $eco_name [setting CENSUS_RELEASE ""]] 0]
 
 # Buffers that a stage removed: present in the stage before it and in none after
 set removed {}
@@ -383,6 +405,9 @@ proc cell_class {master} {
 if {$is_top} {
   proc register_class {name} {
     set name [string map {\\ ""} $name]
+    if {[is_spare_name $name]} {
+      return spare
+    }
     if {[regexp {^u_bank[0-9]+\.(data_q|address_q|write_q|valid_q)} $name]} {
       return bankreq
     }
@@ -442,6 +467,7 @@ if {$is_top} {
   proc register_class {name} {
     set name [string map {\\ ""} $name]
     switch -regexp -- $name {
+      {^spare_g[0-9]+_} { return spare }
       {^rst_n_q} { return reset }
       {^bc_data_q} { return bc_in }
       {^col_data_q} { return col_in }
@@ -837,10 +863,10 @@ array set buffer_group {}
 array set buffer_cause_of {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[cell_class $master] ne "buffer"} {
+  set name [$inst getName]
+  if {[cell_class $master] ne "buffer" || [is_spare_name $name]} {
     continue
   }
-  set name [$inst getName]
   if {![info exists origin($name)]} {
     stop "$name is in the final layout but in no stage's DEF"
   }
@@ -884,6 +910,62 @@ foreach inst [$block getInsts] {
     sources $sources sinks $sinks cause $cause rule $rule basis $basis note $note]
 }
 puts "census: [llength $buffers] buffers and inverters added by the flow, $synthesis_buffers from synthesis"
+
+# Spare cells by kind. A spare is in use once a pin, the flop's clock aside, leaves its group's tie net.
+array set spare_master {}
+foreach {kind master} $spare_kinds {
+  set spare_master($kind) $master
+}
+set spares {}
+array set spare_groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_spare_name $name]} {
+    continue
+  }
+  if {![regexp {^(spare_g([0-9]+)_)(\w+)$} $name -> prefix group kind] || ![info exists spare_master($kind)]} {
+    stop "$name is named as a spare, and of no spare kind"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne $spare_master($kind)} {
+    stop "the spare $name is a $master, not the $kind spare's $spare_master($kind)"
+  }
+  set used 0
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}]
+    if {[$term isOutputSignal] && $net ne "" && $net ne "${prefix}tie_lo"} {
+      set used 1
+    }
+    if {[$term isInputSignal] && $net ne "${prefix}tie_lo" && !($kind eq "flop" && [pin_name $term] eq "CLK")} {
+      set used 1
+    }
+  }
+  set spare_groups($group) 1
+  set master_object [$inst getMaster]
+  lappend spares [dict create name $name kind $kind master $master used $used \
+    area [expr {[$master_object getWidth] * [$master_object getHeight] / $units / $units}]]
+}
+
+# The placement's record gives the count.
+set spare_record $level_build/spares.txt
+if {[file exists $spare_record]} {
+  set source [open [need $spare_record]]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^cells ([0-9]+)$} $text -> placed_spares]} {
+    stop "$spare_record gives no spare count"
+  }
+  if {[llength $spares] != $placed_spares} {
+    stop "[llength $spares] spare cells in the layout, not the $placed_spares of $spare_record"
+  }
+} elseif {[llength $spares]} {
+  stop "[llength $spares] spare cells in the layout, and no placement record $spare_record"
+}
+set used_spares [lmap spare $spares { if {[dict get $spare used]} { dict get $spare name } else continue }]
+puts "census: [llength $spares] spare cells in [array size spare_groups] groups, [llength $used_spares] in use"
 foreach buffer $buffers {
   if {[dict get $buffer kind] ni $kinds} {
     lappend kinds [dict get $buffer kind]
@@ -958,7 +1040,7 @@ proc tree_below {net} {
       continue
     }
     set inst [$term getInst]
-    if {[cell_class [$inst getMaster]] eq "buffer"} {
+    if {[cell_class [$inst getMaster]] eq "buffer" && ![is_spare_name [$inst getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         set below [tree_below [$output getNet]]
@@ -1086,7 +1168,7 @@ proc endpoint_pins {net} {
       continue
     }
     set inst [$term getInst]
-    if {[cell_class [$inst getMaster]] eq "buffer"} {
+    if {[cell_class [$inst getMaster]] eq "buffer" && ![is_spare_name [$inst getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend pins {*}[endpoint_pins [$output getNet]]
@@ -1388,10 +1470,11 @@ foreach {name table} {groups cause_count stages stage_count} {
 
 # Power by group. Each row's switching is that of the nets its cell drives, so the clock buffers and gates carry
 # the clock nets.
-set power_groups {clock_buffers clock_gates registers logic buffers hold banks tiles physical}
+set power_groups {clock_buffers clock_gates registers logic buffers hold spares banks tiles physical}
 array set power_title {
   clock_buffers "clock buffers" clock_gates "clock gates" registers "registers" logic "combinational logic"
-  buffers "flow buffers" hold "hold buffers" banks "macros: banks" tiles "macros: tiles" physical "fillers and taps"
+  buffers "flow buffers" hold "hold buffers" spares "spare cells" banks "macros: banks" tiles "macros: tiles"
+  physical "fillers and taps"
 }
 proc output_net {inst} {
   foreach term [$inst getITerms] {
@@ -1406,6 +1489,9 @@ proc power_group {inst} {
   global buffer_group buffer_cause_of bank_master tile_master
   set master [$inst getMaster]
   set name [$inst getName]
+  if {[is_spare_name $name]} {
+    return spares
+  }
   if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     return physical
   }
@@ -1499,8 +1585,9 @@ proc power_text {attowatts {digits 4}} {
 # report
 set report [open $out/census_$census_level.rpt w]
 puts $report "Buffer census of $census_level from $level_build (final.def, final.spef; stage DEFs for the origin)"
-if {$release ne ""} {
-  puts $report "Cells of the release take their stage from $release; the ECO's own cells, from $level_build"
+if {[llength $releases]} {
+  puts $report "Cells of the release take their stage from [join $releases ", then "]; the ECO's own cells, from\
+    $level_build"
 }
 puts $report "Layouts written [clock format [file mtime $level_build/final.def] -format {%Y-%m-%d %H:%M} -gmt 1] UTC\n"
 set placed 0
@@ -1509,13 +1596,50 @@ foreach inst [$block getInsts] {
     incr placed
   }
 }
-puts $report [format "Flow-added buffers and inverters: %d of %d placed cells; from synthesis: %d" [llength $buffers] \
-  $placed $synthesis_buffers]
+puts $report [format "Flow-added buffers and inverters: %d of %d placed cells; from synthesis: %d; spare cells, in\
+  neither: %d" [llength $buffers] $placed $synthesis_buffers [llength $spares]]
 puts $report "Removed by a later stage (stage prefix count):"
 foreach key [lsort [dict keys $removed]] {
   puts $report "  $key [dict get $removed $key]"
 }
 puts $report ""
+
+# spare cells by kind
+array set spare_count {}
+array set spare_area {}
+array set spare_power {}
+foreach spare $spares {
+  set key [dict get $spare kind],[expr {[dict get $spare used] ? "used" : "free"}]
+  incr spare_count($key)
+  set spare_area($key) [expr {[table_value spare_area $key 0.0] + [dict get $spare area]}]
+  if {$power_file ne ""} {
+    set spare_power($key) [expr {[table_value spare_power $key] + [lindex $power_of([dict get $spare name]) end]}]
+  }
+}
+puts $report [format "Spare cells: %d in %d groups, %d in use%s" [llength $spares] [array size spare_groups] \
+  [llength $used_spares] [expr {[llength $used_spares] ? " ([join [lsort $used_spares] {, }])" : ""}]]
+set spare_header [format "%-8s %-20s %6s %6s %9s %9s" kind master cells used area_um2 power_mW]
+puts $report $spare_header
+puts $report [string repeat - [string length $spare_header]]
+foreach {kind master} $spare_kinds {
+  set cells [expr {[table_value spare_count $kind,free] + [table_value spare_count $kind,used]}]
+  if {!$cells} {
+    continue
+  }
+  puts $report [format "%-8s %-20s %6d %6d %9.1f %9s" $kind $master $cells [table_value spare_count $kind,used] \
+    [expr {[table_value spare_area $kind,free 0.0] + [table_value spare_area $kind,used 0.0]}] \
+    [power_text [expr {[table_value spare_power $kind,free] + [table_value spare_power $kind,used]}]]]
+}
+set spare_all_area [tcl::mathop::+ 0.0 {*}[lmap {key value} [array get spare_area] { set value }]]
+set spare_all_power [tcl::mathop::+ 0 {*}[lmap {key value} [array get spare_power] { set value }]]
+puts $report [format "%-8s %-20s %6d %6d %9.1f %9s" total "" [llength $spares] [llength $used_spares] $spare_all_area \
+  [power_text $spare_all_power]]
+if {$copies > 1} {
+  puts $report [format "x%d at the top: %d spare cells, %.1f um2" $copies [expr {$copies * [llength $spares]}] \
+    [expr {$copies * $spare_all_area}]]
+}
+puts $report "Spares are counted in none of the tables of flow-added or hold buffers below. A spare is in use once a pin"
+puts $report "other than the flop's clock leaves its group's tie net.\n"
 
 set header [format "%-20s" group]
 foreach kind $kinds {
@@ -1557,8 +1681,10 @@ if {$is_top} {
   puts $report "the tree. Nets: those the group's buffers drive and the nets into the first buffer of each chain; wire:"
   puts $report "their routed length in final.def."
 }
-if {$eco_name ne ""} {
-  puts $report "$eco_name: the cells that the ECO added."
+foreach kind $kinds {
+  if {[regexp {^eco([0-9]+)$} $kind -> number]} {
+    puts $report "$kind: the cells that ECO $number added."
+  }
 }
 puts $report ""
 
@@ -1733,6 +1859,7 @@ if {$power_file eq ""} {
   puts $report "The groups add up to the file's total in every column, to the attowatt. Clock network: the clock"
   puts $report "buffers and inverters and the clock gates, whose switching is the clock nets' (the registers' clock pins"
   puts $report "stay with the registers). Flow buffers: the flow's other buffers and inverters; synthesis's own are logic."
+  puts $report "Spare cells: every spare, in use or not, the flop included."
   if {[info exists power_cells(tiles)]} {
     puts $report [format "The tiles' rows hold what the tile's Liberty states, %.4f mW in all. Sign-off's figure for the\
       level adds" [milliwatts [table_value power_sum tiles,total]]]
@@ -1982,6 +2109,11 @@ tsv_row scan_hold all hold [llength $scan_hold] $scan_area [power_text $scan_pow
 foreach key [lsort [dict keys $removed]] {
   tsv_row removed [join $key /] - [dict get $removed $key] - -
 }
+foreach key [lsort [array names spare_count]] {
+  lassign [split $key ,] kind state
+  tsv_row spares $kind $state $spare_count($key) $spare_area($key) [power_text [table_value spare_power $key] 6]
+}
+tsv_row spares all all [llength $spares] $spare_all_area [power_text $spare_all_power 6]
 if {$power_file ne ""} {
   foreach group $power_groups {
     if {[info exists power_cells($group)]} {

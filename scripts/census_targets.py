@@ -1,20 +1,25 @@
 #!/usr/bin/env python3
-"""Release 1.2's buffer targets against the census of each level's final layout.
+"""Release 1.2's buffer targets against the census of each level's final layout, spare cells left out.
 
-python3 scripts/census_targets.py CENSUS_FOLDER, where the folder holds census_pie_tile.tsv, census_pie_top.tsv and
-census_pie_top_eco1.tsv, as scripts/buffer_census.tcl writes them.
+python3 scripts/census_targets.py CENSUS_FOLDER, where the folder holds census_LEVEL.tsv of pie_tile, pie_top,
+pie_top_eco1 and pie_top_eco2 and the levels' buffer tables, as scripts/buffer_census.tcl writes them.
 """
 import csv
+import re
 import sys
 
 # Release 1.1's census (runs, census of release 1.1): 815 hold buffers on the tile's scan paths of 1,192 in all.
 TILE_SCAN_HOLD_1_1 = 815
 TILE_HOLD_1_1 = 1192
 
+SPARE = re.compile(r"^spare_g[0-9]+_")
+
 TARGETS = [
     ("pie_top_eco1", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
+    ("pie_top_eco2", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
     ("pie_top", "hold buffers", ("group_cause_total", "hold"), 600),
     ("pie_top_eco1", "hold buffers", ("group_cause_total", "hold"), 600),
+    ("pie_top_eco2", "hold buffers", ("group_cause_total", "hold"), 600),
     ("pie_tile", "hold buffers on scan paths", ("scan_hold", "all", "hold"), TILE_SCAN_HOLD_1_1 // 2),
     ("pie_tile", "hold buffers", ("group_cause_total", "hold"), TILE_HOLD_1_1 - 1),
 ]
@@ -32,7 +37,35 @@ def read(folder, level):
     for row in rows:
         if row["level"] != level or not row["count"].isdigit():
             raise SystemExit(f"FAIL census targets: {path} has a line that can't be read: {row}")
+    check_spares(folder, level, rows)
     return rows
+
+
+def check_spares(folder, level, rows):
+    """The census counts the spares apart, and none of them among the flow's buffers."""
+    spares = {(row["group"], row["cause"]): int(row["count"]) for row in rows if row["table"] == "spares"}
+    total = spares.pop(("all", "all"), None)
+    if not total or sum(spares.values()) != total:
+        raise SystemExit(f"FAIL census targets: {folder}/census_{level}.tsv has no spare count, or one whose kinds "
+                         f"do not add up")
+    path = f"{folder}/buffers.csv" if level == "pie_top" else f"{folder}/{level}/buffers.csv"
+    try:
+        with open(path, newline="") as stream:
+            names = [row["name"] for row in csv.DictReader(stream)]
+    except (OSError, KeyError) as error:
+        raise SystemExit(f"FAIL census targets: {path} can't be read ({error})")
+    counted = [name for name in names if SPARE.match(name)]
+    if counted:
+        raise SystemExit(f"FAIL census targets: {level} counts {len(counted)} spare cells as flow-added buffers, "
+                         f"as {counted[0]}")
+    buffers = figure(rows, ("group_cause", "total", "all"))
+    if buffers is not None and buffers != len(names):
+        raise SystemExit(f"FAIL census targets: {level} gives {buffers} flow-added buffers, and {path} lists "
+                         f"{len(names)}")
+    kinds = {kind for kind, _ in spares}
+    used = {kind: count for (kind, state), count in sorted(spares.items()) if state == "used"}
+    print(f"{level} spares: {total} of {len(kinds)} kinds, none among the buffers; {sum(used.values())} in use"
+          + (f" ({', '.join(f'{kind} {count}' for kind, count in used.items())})" if used else ""))
 
 
 def figure(rows, key):
@@ -48,11 +81,10 @@ def figure(rows, key):
 def main():
     if len(sys.argv) != 2:
         raise SystemExit("usage: census_targets.py CENSUS_FOLDER")
-    tables = {}
+    tables = {level: read(sys.argv[1], level) for level in dict.fromkeys(level for level, *_ in TARGETS)}
     failed = 0
     for level, title, key, most in TARGETS:
-        rows = tables.setdefault(level, read(sys.argv[1], level))
-        value = figure(rows, key)
+        value = figure(tables[level], key)
         if value is None:
             print(f"FAIL census targets: {level} has no figure for {title}")
             failed += 1

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Edges of the top nets into and over the tiles on a top's final layout: both modes at the slow, typical and fast corners.
-# EDGE_TOP names the top's build folder (pie_top, or pie_top_eco1 for the ECO's layout). EDGE_BUILD (build/flow),
+# EDGE_TOP names the top's build folder (pie_top, or an ECO top such as pie_top_eco2). EDGE_BUILD (build/flow),
 # EDGE_SIGNOFF (the sign-off run beside the build root), EDGE_CONSTRAINTS (constraints) and EDGE_OUT (build/checks/edge*)
 # move the folders. EDGE_LIMIT_PS is for tests only and may only tighten the limit that the tile's constraints state.
 set -u

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Flat timing of both levels in OpenSTA: setup and hold at the slow and fast corners in both modes, and the shuffle paths.
 # scripts/flat_timing.sh [--dry]; --dry times the placed netlists without parasitics and is never signed off.
-# FLAT_TOP names the top's build folder and sign-off run: pie_top, or pie_top_eco1 for the ECO's layout.
+# FLAT_TOP names the top's build folder and sign-off run: pie_top, or an ECO top such as pie_top_eco1 or pie_top_eco2.
 # FLAT_BUILD (build/flow), FLAT_TILE_SIGNOFF and FLAT_TOP_SIGNOFF (the levels' runs in build/signoff) and FLAT_OUT
 # (build/checks/flat*) move the folders. FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF_<SS|FF> and
 # FLAT_TILE_SPEF_<SS|FF> override single inputs, which are held to the same records.

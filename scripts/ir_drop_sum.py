@@ -32,7 +32,7 @@ def drop(level, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff", help="folder of the sign-off runs")
-    parser.add_argument("--top", default="pie_top", help="sign-off run of the top (pie_top_eco1 for the ECO)")
+    parser.add_argument("--top", default="pie_top", help="sign-off run of the top, or of an ECO top")
     args = parser.parse_args()
     drops = {}
     for level, limit in LIMITS.items():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a stitched netlist and writes a shift testbench for them."""
+"""Traces the scan chains of a stitched netlist, checks that they hold every scan flop of the level but the spare
+flops, and writes a shift testbench for them."""
 
 import argparse
 import random
@@ -9,6 +10,8 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 PASSING = re.compile(r"^(BUF|INV|HB)")
+SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_g[0-9]+_")
 TILE_CHAINS = 4
 PATTERN_BITS = 128
 
@@ -83,7 +86,7 @@ class Netlist:
                     found.append((("other port", net), inverted))
                 for inst, pin, bit in self.loads[net]:
                     cell = self.cells[inst][0]
-                    if pin == "SI" and cell.startswith("SDF"):
+                    if pin == "SI" and SCAN_FLOP.match(cell):
                         found.append((("flop", inst), inverted))
                     elif cell == "pie_tile" and pin == "scan_in":
                         found.append((("tile", inst, bit), inverted))
@@ -118,8 +121,9 @@ class Netlist:
                     self.drivers[pins[pin][0]] = name
 
 
-def trace(netlist, chain, tile_copy):
-    """Walks chain from scan_in to scan_out. Returns (flops, inversions, clocks, tile hops)."""
+def trace(netlist, chain, tile_copy, chained):
+    """Walks chain from scan_in to scan_out, adding its own flops to chained. Returns (flops, inversions, clocks,
+    tile hops)."""
     out_port = netlist.net(f"scan_out[{chain}]")
     net = netlist.net(f"scan_in[{chain}]")
     flops, inversions, clocks, hops = 0, 0, set(), []
@@ -140,6 +144,9 @@ def trace(netlist, chain, tile_copy):
             flops += tile_copy(tile, bit)
             net = netlist.pin_net(tile, "scan_out", bit)
         else:
+            if stop[1] in chained:
+                fail(f"chain {chain} reaches {stop[1]}, which is on a chain already")
+            chained.add(stop[1])
             flops += 1
             inversions += 1
             clocks.add(netlist.clock_of(stop[1]))
@@ -233,8 +240,10 @@ def main():
     tiles = sorted(name for name, (cell, _) in netlist.cells.items() if cell == "pie_tile")
     tile_numbers = {name: int(re.search(r"(\d+)$", name).group(1)) for name in tiles}
     chains = {}
+    chained = set()
     for chain in range(width):
-        flops, inversions, clocks, hops = trace(netlist, chain, lambda tile, bit: stub_length(tile_numbers[tile], bit))
+        flops, inversions, clocks, hops = trace(netlist, chain, lambda tile, bit: stub_length(tile_numbers[tile], bit),
+                                                chained)
         if tiles and chain < len(tiles) * TILE_CHAINS:
             wanted = [(f"u_tile{chain // TILE_CHAINS}", chain % TILE_CHAINS)]
             if hops != wanted:
@@ -246,6 +255,19 @@ def main():
             fail(f"chain {chain} has flops on clocks {sorted(map(str, clocks))}")
         chains[chain] = {"flops": flops, "inversions": inversions, "clock": clocks.pop()}
         print(f"chain {chain}: {flops} flops on {chains[chain]['clock']}" + (f" through {hops[0][0]}" if hops else ""))
+
+    # Every scan flop of the level's own netlist is on a chain, but the spares, which none may hold.
+    scan_flops = {name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell)}
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    spares_chained = sorted(spares & chained)
+    if spares_chained:
+        fail(f"spare flops on the chains: {len(spares_chained)}, as {spares_chained[0]}")
+    off = sorted(scan_flops - chained - spares)
+    if off:
+        fail(f"scan flops on no chain: {len(off)} of the level's {len(scan_flops) - len(spares)} besides the spares, "
+             f"as {', '.join(off[:5])}")
+    print(f"scan flops: {len(scan_flops)} in the level's own netlist, {len(chained)} on the chains, "
+          f"{len(spares)} spare flops off them")
 
     text = Path(args.netlist).read_text()
     text = re.sub(r"\b(\w+_ASAP7_75t)_(SL|L)\b", r"\1_R", text)

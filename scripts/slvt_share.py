@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells of a netlist or DEF, held to a limit (default 28%)."""
+"""SLVT share of the standard cells of a netlist or DEF, spare cells left out, held to a limit (default 28%)."""
 
 import argparse
 import re
@@ -8,7 +8,9 @@ from pathlib import Path
 
 STAGES = ("final", "route", "grt", "cts", "place")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-CELL = re.compile(r"(?:^\s*|^\s*-\s+\S+\s+)(\w+)_ASAP7_75t_(SL|L|R)\b", re.M)
+NETLIST_CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(SL|L|R)\s+(\\\S+|\w+)", re.M)
+DEF_CELL = re.compile(r"^\s*-\s+(\S+)\s+(\w+)_ASAP7_75t_(SL|L|R)\b", re.M)
+SPARE = re.compile(r"^spare_g[0-9]+_")
 
 
 def latest(folder):
@@ -37,7 +39,12 @@ def main():
         text = path.read_text()
         if path.suffix == ".def":
             text = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
-        cells = [(base, flavour) for base, flavour in CELL.findall(text) if not PHYSICAL.match(base)]
+            found = DEF_CELL.findall(text)
+        else:
+            found = [(name.lstrip("\\"), base, flavour) for base, flavour, name in NETLIST_CELL.findall(text)]
+        found = [cell for cell in found if not PHYSICAL.match(cell[1])]
+        cells = [(base, flavour) for name, base, flavour in found if not SPARE.match(name)]
+        spares = len(found) - len(cells)
         slvt = sum(flavour == "SL" for _, flavour in cells)
         if not cells:
             print(f"FAIL SLVT share {path}: no standard cells found")
@@ -46,7 +53,8 @@ def main():
         share = 100.0 * slvt / len(cells)
         verdict = "PASS" if share <= args.limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} SLVT share {path}: {share:.1f}% ({slvt} of {len(cells)} cells), limit {args.limit:g}%")
+        print(f"{verdict} SLVT share {path}: {share:.1f}% ({slvt} of {len(cells)} cells, {spares} spares left out), "
+              f"limit {args.limit:g}%")
     sys.exit(1 if failed else 0)
 
 
