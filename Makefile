@@ -356,6 +356,19 @@ $(ECO2)/gds.sum: $(ECO2)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/g
 $(ECO2)/final.gds: $(ECO2)/gds.sum
 	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO2))
 
+# The run record's pictures of the spare groups (runs/spares-tile.png and runs/spares-top.png, the top of ECO 2
+# with the spares that it used)
+.PHONY: spare-pictures
+spare-pictures: $(TILE)/final.def $(ECO2)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_tile \
+	  PICTURE_FILE=runs/spares-tile.png PICTURE_RESOLUTION=0.03 \
+	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(TILE)/spare_picture.log 2>&1 \
+	  || { tail -5 $(TILE)/spare_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_top_eco2 \
+	  PICTURE_FILE=runs/spares-top.png PICTURE_RESOLUTION=0.15 \
+	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(ECO2)/spare_picture.log 2>&1 \
+	  || { tail -5 $(ECO2)/spare_picture.log; exit 1; }
+
 ECO_VIEWS := $(ECO)/pie_top.lef $(ECO)/pie_top_slow.lib $(ECO)/pie_top_fast.lib $(ECO)/pie_top_typical.lib
 
 $(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
@@ -367,24 +380,47 @@ $(ECO_VIEWS) &: $(ECO)/views.sum
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
-# constraints read back and a manifest. Release 1.2 is the top of ECO 1 on the recovered top, with the recovered
-# tile. Earlier releases are built from their own commits.
+# constraints read back and a manifest. Release 1.3 is the top of ECO 2 (metal only) on the top of ECO 1, both on
+# the top with spare cells, with the tile with spare cells. Earlier releases are built from their own commits.
 HANDOFF := build/handoff
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.2's recovered tile"
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.3's tile with spare cells"
 
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO)/final.gds $(ECO_VIEWS)
-	$(HANDOFF_SET) HANDOFF_RELEASE=1.2 HANDOFF_TOP=$(ECO) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco1/report.json \
-	  HANDOFF_TOP_ORIGIN="the top of ECO 1, made by the ECO stage on release 1.2's recovered top" \
+ECO2_VIEWS := $(ECO2)/pie_top.lef $(ECO2)/pie_top_slow.lib $(ECO2)/pie_top_fast.lib $(ECO2)/pie_top_typical.lib
+
+$(ECO2)/views.sum: $(ECO2)/final.odb $(ECO2)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(ECO2_VIEWS) &: $(ECO2)/views.sum
+	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
+	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
+	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
+
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO2)/final.gds $(ECO2_VIEWS)
+	$(HANDOFF_SET) HANDOFF_RELEASE=1.3 HANDOFF_TOP=$(ECO2) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco2/report.json \
+	  HANDOFF_TOP_ORIGIN="the top of ECO 2, a metal-only change on the top of ECO 1 with spare cells" \
 	  scripts/handoff.sh $(BUILD) $(HANDOFF)
 
-# Sign-off of both levels and of the ECO 1 top, the tile first, since the tops take its verdict.
-# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any fails the target after all have run.
-# The project's own checks read the sign-off reports and parasitics, so they run after the command.
-signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied
+# Sign-off of both levels and of the ECO 1 and ECO 2 tops. The tile goes first, since the tops take its verdict;
+# the three tops then run side by side with SIGNOFF_TOP_THREADS each, their output kept in build/signoff/LEVEL.log
+# and shown when all have ended. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any
+# fails the target after all have run. The project's own checks read the sign-off reports and parasitics, so they
+# run after the command.
+SIGNOFF_TOPS := pie_top pie_top_eco1 pie_top_eco2
+SIGNOFF_TOP_THREADS ?= 5
+
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied $(ECO2)/final.gds \
+         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied
 	status=0; \
 	signoff run signoff/pie_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_tile || status=1; \
-	signoff run signoff/pie_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_top || status=1; \
-	signoff run signoff/pie_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_top_eco1 || status=1; \
+	mkdir -p build/signoff; \
+	pids=""; \
+	for level in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_TOPS); do echo "== $$level"; cat build/signoff/$$level.log; done; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

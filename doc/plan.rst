@@ -232,6 +232,64 @@ the west tiles' scan chains, the core chains and ``scan_en``, the estimate strea
 status stream, the fabric chain and the east tiles' chains. The floorplan check holds every pin to that order, and
 the hand-off's pin-order file lists the placed positions.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made in the metal masks alone. The fixes made
+so far (the commit word's configuration, the configuration-good word's fields) and the ones we expect touch the
+status words, the parser, the sequencer and the coefficient port: small decodes of a state or a code, a field that
+one more condition selects, an enable, a register of a few bits. Such a fix needs gates that decode and combine
+(NAND, NOR, AND-OR, OR-AND), a select to choose a field, an XOR for a compare or a parity bit, inverters and
+buffers to fix a polarity or drive a longer net, a register, and constants. One group holds them all:
+
+===========  ==========================  =====  =========================================================
+Kind         Cell                        Count  Use
+===========  ==========================  =====  =========================================================
+flop         ``SDFHx1``                  1      a register bit, clocked from the tree
+inverter     ``INVx2``, ``INVx4``        2      polarity, or a stronger drive
+buffer       ``BUFx2``, ``BUFx4``        2      a longer net, or a delay for hold
+NAND         ``NAND2x1``                 2      decode
+NOR          ``NOR2x1``                  2      decode
+AND-OR       ``AO21x1``                  2      an enable ANDed into a term, a term ORed in
+OR-AND       ``OA21x2``                  1      a sum term with a condition
+2:1 select   ``AO22x1``                  1      a field chosen by a select and its inverse (the library
+                                                has no multiplexer)
+XOR          ``XOR2x1``                  1      a compare or parity bit
+tie          ``TIELOx1``, ``TIEHIx1``    2      constants; the low tie holds every spare input
+===========  ==========================  =====  =========================================================
+
+All are LVT, the flavour of the logic they stand in for, so a spare adds no SLVT leakage. A group is two rows of
+3.2 um and takes 1.71 um2. The spares are left out of the SLVT share, since they carry no logic until a fix uses
+them, and the census counts them as a group of their own, never as flow-added buffers.
+
+The groups stand on a grid over the area that the registers span, each grid point moved onto the nearest row, and
+a register that the grid leaves more than 25 um from a group gets a group on the row beside it. The tile's grid
+is 4 x 4 at a pitch of 16.5 um, and its farthest register is 11.4 um from a group. The top's pitch is 35 um,
+which gives 11 groups over the central column and the channels, and three more beside bank and reset registers,
+so that its farthest register is 24.3 um from one.
+
+=====================  ==============  ==============  =============  ======================
+Level                  Groups          Spare cells     Share of       Farthest register
+                                                       placed cells
+=====================  ==============  ==============  =============  ======================
+``pie_tile``           16              256             1.5%           11.4 um
+``pie_top``            14              224             1.4%           24.3 um
+=====================  ==============  ==============  =============  ======================
+
+A fix that takes a spare from the farthest group adds about 50 um of wire to the path (25 um there and back), and up
+to 70 um where the route runs around. At SS, with an x2 driver into an x1 spare, that costs about 39 ps for 50 um
+and 54 ps for 70 um, plus about 7 ps for the wire's resistance (``scripts/spare_detour.tcl``).
+
+A spare flop's clock pin is on the level's core clock (``clk``) from placement on, so the tree takes it as a sink
+and a fix that uses it changes no clock net. Its D, SI and SE pins are tied low and it stays off the scan chains:
+it holds no function until a fix uses it, and a fix that does can leave the chains as they are or stitch the flop
+into its neighbour's chain in the same metal change. The scan check counts the spare flops off the chains and fails
+on any other flop that is. The top has no spare on ``fab_clk``, whose only logic is the status output register.
+
+Inputs go to the group's low tie cell and outputs stay open, so a spare only leaks. Every spare but the flop is
+``dont_touch``, since repair would take out a buffer that drives nothing, and a ``dont_touch`` flop stops the tree
+builder. Each stage of the flow counts the spares against the placement's record and fails on a missing one.
+
 Sizes from the layout
 ---------------------
 

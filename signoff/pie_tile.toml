@@ -47,7 +47,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
-# Release 1.2 targets: slack kept above the margins of the recovery, and less power than release 1.1's 7.0861 mW
+# Release 1.3 targets: release 1.2's slack bars, and release 1.2's 7.0603 mW at TT plus 3% for the spare cells
+# and the wider hold margin of the routed repairs
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
@@ -58,4 +59,4 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-max = 7.086
+max = 7.272

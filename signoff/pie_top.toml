@@ -106,8 +106,8 @@ scheme = "qualified"
 from = ["u_packet.u_est_fifo.memory", "u_packet.u_status_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
 
-# Release 1.2 targets: slack kept above the margins of the recovery, and less power than release 1.1's
-# 112.903 mW with the tiles
+# Release 1.3 targets: release 1.2's slack bars, and release 1.2's 112.208 mW with the tiles plus 3% for the
+# spare cells and the wider hold margin of the routed repairs
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
@@ -118,4 +118,4 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-max = 112.9
+max = 115.57

@@ -1,8 +1,8 @@
 include = "signoff/pie_top.limits.toml"
 design = "designs/pie_top_eco1.json"
 
-# ECO 1 on release 1.0's routed top: the patched RTL, its synthesis as the ECO's reference netlist, and the layout
-# of the ECO stage
+# ECO 1 on the routed top with spare cells: the patched RTL, its synthesis as the ECO's reference netlist, and the
+# layout of the ECO stage
 [files]
 synth = "build/flow/pie_top_eco1/synth/pie_top.v"
 def = "build/flow/pie_top_eco1/final.def"
@@ -150,8 +150,8 @@ max = 500
 figure = "bench_config_commits"
 min = 38
 
-# Release 1.2 targets: slack kept above the margins of the recovery, and less power than release 1.1's
-# 112.916 mW with the tiles
+# Release 1.3 targets: release 1.2's slack bars, and release 1.2's 112.224 mW with the tiles plus 3% for the
+# spare cells and the wider hold margin of the routed repairs
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
@@ -162,7 +162,7 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-max = 112.91
+max = 115.59
 
 # Bugs of the new fields, planted in the patched copy of the RTL, which the bench must catch
 [[fault]]

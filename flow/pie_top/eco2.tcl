@@ -135,6 +135,35 @@ proc center {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# The masks that a net's wire uses: metal layers of its segments, and via layers of its vias
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+          lappend layers [$layer getName]
+        }
+      }
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  lsort -unique $layers
+}
+
 # Spare cells whose inputs all hang on their group's tie net are free.
 proc is_free {inst} {
   foreach term [$inst getITerms] {
@@ -360,10 +389,12 @@ foreach pin $select_pins {
 
 # Only the nets whose pins changed lose their wires and are routed again.
 set changed {}
+set masks_before {}
 set pins_after [net_pins]
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    dict set masks_before $name [wire_layers $net]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -438,10 +469,16 @@ set report [open $build/eco2.changes.rpt a]
 foreach {name master} $used {
   puts $report "spare $name $master"
 }
+set masks {}
 foreach name $changed {
-  puts $report "changed $name"
+  set after [wire_layers [$block findNet $name]]
+  puts $report "changed $name [dict get $masks_before $name] -> $after"
+  lappend masks {*}[dict get $masks_before $name] {*}$after
 }
+set masks [lsort -dictionary -unique $masks]
+puts $report "masks $masks"
 close $report
+puts "eco2: the changed nets' wires lie on $masks"
 if {[llength $added] + [llength $removed] + [llength $moved] + [llength $resized]} {
   fail "the change touched cells: [llength $added] added, [llength $removed] removed, [llength $moved] moved,\
     [llength $resized] resized"
