@@ -10,12 +10,12 @@ def = "build/flow/pie_top_eco2/final.def"
 gds = "build/flow/pie_top_eco2/final.gds"
 
 # A metal-only change: every cell of the ECO 1 top stays in place, fill included, and with it the ports, pins,
-# outline and clock tree. The change routes its nets on M2 to M5, so M1 and every layer from V5 up stay as well:
-# the power grid (M8, V8, M9) and the signal layers above the change's.
+# outline and clock tree. The change routes its nets on M2 to M5, so every layer from V5 up stays as well: the
+# power grid (M8, V8, M9) and the signal layers above the change's. M1 changes where a V1 via enters a pin.
 [frozen]
 start = "build/flow/pie_top_eco1/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
