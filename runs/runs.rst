@@ -249,3 +249,43 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,765, 44,475, 44,487
      - 15-release-1.2
+   * - spares, first grid over the core (trial)
+     - top
+     - placement, FAIL (a register 37.6 um from a group; 25 groups)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - 16-spares
+   * - spares on the registers' span, hold margin 9 ps, global route without overflow
+     - tile, top, top (ECO 1)
+     - GDS (flow); sign-off FAIL on goals and record (power), levels (tops, run apart from the tile)
+     - +34.5, +86.3, +47.2 (flow); +42.9, +79.7, +78.0 (sign-off)
+     - 0
+     - +9.2, +9.1, +9.1 (flow); +8.6, +8.4, +7.8 (sign-off)
+     - 0 (both top routes)
+     - not run
+     - 2,835, 44,481, 44,493
+     - 16-spares, 17-findings
+   * - ECO 2 trials: code decode, per-bit gates, widened select
+     - top (ECO 2)
+     - ECO stage, FAIL (setup -139.8, -82.3, -23.8 ps; two nets moved by the router)
+     - -139.8 to -23.8
+     - n/a
+     - +9.1
+     - 0
+     - n/a
+     - not recorded
+     - 18-eco2
+   * - ECO 2, load decomposed into the select (kept)
+     - top (ECO 2)
+     - GDS (flow); sign-off --only FAIL on frozen (M1 listed), equiv PASS
+     - +35.3
+     - 0
+     - +9.1
+     - 0
+     - not run
+     - not recorded
+     - 18-eco2
