@@ -21,7 +21,21 @@ A negative gap is sign-off reading less slack than the flow. The worst gap over 
 endpoint with more than 15 ps. The margin is now 5 ps plus the worst gap within 15 ps of slack, rounded up:
 9 ps at both levels and in the ECO stages (``routed_hold_margin``). An endpoint that the repair leaves at 9 ps then
 keeps 5.76 ps at sign-off with the worst gap seen, and one above 15 ps keeps more than 10 ps with the worst gap of
-all. The gap is measured again on release 1.3's layouts in its release record.
+all.
+
+The same comparison on the layouts of release 1.3 (commit 6249d70, sign-off parasitics of its ``--only``-free
+development runs, the project's constraints at FF):
+
+==============  ==============  ============================  ============================  ==========================
+Layout          Endpoints       Worst gap, flow slack < 10    Worst gap, flow slack < 15    Worst hold, flow / sign-off
+==============  ==============  ============================  ============================  ==========================
+tile            3,567           -0.71 ps                      -1.12 ps                      +9.21 / +8.57 ps
+top             3,555           -1.01 ps                      -2.06 ps                      +9.12 / +8.40 ps
+ECO 1 top       3,578           -1.34 ps                      -2.77 ps                      +9.15 / +7.81 ps
+==============  ==============  ============================  ============================  ==========================
+
+No gap within 15 ps exceeds the 3.24 ps that the margin allows for; the worst over every endpoint was -3.40 ps
+(ECO 1 top). Every level keeps at least 2.8 ps above sign-off's 5 ps.
 
 Global-route overflow at the top
 --------------------------------
