@@ -2,6 +2,11 @@
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (pie_tile or pie_top), BUILD and FLOW_HOME set.
 
 set failures 0
+# Spare flops (the plan, section Spare cells) stay off the chains.
+proc is_spare_flop {inst} {
+  regexp {^spare_g[0-9]+_} [$inst getName]
+}
+
 proc failed {message} {
   global failures
   puts "FAIL $message"
@@ -333,15 +338,23 @@ if {$level eq "pie_tile"} {
 
   set chained [chained_flops [check_chains {0 1 2 3}]]
   set flops 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[is_spare_flop $inst]} {
+        incr spares
+        if {[dict exists $chained [$inst getName]]} {
+          failed "spare flop [$inst getName] is on a chain"
+        }
+        continue
+      }
       incr flops
       if {![dict exists $chained [$inst getName]] || [dict get $chained [$inst getName]] != 1} {
         failed "flop [$inst getName] is on no chain or on several"
       }
     }
   }
-  passed "$flops scan flops"
+  passed "$flops scan flops on one chain each, $spares spare flops on none"
 } else {
   # outline about 3 high for 2 wide
   set ratio [expr {$die_height / $die_width}]
@@ -493,11 +506,21 @@ if {$level eq "pie_tile"} {
       failed "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
   }
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[is_spare_flop $inst]} {
+      incr spares
+      if {[dict exists $chained [$inst getName]]} {
+        failed "spare flop [$inst getName] is on a chain"
+      }
+    } elseif {![dict exists $chained [$inst getName]]} {
       failed "flop [$inst getName] is on no chain"
     }
   }
+  passed "$spares spare flops on no chain"
 }
 
 if {$failures} {
