@@ -7,12 +7,14 @@ asynchronous clocks, ``clk`` at 1.125 GHz (888.89 ps) and ``fab_clk`` at 500 MHz
 those of the interface specification. These notes give what the chip needs to place, route, clock, power and time
 the block.
 
-These notes are for release 1.2. Its top is the layout of ECO 1, which puts the tone's configuration into the commit
-status word (the interface specification, section Status words), made by the ECO stage on release 1.2's recovered
-top, and its tile is release 1.2's recovered tile. The recovery kept the floorplan, so the outline, pins, pin order
-and grid are those of release 1.0 and 1.1. Unless a section names another source, the figures of those were read
-from the final DEF and abstract that the flow builds at commit 88f7239, and the figures of the registers, clock
-tree, scan chains, timing and power from the layouts that the flow builds at commit a6a07c3. The corners are those
+These notes are for release 1.3. Its top is the layout of ECO 2, a metal-only change that puts the accepted
+configuration into the configuration-good status word, made on the top of ECO 1, which puts the tone's
+configuration into the commit status word (the interface specification, section Status words). Both ECOs stand on
+the top with spare cells, and the tile is release 1.3's tile with spare cells (the plan, section Spare cells). The
+floorplan is kept, so the outline, pins, pin order and grid are those of releases 1.0 to 1.2. Unless a section names
+another source, the figures of those were read from the final DEF and abstract that the flow builds at commit
+88f7239, and the figures of the registers, clock tree, scan chains, timing and power from the layouts of release
+1.2 (commit a6a07c3); those of release 1.3 are in the README and its release record. The corners are those
 of the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
@@ -301,9 +303,14 @@ cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layou
 Hand-off files
 --------------
 
-``make handoff`` writes the set of release 1.2 to ``build/handoff``, one folder a level. It holds the top of ECO 1,
-which the ECO stage made on release 1.2's recovered top, and the recovered tile. The sets of earlier releases are
-built at their own commits.
+``make handoff`` writes the set of release 1.3 to ``build/handoff``, one folder a level. It holds the top of ECO 2,
+which the metal-only ECO stage made on the top of ECO 1, and the tile with spare cells. The sets of earlier releases
+are built at their own commits.
+
+Both levels carry groups of spare cells (``spare_gNN_*``, 16 groups in the tile and 14 in the top) for later
+metal-only fixes. Their inputs are tied low through the group's tie cell and their outputs are open, so the chip
+sees them only as leakage and, for each group's flop, a clock pin on ``clk``. ECO 2 uses three of the top's
+spares.
 
 =============================================  ====================================================================
 File                                           Contents
