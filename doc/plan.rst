@@ -297,7 +297,7 @@ Sizes from the layout
 Item                            pie_tile                   pie_top
 ==============================  =========================  ===============================
 synthesized cells               15,465 (3,276 flip-flops)  11,416 besides tiles and banks
-placed cells, routed            17,115                     15,320 (15,379 with ECO 1)
+placed cells, routed            17,455 (256 spares)        15,468 (15,525 with ECO 1 and 2)
 die                             67.39 x 67.50 um           204.66 x 306.99 um
 die area                        4,549 um2                  62,829 um2
 utilization                     59.8% at the start         74% with the tiles and banks
@@ -307,7 +307,7 @@ scan chains                     4 of 800 to 832 flops      32 through the tiles,
 The first synthesis came well under the plan's 25,000 cells a tile, because the multipliers map to adders more
 densely than the estimate assumed, so the planned size is now about 15,500 cells a tile and 21,400 placed cells in
 the top, about 165,000 in all (release 1.2's recovered layouts place 17,115 a tile and 15,379 in the top, 152,299 in
-all). P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
+all, and release 1.3's, with the spares, 17,455 a tile and 15,525 in the top, 155,165 in all). P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
 its synthesized area (counting each flip-flop as its scan twin) at 60%, and the top's from four tiles, three
 channels of 10.79 um and a central column of 65.4 um for two columns of banks and the logic between them.
 
@@ -360,4 +360,20 @@ hold buffers                       369 (52 on scan paths)     307
 setup WNS at SS                    +33.5 ps                   +91.9 ps
 hold WNS at FF                     +6.5 ps                    +6.4 ps
 power at TT                        7.06 mW                    112.2 mW with the tiles (estimate)
+=================================  =========================  ==============================
+
+Release 1.3 adds the spare cells (section Spare cells) to both levels, with ECO 1 applied again by its stage, and
+makes ECO 2 on that top in the metal layers only: three of the top's spares put the accepted configuration into the
+configuration-good status word (``runs/18-eco2.rst``). The routed repairs keep 9 ps of hold and the top's
+placement is routability-driven, so that its last global route has no overflow (``runs/17-findings.rst``).
+
+=================================  =========================  ==============================
+Figure                             pie_tile                   pie_top (ECO 2)
+=================================  =========================  ==============================
+placed cells                       17,455 (256 spares)        15,525 (224 spares; 155,165 in all)
+flow-added buffers and inverters   1,801                      3,799
+hold buffers                       443 (85 on scan paths)     331
+setup WNS at SS                    +42.9 ps                   +53.4 ps
+hold WNS at FF                     +8.6 ps                    +7.8 ps
+power at TT                        7.21 mW                    113.35 mW with the tiles (estimate)
 =================================  =========================  ==============================

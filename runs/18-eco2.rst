@@ -15,6 +15,22 @@ sign-off takes twelve runs. Seven planted bugs of the new fields each fail it: t
 0 stuck high, the fields also on the bad word, the fields from another beat's bits, the fields at bit 12, the
 fields of the configuration in force, and the fields only for counts below eight.
 
+In sign-off's faults check every planted bug is first caught by the workload or model run, since a
+configuration-good word comes up in every run. Each bug was therefore also run against ``config_words`` alone in
+Verilator, on the patched sources; each fails it:
+
+================================  ==============================================================================
+Planted bug                       First error of ``config_words``
+================================  ==============================================================================
+fields at bit 12                  ``status 70001000 has nonzero bits 27:12``
+fields only below eight           ``unexpected status 70000000 (next expected: parser 7000000f ...)``
+fields of the config in force     ``unexpected status 70000000 (... 70000001)``, then the watchdog
+fields from the last tone bits    ``unexpected status 7000001f (... 70000001)``
+fields also on the bad word       ``unexpected status 60000030 (... 60000000)``
+iterations bit 0 high             ``unexpected status 70000003 (... 70000002)``
+warm and xh swapped               ``unexpected status 70000023 (... 70000013)``
+================================  ==============================================================================
+
 How the change was found
 ------------------------
 
