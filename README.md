@@ -14,6 +14,81 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst) and the
 [doc/design_review.rst](doc/design_review.rst). The runs that decided something are
 recorded in [runs/](runs/runs.rst).
 
+## Release 1.3
+
+**Release 1.3 is prepared at commit `94bfd8a`. Both levels carry spare cells, ECO 1 is carried onto the top with spares, and
+ECO 2 is a metal-only change on that top: the configuration-good status word (code 0x7) carries the configuration
+that it accepts** (`iterations` in bits 3:0, `warm_start` in bit 4, `store_xh` in bit 5; the interface
+specification, section Status words). Spare groups of 16 cells (a scan flop on the clock, inverters and buffers of
+two drives, NAND, NOR, AND-OR, OR-AND, an AO22 as the 2:1 select, XOR and tie cells, all LVT) stand on a grid over
+the registers' area of each level (the plan, section Spare cells). ECO 2 connects three of the top's spares and
+routes only the nets that change: no cell is added, removed, moved or resized, and the base layers and every layer
+from V5 up are unchanged by sign-off's frozen check (`runs/18-eco2.rst`). Both findings of the review of release 1.2
+are fixed: the routed repairs keep 9 ps of hold, from the worst measured gap between the flow's and sign-off's
+extraction near the margin, and the top's last global route, the incremental one included, reports no overflow
+(`runs/17-findings.rst`). The figures below come from the sign-off runs that recorded them in `runs/signoff.csv` at commit `94bfd8a`
+(`--record`, in the working tree: `pie_tile` 27 passed, `pie_top` 29, `pie_top_eco1` 31, `pie_top_eco2` 31, all
+SIGNOFF PASS), and the counts from the census of the same layouts. The clean release run of `94bfd8a` from a fresh
+clone with an empty `build/` (`make signoff SIGNOFF_ARGS=--release`, then `make handoff`) had not finished when this
+was written; until its record lands, release 1.3 is not declared, and release 1.2 stays the released set.
+
+| Figure | Release 1.2 | Release 1.3 | Target |
+|---|---|---|---|
+| Verdicts: tile, top, ECO 1 top, ECO 2 top | SIGNOFF PASS (three levels) | SIGNOFF PASS, all four (record runs) | SIGNOFF PASS |
+| Setup WNS at SS: tile / top / ECO 1 / ECO 2 / flat | +33.5 / +93.5 / +91.9 / n/a / +33.5 ps | +42.9 / +79.7 / +78.0 / +53.4 / not yet run on sign-off parasitics ps | at least +30 ps |
+| Hold WNS at FF: tile / top / ECO 1 / ECO 2 / flat | +6.5 / +6.4 / +6.4 / n/a / +6.4 ps | +8.6 / +8.4 / +7.8 / +7.8 / not yet run ps | at least +5 ps |
+| Spare cells: tile / top | none | 256 in 16 groups (4 x 4, 16.5 um) / 224 in 14 groups (35 um grid and 3 beside registers) | 1 to 2% of placed cells |
+| Spares' share of placed cells, farthest register | | 1.5%, 11.4 um / 1.4%, 24.3 um | about 25 um |
+| Spares' area / power at TT: tile / top's own | | 27.3 um2, 0.023 mW / 23.9 um2, 0.020 mW (0.20 mW, 0.18%, with the tiles' spares) | stated |
+| Power at TT: tile / top with tiles (estimate) / ECO 1 / ECO 2 | 7.0603 / 112.208 / 112.224 mW / n/a | 7.2055 / 113.324 / 113.35 / 113.35 mW | stated against 1.2 |
+| Top flow-added buffers and inverters (ECO 2 top; spares apart) | 3,890 | 3,799 | at most 6,000 |
+| Top hold buffers (ECO 2 top) | 307 | 331 | at most 600 |
+| Tile hold buffers on scan paths / in all | 52 / 369 | 85 / 443 | at most 407 / fewer than 1.1's 1,192 |
+| Placed cells: tile / ECO top / all | 17,115 / 15,379 / 152,299 | 17,455 / 15,525 / 155,165 (spares included) | |
+| ECO 1: cells added, removed, moved; nets routed again | 107, 48, 0; 346 | 105, 48, 0; 236 | at most 136, 48, 0; 500 |
+| ECO 2: cells added, removed, moved, resized; nets routed again | | 0, 0, 0, 0; 8 | 0, 0, 0, 0; at most 10 (the record's bound; at most 300) |
+| ECO 2: spares used; masks changed | | one INVx4, one NAND2x1, one OA21x2 (group 2); M1 to M5 and V1 to V4 | metal only |
+| ECO 2 bench run `config_words`; planted bugs | | 72 words matched; 7 of 7 caught | every word; each bug caught |
+| Global-route overflow, first / incremental route | 0 / one gcell edge one track over | 0 / 0 | 0 |
+| IR drop, top (sum with the tile) | 1.316% (1.751%) | 1.315% (1.630%), from the development runs | 2% (3%) |
+| SLVT share, tile / top (spares left out) | 10.0% / 1.1% | 6.6% / 0.9% | 28% |
+| Worst edge into or over a tile (SS / TT / FF) | 176.5 / 139.2 / 132.4 ps | 169.2 ps worst, from the development runs | at most 200 ps |
+| Scan chains | 37 at the top, 4 a tile | the same, every chain shifted; 16 and 14 spare flops off the chains | 1,000 flops |
+
+The tile's power rose by 0.145 mW (2.1%): its clock network by 0.058 mW (the tree reaches 16 more flops, 408 clock
+buffers against 374), its registers by 0.057 mW, the spares by 0.023 mW, hold buffers by 0.008 mW, while the flow's
+buffers fell by 0.017 mW and leakage fell from 0.044 to 0.038 mW with the SLVT share. The top's own cells and banks
+fell by 0.05 mW, so the top with its tiles rose by 1.1 mW (1.0%), almost all of it the tiles'. The top's power is an
+estimate, since the banks have a typical view only.
+
+Open items:
+
+- The 200 ps edge into and over the tiles rests on a random sum of couplings (the plan, section Edges over the
+  tiles); no timing run here models crosstalk, also not for ECO 2's nets.
+- No spare flop has been used by a change, so the scan and clock treatment of a used spare flop is untried.
+  The top has no spare on `fab_clk`.
+- The tile's clock tree and cell sizes were not recovered; its power rose by 2.1% with the spares and the wider
+  hold margin. The top's power is an estimate from the banks' typical view.
+- The integration notes' figures of registers, clock tree and timing are release 1.2's; release 1.3's are in this
+  table and the release record.
+- ECO 1's netlist change reports 5 gcell edges over the adjusted capacity in its own first route, which the stage's
+  last route then clears; routes rebuilt from detailed wiring read 26 tracks over the adjusted capacity on load.
+- The ECO configuration registers have no reset, which no output shows. No mutant of the sign-off's draw lies in
+  the ECO fields; the planted bugs stand in for them. The sign-off's faults check sees every ECO 2 bug caught first by
+  the workload or model run; `runs/18-eco2.rst` shows each caught by the new run alone.
+- Carried from release 1.0: six mutant survivors of the top's draws (19, 25, 91, 99, 100, 108) and seven of the
+  tile's (1, 6, 18, 93, 95, 96, 98) can't change the ports; the P = 1 build is simulated at the top by the core
+  integration bench only; the IR drop is fed at the top's M9 pins as ideal sources.
+- The clean release run of `94bfd8a`, and with it the project's checks on all three tops on its sign-off
+  parasitics (flat timing, IR sum, edge) and the 1.3 hand-off set, had not finished when this was written.
+- No limit misstated the requirements, and `signoff/pending` is empty.
+
+How each release is rebuilt: `make signoff` at this commit builds release 1.3's tile and top from a clean checkout,
+applies ECO 1 and then ECO 2, signs off `pie_tile`, `pie_top`, `pie_top_eco1` and `pie_top_eco2` (release 1.3's
+top) and runs the project's checks on every top; `make handoff` builds the release 1.3 set. Release 1.2 is rebuilt
+by checking out `a6a07c3` and running `make signoff` and `make handoff` there, release 1.1 likewise at `545a651`, and
+release 1.0 at `a5c1cbd`.
+
 ## Release 1.2
 
 **Release 1.2 is commit `a6a07c3`. It takes out the cells of both levels' layouts that served no stated requirement,
@@ -170,19 +245,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit benches (tile, stream side, core at P = 2 and P = 1), the sign-off command's
-function checks (lock, design, bench, coverage, mutants) at both levels and on the ECO 1 top, the flow of both levels
-through placement (the top on the routed tile), the floorplan and scan check, the equivalence of the placed tile
-with its RTL, the early sign-off of both levels, and ECO 1's stage on the routed top with the scan shift through its
-chains. It ends on one line `N passed, N failed` and takes about 22 minutes (a clean clone of `a6a07c3`, 16 passed,
-sharing the machine with the release run).
+It builds both ECOs' patched sources and runs the model's tests, the unit benches (tile, stream side, core at
+P = 2 and P = 1), the sign-off command's function checks (lock, design, bench, coverage, mutants) at both levels and
+on the ECO 1 and ECO 2 tops, the flow of both levels through placement (the top on the routed tile), the floorplan
+and scan check, the equivalence of the placed tile with its RTL, the early sign-off of both levels, and both ECO
+stages on the routed tops with the scan shift through their chains. It ends on one line `N passed, N failed` and
+takes about 25 minutes; the run on a clean clone of `94bfd8a`, beside the release run, is in the release record.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 (about five minutes at eight threads)
-and runs the sign-off command on the tile, the recovered top and the ECO 1 top, then the project's own checks
-(`make signoff-scripts`): scan shift, known control outputs, SLVT share, flat timing, IR drop sum and the edge into
-the tiles on both tops, and the buffer census against release 1.2's targets. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. `make handoff` then builds the release 1.2 hand-off set in `build/handoff/` (see
-`doc/integration.rst`).
+`make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 and then ECO 2 (about 15 minutes at
+eight threads) and runs the sign-off command on the tile, then on the top, the ECO 1 top and the ECO 2 top side by
+side (`SIGNOFF_TOP_THREADS` each), then the project's own checks (`make signoff-scripts`): scan shift, known
+control outputs, SLVT share with the spares left out, flat timing, IR drop sum and the edge into the tiles on every
+top, and the buffer census, spares apart, against release 1.2's targets. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv` (it can't be given with `--release`). `make handoff` then builds the release 1.3 hand-off set in
+`build/handoff/` (see `doc/integration.rst`), and `make spare-pictures` draws `runs/spares-tile.png` and
+`runs/spares-top.png`.
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD and KLayout with the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3 and the synthesis, layout, simulation and
@@ -191,7 +268,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst). Only SIGNOFF PA
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | ECO 1's patches to the RTL, bench and model, and its planted bugs |
+| `eco/` | ECO 1's and ECO 2's patches to the RTL, bench and model, and their planted bugs |
 | `tb/`, `tests/` | top-level testbench, unit benches, vectors (`tests/cases/`, written by `model/gen_cases.py`) |
 | `model/` | bit-exact reference model and its tests |
 | `constraints/` | SDC per level and mode |
