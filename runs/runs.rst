@@ -289,3 +289,23 @@ table give the paths or report lines, the diagnosis and the fix.
      - not run
      - not recorded
      - 18-eco2
+   * - record runs of 94bfd8a (--record)
+     - tile, top, top (ECO 1), top (ECO 2)
+     - sign-off PASS, all four
+     - +42.9, +79.7, +78.0, +53.4
+     - 0
+     - +8.6, +8.4, +7.8, +7.8
+     - 0
+     - 0
+     - 2,835, 44,481, 44,493, 44,493
+     - 19-release-1.3
+   * - release run of 94bfd8a (release bars, record compared), release 1.3
+     - tile, top, top (ECO 1), top (ECO 2)
+     - sign-off, PASS; project checks 24 passed; hand-off
+     - +42.9, +79.7, +78.0, +53.4 (flat +43.0)
+     - 0
+     - +8.6, +8.4, +7.8, +7.8 (flat +8.4, +7.8)
+     - 0
+     - 0
+     - 2,835, 44,481, 44,493, 44,493
+     - 19-release-1.3

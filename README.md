@@ -16,7 +16,7 @@ recorded in [runs/](runs/runs.rst).
 
 ## Release 1.3
 
-**Release 1.3 is prepared at commit `94bfd8a`. Both levels carry spare cells, ECO 1 is carried onto the top with spares, and
+**Release 1.3 is commit `94bfd8a`. Both levels carry spare cells, ECO 1 is carried onto the top with spares, and
 ECO 2 is a metal-only change on that top: the configuration-good status word (code 0x7) carries the configuration
 that it accepts** (`iterations` in bits 3:0, `warm_start` in bit 4, `store_xh` in bit 5; the interface
 specification, section Status words). Spare groups of 16 cells (a scan flop on the clock, inverters and buffers of
@@ -26,17 +26,19 @@ routes only the nets that change: no cell is added, removed, moved or resized, a
 from V5 up are unchanged by sign-off's frozen check (`runs/18-eco2.rst`). Both findings of the review of release 1.2
 are fixed: the routed repairs keep 9 ps of hold, from the worst measured gap between the flow's and sign-off's
 extraction near the margin, and the top's last global route, the incremental one included, reports no overflow
-(`runs/17-findings.rst`). The figures below come from the sign-off runs that recorded them in `runs/signoff.csv` at commit `94bfd8a`
-(`--record`, in the working tree: `pie_tile` 27 passed, `pie_top` 29, `pie_top_eco1` 31, `pie_top_eco2` 31, all
-SIGNOFF PASS), and the counts from the census of the same layouts. The clean release run of `94bfd8a` from a fresh
-clone with an empty `build/` (`make signoff SIGNOFF_ARGS=--release`, then `make handoff`) had not finished when this
-was written; until its record lands, release 1.3 is not declared, and release 1.2 stays the released set.
+(`runs/17-findings.rst`). A run from a fresh clone with an empty `build/`, beside the locked copy, gave SIGNOFF PASS for
+`pie_tile` (28 passed), `pie_top` (30), `pie_top_eco1` (32) and `pie_top_eco2` (32) under the release bars, with the
+lock and every recorded figure compared, and the project's checks passed (24 passed, 0 failed); `make handoff` then built the
+release 1.3 set (`runs/19-release-1.3.rst`). The figures below come from that run of commit `94bfd8a`, which equal
+those that the record runs wrote to `runs/signoff.csv` at the same commit, and the counts from the census of its
+layouts; the commits after `94bfd8a` add records and documents only.
 
 | Figure | Release 1.2 | Release 1.3 | Target |
 |---|---|---|---|
-| Verdicts: tile, top, ECO 1 top, ECO 2 top | SIGNOFF PASS (three levels) | SIGNOFF PASS, all four (record runs) | SIGNOFF PASS |
-| Setup WNS at SS: tile / top / ECO 1 / ECO 2 / flat | +33.5 / +93.5 / +91.9 / n/a / +33.5 ps | +42.9 / +79.7 / +78.0 / +53.4 / not yet run on sign-off parasitics ps | at least +30 ps |
-| Hold WNS at FF: tile / top / ECO 1 / ECO 2 / flat | +6.5 / +6.4 / +6.4 / n/a / +6.4 ps | +8.6 / +8.4 / +7.8 / +7.8 / not yet run ps | at least +5 ps |
+| Verdicts: tile, top, ECO 1 top, ECO 2 top | SIGNOFF PASS (three levels) | SIGNOFF PASS, all four (28, 30, 32, 32 passed) | SIGNOFF PASS |
+| Project checks | 17 passed, 0 failed | 24 passed, 0 failed | all pass |
+| Setup WNS at SS: tile / top / ECO 1 / ECO 2 / flat | +33.5 / +93.5 / +91.9 / n/a / +33.5 ps | +42.9 / +79.7 / +78.0 / +53.4 / +43.0 ps | at least +30 ps |
+| Hold WNS at FF: tile / top / ECO 1 / ECO 2 / flat | +6.5 / +6.4 / +6.4 / n/a / +6.4 ps | +8.6 / +8.4 / +7.8 / +7.8 / +7.8 ps | at least +5 ps |
 | Spare cells: tile / top | none | 256 in 16 groups (4 x 4, 16.5 um) / 224 in 14 groups (35 um grid and 3 beside registers) | 1 to 2% of placed cells |
 | Spares' share of placed cells, farthest register | | 1.5%, 11.4 um / 1.4%, 24.3 um | about 25 um |
 | Spares' area / power at TT: tile / top's own | | 27.3 um2, 0.023 mW / 23.9 um2, 0.020 mW (0.20 mW, 0.18%, with the tiles' spares) | stated |
@@ -50,9 +52,9 @@ was written; until its record lands, release 1.3 is not declared, and release 1.
 | ECO 2: spares used; masks changed | | one INVx4, one NAND2x1, one OA21x2 (group 2); M1 to M5 and V1 to V4 | metal only |
 | ECO 2 bench run `config_words`; planted bugs | | 72 words matched; 7 of 7 caught | every word; each bug caught |
 | Global-route overflow, first / incremental route | 0 / one gcell edge one track over | 0 / 0 | 0 |
-| IR drop, top (sum with the tile) | 1.316% (1.751%) | 1.315% (1.630%), from the development runs | 2% (3%) |
+| IR drop, top (sum with the tile) | 1.316% (1.751%) | 1.316% (1.630%) | 2% (3%) |
 | SLVT share, tile / top (spares left out) | 10.0% / 1.1% | 6.6% / 0.9% | 28% |
-| Worst edge into or over a tile (SS / TT / FF) | 176.5 / 139.2 / 132.4 ps | 169.2 ps worst, from the development runs | at most 200 ps |
+| Worst edge into or over a tile (SS / TT / FF) | 176.5 / 139.2 / 132.4 ps | 169.2 ps worst (SS) | at most 200 ps |
 | Scan chains | 37 at the top, 4 a tile | the same, every chain shifted; 16 and 14 spare flops off the chains | 1,000 flops |
 
 The tile's power rose by 0.145 mW (2.1%): its clock network by 0.058 mW (the tree reaches 16 more flops, 408 clock
@@ -79,8 +81,6 @@ Open items:
 - Carried from release 1.0: six mutant survivors of the top's draws (19, 25, 91, 99, 100, 108) and seven of the
   tile's (1, 6, 18, 93, 95, 96, 98) can't change the ports; the P = 1 build is simulated at the top by the core
   integration bench only; the IR drop is fed at the top's M9 pins as ideal sources.
-- The clean release run of `94bfd8a`, and with it the project's checks on all three tops on its sign-off
-  parasitics (flat timing, IR sum, edge) and the 1.3 hand-off set, had not finished when this was written.
 - No limit misstated the requirements, and `signoff/pending` is empty.
 
 How each release is rebuilt: `make signoff` at this commit builds release 1.3's tile and top from a clean checkout,
@@ -152,10 +152,9 @@ Open items:
   pins as ideal sources, since no bump map of the chip was available.
 - No limit misstated the requirements, and `signoff/pending` is empty.
 
-How each release is rebuilt: `make signoff` at this commit builds release 1.2's tile and top from a clean checkout,
-applies ECO 1 to the top, signs off `pie_tile`, `pie_top` (the recovered top) and `pie_top_eco1` (release 1.2's top)
-and runs the project's checks; `make handoff` builds the release 1.2 set. Release 1.1 is rebuilt by checking out
-`545a651` and running `make signoff` and `make handoff` there, and release 1.0 likewise at `a5c1cbd`.
+At commit `a6a07c3`, `make signoff` builds release 1.2's tile and top from a clean checkout, applies ECO 1 to the
+top, signs off `pie_tile`, `pie_top` (the recovered top) and `pie_top_eco1` (release 1.2's top) and runs the
+project's checks; `make handoff` there builds the release 1.2 set.
 
 ## Release 1.1
 
@@ -250,7 +249,8 @@ P = 2 and P = 1), the sign-off command's function checks (lock, design, bench, c
 on the ECO 1 and ECO 2 tops, the flow of both levels through placement (the top on the routed tile), the floorplan
 and scan check, the equivalence of the placed tile with its RTL, the early sign-off of both levels, and both ECO
 stages on the routed tops with the scan shift through their chains. It ends on one line `N passed, N failed` and
-takes about 25 minutes; the run on a clean clone of `94bfd8a`, beside the release run, is in the release record.
+takes about 25 minutes (a clean clone of `94bfd8a`, 20 passed, 0 failed in 30 minutes, sharing the machine with
+the release run).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, applies ECO 1 and then ECO 2 (about 15 minutes at
 eight threads) and runs the sign-off command on the tile, then on the top, the ECO 1 top and the ECO 2 top side by
