@@ -9,6 +9,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/grade.mk
 
 TILE_RTL := rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_element.sv rtl/pie_tile.sv
 TOP_RTL := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -378,6 +379,116 @@ $(ECO_VIEWS) &: $(ECO)/views.sum
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
+
+# The 1.25 GHz grade: the release's tile and the top with both ECOs' RTL, synthesized afresh and laid out with
+# clk at 800 ps in the release's floorplan. Its levels build in pie_tile_1250 and pie_top_1250 beside the
+# release's, each stage from the level's script unless the grade has one of its own (flow/LEVEL_1250/).
+GRADE := 1250
+G_TILE := $(BUILD)/pie_tile_$(GRADE)
+G_TOP := $(BUILD)/pie_top_$(GRADE)
+G_TILE_SDC := constraints/pie_tile_$(GRADE)_func.sdc
+G_TOP_SDC := constraints/pie_top_$(GRADE)_func.sdc
+G_TILE_FLOW := $(G_TILE_SDC) $(FLOW_COMMON) flow/pie_tile/setup.tcl flow/pie_tile_$(GRADE)/setup.tcl \
+               tools/tools.mk tools/grade.mk
+G_TOP_FLOW := $(G_TOP_SDC) $(FLOW_COMMON) flow/pie_top/setup.tcl flow/pie_top_$(GRADE)/setup.tcl \
+              tools/tools.mk tools/grade.mk
+G_TILE_VIEWS := $(G_TILE)/pie_tile.lef $(G_TILE)/pie_tile_slow.lib $(G_TILE)/pie_tile_fast.lib \
+                $(G_TILE)/pie_tile_typical.lib
+G_TILE_LATENCY := $(foreach corner,slow fast typical,$(G_TILE)/pie_tile_$(corner).latency)
+
+.PHONY: synth-tile-$(GRADE) place-tile-$(GRADE) route-tile-$(GRADE) gds-tile-$(GRADE) equiv-tile-$(GRADE) \
+        synth-top-$(GRADE) place-top-$(GRADE) cts-top-$(GRADE) grt-top-$(GRADE) route-top-$(GRADE) \
+        gds-top-$(GRADE) grade
+
+grade: $(G_TILE)/final.gds $(G_TOP)/final.gds
+synth-tile-$(GRADE): $(G_TILE)/synth/pie_tile.v
+place-tile-$(GRADE): $(G_TILE)/place.odb
+route-tile-$(GRADE): $(G_TILE)/route.odb
+gds-tile-$(GRADE): $(G_TILE)/final.gds
+synth-top-$(GRADE): $(G_TOP)/synth/pie_top.v
+place-top-$(GRADE): $(G_TOP)/place.odb
+cts-top-$(GRADE): $(G_TOP)/cts.odb
+grt-top-$(GRADE): $(G_TOP)/grt.odb
+route-top-$(GRADE): $(G_TOP)/route.odb
+gds-top-$(GRADE): $(G_TOP)/final.gds
+
+# $(call grade_stage,LEVEL,STAGE,INPUTS,OUTPUTS[,NETLIST])
+# A stage's sum covers its inputs, the grade's settings and both scripts that may run it.
+define grade_stage
+$(BUILD)/$(1)_$(GRADE)/$(2).sum: $(3) $$(G_$(if $(filter pie_tile,$(1)),TILE,TOP)_FLOW) \
+    $$(wildcard flow/$(1)/$(2).tcl flow/$(1)_$(GRADE)/$(2).tcl) FORCE
+	$$(call sums,$$(filter-out FORCE,$$^))
+
+$(4) &: $(BUILD)/$(1)_$(GRADE)/$(2).sum
+	$$(call grade_layout,$(1),$(2),$(5),$$(G_$(if $(filter pie_tile,$(1)),TILE,TOP)_SDC))
+endef
+
+# grade tile
+$(G_TILE)/synth.sum: $(TILE_RTL) $(G_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
+
+$(G_TILE)/synth/pie_tile.v: $(G_TILE)/synth.sum
+	$(call synthesize,pie_tile,$(@D),$(TILE_RTL),,,$(G_TILE_SDC))
+
+$(eval $(call grade_stage,pie_tile,floorplan,$(G_TILE)/synth/pie_tile.v flow/pie_tile/pdn.tcl,\
+  $(G_TILE)/floorplan.odb,$(G_TILE)/synth/pie_tile.v))
+$(eval $(call grade_stage,pie_tile,place,$(G_TILE)/floorplan.odb,$(G_TILE)/place.odb $(G_TILE)/place.def))
+$(eval $(call grade_stage,pie_tile,cts,$(G_TILE)/place.odb,$(G_TILE)/cts.odb))
+$(eval $(call grade_stage,pie_tile,grt,$(G_TILE)/cts.odb,$(G_TILE)/grt.odb))
+$(eval $(call grade_stage,pie_tile,route,$(G_TILE)/grt.odb,$(G_TILE)/route.odb $(G_TILE)/route.spef))
+$(eval $(call grade_stage,pie_tile,eco,$(G_TILE)/route.odb $(G_TILE)/route.spef,$(G_TILE)/eco.odb))
+$(eval $(call grade_stage,pie_tile,final,$(G_TILE)/eco.odb,\
+  $(G_TILE)/final.odb $(G_TILE)/final.def $(G_TILE)/final.v $(G_TILE)/final.spef))
+
+$(G_TILE)/gds.sum: $(G_TILE)/final.def flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(G_TILE)/final.gds: $(G_TILE)/gds.sum
+	$(call stream,pie_tile,,,,1,$(G_TILE))
+
+equiv-tile-$(GRADE): $(G_TILE)/place.odb
+	$(call equivalence,pie_tile_$(GRADE),$(TILE_RTL),$(G_TILE)/place.v)
+
+$(G_TILE)/views.sum: $(G_TILE)/final.odb $(G_TILE)/final.spef flow/pie_tile/views.tcl $(G_TILE_FLOW) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(G_TILE_VIEWS) $(G_TILE_LATENCY) &: $(G_TILE)/views.sum
+	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
+	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
+	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
+
+# grade top, from the RTL with both ECOs (ECO 2's copy of the sources)
+$(G_TOP)/synth.sum: $(ECO2_RTL) $(G_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
+
+$(G_TOP)/synth/pie_top.v: $(G_TOP)/synth.sum
+	$(call synthesize,pie_top,$(@D),$(ECO2_RTL),pie_tile,$(BANK_LIB),$(G_TOP_SDC))
+
+$(eval $(call grade_stage,pie_top,floorplan,$(G_TOP)/synth/pie_top.v $(G_TILE_VIEWS) flow/pie_top/pdn.tcl,\
+  $(G_TOP)/floorplan.odb,$(G_TOP)/synth/pie_top.v))
+$(eval $(call grade_stage,pie_top,place,$(G_TOP)/floorplan.odb $(G_TILE_VIEWS),$(G_TOP)/place.odb $(G_TOP)/place.def))
+$(eval $(call grade_stage,pie_top,cts,$(G_TOP)/place.odb $(G_TILE_VIEWS) $(G_TILE_LATENCY),$(G_TOP)/cts.odb))
+$(eval $(call grade_stage,pie_top,grt,$(G_TOP)/cts.odb $(G_TILE_VIEWS),$(G_TOP)/grt.odb))
+$(eval $(call grade_stage,pie_top,route,$(G_TOP)/grt.odb $(G_TILE_VIEWS),$(G_TOP)/route.odb $(G_TOP)/route.spef))
+$(eval $(call grade_stage,pie_top,eco,$(G_TOP)/route.odb $(G_TOP)/route.spef $(G_TILE_VIEWS),$(G_TOP)/eco.odb))
+$(eval $(call grade_stage,pie_top,final,$(G_TOP)/eco.odb $(G_TILE_VIEWS),\
+  $(G_TOP)/final.odb $(G_TOP)/final.def $(G_TOP)/final.v $(G_TOP)/final.spef))
+
+$(G_TOP)/gds.sum: $(G_TOP)/final.def $(G_TILE)/final.gds $(G_TILE)/pie_tile.lef flow/gds.py FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(G_TOP)/final.gds: $(G_TOP)/gds.sum
+	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(G_TILE)/pie_tile.lef,$(G_TILE)/final.gds,fakeram_256x64,,$(G_TOP))
+
+G_TOP_VIEWS := $(G_TOP)/pie_top.lef $(G_TOP)/pie_top_slow.lib $(G_TOP)/pie_top_fast.lib $(G_TOP)/pie_top_typical.lib
+
+$(G_TOP)/views.sum: $(G_TOP)/final.odb $(G_TOP)/final.spef $(G_TILE_VIEWS) flow/pie_top/views.tcl $(G_TOP_FLOW) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(G_TOP_VIEWS) &: $(G_TOP)/views.sum
+	$(call grade_layout,pie_top,views,,$(G_TOP_SDC),FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
+	$(call grade_layout,pie_top,views,,$(G_TOP_SDC),FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
+	$(call grade_layout,pie_top,views,,$(G_TOP_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
 # constraints read back and a manifest. Release 1.3 is the top of ECO 2 (metal only) on the top of ECO 1, both on

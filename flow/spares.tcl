@@ -164,16 +164,46 @@ proc tie_spare {inst clock} {
   }
 }
 
+# Groups nearest to any of the registers, by their index in the list of sites
+proc nearest_sites {sites registers} {
+  set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nearest {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set best 0
+    set best_distance 1e9
+    set index 0
+    foreach site $sites {
+      set distance [expr {hypot($x / $units - [lindex $site 0], $y / $units - [lindex $site 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best ni $nearest} {
+      lappend nearest $best
+    }
+  }
+  return [lsort -integer $nearest]
+}
+
 # Places the groups after global placement. The flop's clock joins the level's clock ahead of the tree, every
 # other input goes to the group's low tie cell, and outputs stay open. Every cell but the flop is dont_touch, so
-# that no repair removes or resizes it; a dont_touch flop would stop the tree builder.
-proc place_spares {pitch clock_port} {
+# that no repair removes or resizes it; a dont_touch flop would stop the tree builder. With a second clock, the
+# groups nearest that clock's registers clock their flop on it.
+proc place_spares {pitch clock_port {second_port ""}} {
   global spare_kinds build spare_reach
   set db [ord::get_db]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set clock [port_net $block $clock_port]
   set sites [cover_registers [spare_sites $pitch] $spare_reach]
+  set second_groups {}
+  if {$second_port ne ""} {
+    set second_clock [port_net $block $second_port]
+    set second_groups [nearest_sites $sites [flops_of_clock $second_port]]
+  }
   set row_step [expr {int(round(0.270 * $units))}]
   set group 0
   foreach site $sites {
@@ -203,8 +233,9 @@ proc place_spares {pitch clock_port} {
       }
     }
 
+    set group_clock [expr {$group in $second_groups ? $second_clock : $clock}]
     foreach inst $cells {
-      tie_spare $inst $clock
+      tie_spare $inst $group_clock
       if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
         set_dont_touch [get_cells [$inst getName]]
       }
@@ -218,11 +249,17 @@ proc place_spares {pitch clock_port} {
   puts $record "groups $group"
   puts $record "cells $count"
   puts $record "pitch $pitch"
+  foreach group $second_groups {
+    puts $record [format "flop spare_g%02d_flop %s" $group $second_port]
+  }
   foreach site $sites {
     puts $record [format "site %.2f %.2f" {*}$site]
   }
   close $record
   puts "spares: $group groups of [expr {[llength $spare_kinds] / 2}] cells at a pitch of $pitch um, $count cells"
+  if {[llength $second_groups]} {
+    puts "spares: the flops of [llength $second_groups] groups nearest the registers of $second_port are clocked on it"
+  }
   check_spare_reach $spare_reach
 }
 

@@ -11,6 +11,7 @@ set tap_distance 25
 
 # Spare groups on a grid over the center column and the channels
 set spare_pitch 35.0
+set spare_fabric_clock {}
 set core_chains {32 33 34 35}
 set fabric_chain 36
 

@@ -1,0 +1,1 @@
+# pie_tile at 1.25 GHz: the release's tile with the grade's settings
