@@ -290,6 +290,121 @@ Inputs go to the group's low tie cell and outputs stay open, so a spare only lea
 ``dont_touch``, since repair would take out a buffer that drives nothing, and a ``dont_touch`` flop stops the tree
 builder. Each stage of the flow counts the spares against the placement's record and fails on a missing one.
 
+Speed grade 1.25 GHz
+--------------------
+
+The block has a second grade with ``clk`` at 1.25 GHz (800 ps) and the function of release 1.3, both ECOs included.
+It is the same design in the same chip floorplan: the outlines, pin sides, pin orders, central column and channels
+are release 1.3's, and so are the module, port, clock and mode names. Its two levels, ``pie_tile_1250`` and
+``pie_top_1250``, build beside release 1.3's four from the same commit, with constraints of their own
+(``constraints/pie_tile_1250_func.sdc``, ``constraints/pie_top_1250_func.sdc`` and ``..._shift.sdc``) and settings
+in ``flow/pie_tile_1250/`` and ``flow/pie_top_1250/``. Release 1.3's levels read none of them.
+
+The top's RTL is release 1.3's: the frozen RTL with ECO 1's and ECO 2's patches, applied to a copy and synthesized
+afresh at 800 ps as a new netlist, not as an ECO. The tile's RTL is ``rtl/``, which neither ECO touches, also
+synthesized at 800 ps. Both levels are tested by release 1.3's patched testbench.
+
+=======================================  ========================  ========================
+Item                                     Release 1.3               1.25 GHz grade
+=======================================  ========================  ========================
+``clk`` at SS 0.63 V 100 C, hold at FF   888.89 ps                 800 ps
+``fab_clk``, scan shift                  2,000 ps, 10 ns           unchanged
+uncertainty, OCV, bank derate            27 / 8 ps, 5%, 10%        unchanged
+coefficient port, outside / inside       578 / 310.9 ps            520 / 280 ps
+stream ports                             900 ps on ``fab_clk``     unchanged
+tile inputs / results, top's side        533.3 / 488.9 ps          480 / 440 ps
+bank power for the IR analysis           3 mW                      3.34 mW
+tone at two iterations, fetch latency    1,200 cycles, 5 cycles    unchanged (960 ns)
+=======================================  ========================  ========================
+
+Uncertainty stays at 27 ps because jitter and margin don't shrink with the period, so the grade loses 88.9 ps of
+every core path, not 10%.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+All budgets count from the registers' mean clock arrival, as in section Port budgets. An SDFHx1 takes about 17 ps
+of setup and 65 to 90 ps from clock to output at SS, depending on its load and flavour.
+
+=========================================  ==========================================================
+Path                                       Budget at SS
+=========================================  ==========================================================
+coefficient input pin to port register     280 - 27 - 17 = 236 ps, plus the register's lead or lag
+                                           on the mean
+coefficient port register to output pin    280 - 27 = 253 ps, clock to output included
+tile input pin to its register             800 x 40% - 27 - 17 = 276 ps
+element register to ``res_data`` pin       800 x 45% - 27 = 333 ps, clock to output included
+read-data register to tile pin (top)       800 x 60% = 480 ps, clock to output included
+tile pin to bank write register (top)      800 x 55% - 27 - 17 = 396 ps
+bank clock to read-data register           800 - 27 - 17 - 227 x 1.10 = 506 ps of wire
+request register to bank pin               800 - 27 - bank setup x 1.10, less the hold buffers
+accumulate loop, register to register      800 - 27 - 17 = 756 ps, clock to output included
+=========================================  ==========================================================
+
+The coefficient port keeps a register at every pin, with no logic between, so 236 and 253 ps still leave about
+150 ps for the wire and a buffer. The registers' clock taps are sized from routed figures within sign-off's port
+skew window (5% of the period or 30 ps on ASAP7): an early tap on an output register only where its path needs it,
+and the input registers' early tap moved back toward the tree's mean where the paths after them allow, because an
+early input tap costs the path behind the register what it gains at the pin. The integration notes state the port
+paths' slack at 520 ps, so that the chip can see how far the grade also meets release 1.3's 578 ps.
+
+The tile's budgets stay at 60% and 55% of the period, so every shuffle path is one cycle of 800 ps from register to
+register with no exception, checked by the flat timing script. Release 1.0's flat timing found at least 118 ps to
+spare on the shuffle paths at 888.89 ps, which leaves about 30 ps at 800 ps before the grade's own repairs.
+
+The bank paths have room: the macro's clock to output is 227 ps in its typical view, 250 ps with the 10% derate,
+and the read-data registers stand beside the bank pins. The input side carries the hold buffers for the banks'
+50 ps hold time at every corner, about five on each input, which cost some 75 ps at SS of a path that has several
+hundred.
+
+The element's accumulate stays a single-cycle loop: the 40-bit sum of the product and the accumulator must settle
+in 756 ps including the accumulator's clock to output. In release 1.3 the loop was not among the tile's worst paths.
+The fetch latency stays four cycles, since no stage is added between the bank request and the element operand.
+
+Hold at FF does not depend on the period, but every lever below changes it: a faster cell or a delayed capture
+clock shortens the hold of the short paths into the same registers. Release 1.3 kept +7.8 ps at FF, with the flow's
+routed repairs at 9 ps and sign-off's goal at +5 ps, and the grade keeps the same margins.
+
+The static IR drop keeps 2% in the top and 1% in the tile, with 3.34 mW for each bank. Release 1.3 dropped 1.316% in
+the top and 0.315% in the tile. If all of it scaled with the frequency, the grade would drop 1.46% and 0.35%, 1.81%
+in all against 3%.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's tile netlist, laid out at 800 ps, would be about 46 ps short on the multiplier's first stage, and the
+top about 9 ps short. Both grade netlists are synthesized at 800 ps, so synthesis already sizes and picks the
+flavour for the shorter period, and the layout runs the release's flow. What the routed layouts still miss against
+the project's +30 ps setup margin and sign-off's +5 ps hold is closed by the levers below, in this order, each
+judged on routed timing with setup at SS and hold at FF together:
+
+1. SLVT on the worst paths, within 28% of the cells at each level (release 1.3: 6.6% and 0.9%).
+2. Sizing and the placement of the multiplier's cells, read from the worst paths and the layout picture.
+3. Useful skew on the capture registers where the stage after them has slack. A clock delayed by 46 ps at SS is
+   delayed by about 25 ps at FF, and every path into those registers loses that much hold, so the skew goes only to
+   registers that need it and is capped by the FF hold of the shortest path into them. Any hold buffer it costs is
+   counted at its SS delay.
+4. Logic changes that keep the function and the cycle count, such as splitting the partial-product fanout.
+5. A third multiplier stage, only if the first four leave a miss at the routed tile. It adds a cycle to every
+   product, so the tone time must be measured again against 1,200 cycles. The top times its result writes and its
+   last-write flag from the broadcast, so the change must carry a valid with the results or make the top's result
+   latency a parameter of the grade, equal to release 1.3's at the release value.
+
+An RTL change needs a timing report as its reason and goes behind a parameter or a file of the grade's own, so that
+release 1.3's levels build unchanged, and equivalence shows the release build equal to release 1.3's RTL. A
+pipeline change gets its plan reviewed before it is built. The run records of the grade give each lever's trial with
+its SS setup and FF hold before and after.
+
+Spare cells, scan and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries release 1.3's spare groups on the same grids. At the top, the groups nearest the packet
+interface's registers clock their spare flop on ``fab_clk``, since a metal-only fix in the fabric domain needs a
+flop there. Scan, chains and clock gates are as in release 1.3.
+
+Power at TT is stated against release 1.3's, with the dynamic part scaled by 1.25 / 1.125 and the static part
+(leakage and the banks' standby) kept apart, so that the grade's own cost in leakage and larger cells shows.
+
 Sizes from the layout
 ---------------------
 
