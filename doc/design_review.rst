@@ -6,7 +6,11 @@ below came with a failing case. The plan was changed for every one. A second set
 reading of the plan. Where the implementation then changed the architecture (A1 to A3), the change was worked through
 the same cases. ECO 1, which puts the tone's configuration into the commit word for release 1.1, was reviewed the
 same way on its RTL change and the interface specification (E1 to E5), and its rows name runs of the ECO's patched
-bench. The last column names the bench run (``+test=NAME``) or flow run that covers each row, and its state.
+bench. The plan's section Speed grade 1.25 GHz was reviewed in two rounds: R14 to R17 on the section as it was
+first written, and G1 to G8 by one reviewer with only the requirements and the plan, hunting budget faults in the
+section as the project wrote it. The second round ended after the grade's first tile layout (the release's flow
+with the grade's constraints) and before any other layout of the grade. The last column names the bench run
+(``+test=NAME``) or flow run that covers each row, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +179,86 @@ bench. The last column names the bench run (``+test=NAME``) or flow run that cov
      - low
      - None: only drains post, and every drain loads them again before its commit.
      - ``warm``, ``config_change``
+   * - R14
+     - The levers were judged on setup at SS only. A 46 ps useful skew at SS delays the capture clock by about 25 ps
+       at FF, and the short paths into the multiplier's registers (about +8 ps of hold) go to about -15 ps. SLVT and
+       larger cells in the same logic shorten those paths too.
+     - high
+     - Every lever is judged on routed setup at SS and hold at FF together. Skew goes only to the registers that need
+       it, capped by the FF hold of the shortest path into them, and its hold buffers are counted.
+     - the grade's trial records give SS setup and FF hold at routed timing (``runs/20-grade-tile.rst``,
+       ``runs/21-grade-top.rst``); the grade's sign-off at FF
+   * - R15
+     - Scaling the coefficient port to 65% gives the neighbour 520 ps, although the wire across the precoder data
+       path does not shrink with the period. An early tap on the output registers would spend hold and port-skew room
+       that the 520 ps budget may not need.
+     - medium
+     - No change to the budget, which the statement gives as 65% of the period. The integration notes state 520 ps
+       and the port paths' slack. The port registers' taps are sized from routed figures.
+     - the grade top's sign-off slack and port-skew checks; the port paths' slack in the integration notes
+   * - R16
+     - A third multiplier stage makes every ``res_data`` word a cycle later, while the top times its result writes and
+       its last-write flag from the broadcast, so it would write stale words and could start a drain too early.
+     - medium
+     - A pipeline change carries a valid with the results or makes the top's result latency a parameter of the grade,
+       checked equal to release 1.3 at the release value.
+     - not built: no pipeline change was needed (``runs/20-grade-tile.rst``); the grade's bench on RTL and netlists
+   * - R17
+     - Scaling the whole of release 1.3's power with the frequency also scales leakage and the banks' standby power,
+       so the baseline is too high and hides the grade's extra leakage.
+     - low
+     - The dynamic part is scaled and the static part kept apart.
+     - the grade's power record against release 1.3's report (``runs/21-grade-top.rst``)
+   * - G1
+     - The shuffle paths' headroom at 800 ps came from release 1.0's +118 ps, which leaves 29 ps, under the +30 ps
+       margin, and release 1.2 lost 30 ps of top setup when the edge guard on those nets went. A shuffle path that lost
+       as much would be at -1 ps at 800 ps, and no lever reached it.
+     - high
+     - The grade's flat timing measures the shuffle paths. A fifth fetch stage in the shuffle, within the statement's
+       five cycles, is their lever, under the rules of a pipeline change.
+     - flat timing script on the grade's levels (``make signoff-scripts``, flat-timing-1250)
+   * - G2
+     - The coefficient port's 520 ps assumes a neighbour 58 ps faster. At 578 ps the inside is 222 ps, 195 ps at an
+       output, which a 90 ps clock to output and 100 ps of wire leave at +5 ps.
+     - medium
+     - None to the budget, which is the statement's 65%. The integration notes give the port paths' slack at 520 ps,
+       from which their slack at 578 ps follows.
+     - the grade top's sign-off slack; the integration notes, section Timing of the 1.25 GHz grade
+   * - G3
+     - The single-cycle accumulate had no slack figure: not being among the worst paths bounds it only by the tile's
+       +42.9 ps, and a loop at +100 ps at 888.89 ps ends at +11 ps at 800 ps. Skew and a third stage do not act on it.
+     - medium
+     - The accumulate check reports the loop's slack at SS on every tile, with SLVT, sizing and a carry-save
+       accumulator as its levers.
+     - accumulate check on both tiles (``make signoff-scripts``)
+   * - G4
+     - A third multiplier stage was said to add a cycle to every product. A product's last row reaches the other
+       buffer about 7 cycles after its last entry and is read from step 15, so the tone grows by about one cycle.
+     - low
+     - The plan restates the cost, and the workload run measures the tone time.
+     - not built; ``workload`` (``tone_cycles``) on the grade
+   * - G5
+     - The top's shortfall of "about 9 ps" at 800 ps holds only for one class of path: a core path at +53.4 ps ends
+       at -35.5 ps and a coefficient port path at +22.5 ps.
+     - low
+     - The grade's first routed top gives its slack by path class.
+     - ``runs/21-grade-top.rst``
+   * - G6
+     - The reason given for moving the coefficient inputs' early tap was inverted: an input register 30 ps early
+       leaves 206 ps of the 236 ps at its pin, so an early input tap costs the pin's path.
+     - low
+     - Reworded: an early input tap takes from the pin's path what it gives the path behind the register.
+     - the grade top's port budget and port skew checks
+   * - G7
+     - The two boundary rows charged the uncertainty differently: 480 + 276 + 27 + 17 = 800 on the inputs, but
+       333 + 396 + 27 + 27 + 17 = 800 on the results, a 27 ps difference against 29 ps of shuffle headroom.
+     - low
+     - The plan says that each level charges the uncertainty on its own checks, so the budgets are pessimistic by up
+       to 27 ps, and gives both rows. Flat timing, which charges it once, judges the shuffle paths.
+     - flat timing script on the grade's levels
+   * - G8
+     - Useful skew inside the tile moves the mean clock arrival that the boundary budgets and the top's tree count
+       from: 500 flops delayed by 46 ps move it by 7 ps.
+     - low
+     - The views are written after any skew, and flat timing judges the shuffle paths.
+     - not built: the grade's tile uses no skew (``runs/20-grade-tile.rst``); flat timing

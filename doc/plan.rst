@@ -334,23 +334,38 @@ coefficient input pin to port register     280 - 27 - 17 = 236 ps, plus the regi
 coefficient port register to output pin    280 - 27 = 253 ps, clock to output included
 tile input pin to its register             800 x 40% - 27 - 17 = 276 ps
 element register to ``res_data`` pin       800 x 45% - 27 = 333 ps, clock to output included
-read-data register to tile pin (top)       800 x 60% = 480 ps, clock to output included
-tile pin to bank write register (top)      800 x 55% - 27 - 17 = 396 ps
+read-data register to tile pin (top)       800 x 60% = 480 ps, clock to output included; the tile's
+                                           view adds its 276 ps and setup, the top's check its own 27
+tile pin to bank write register (top)      800 - 333 - 27 - 17 = 423 ps after the tile's view, or
+                                           800 x 55% - 27 - 17 = 396 ps against the tile's budget
 bank clock to read-data register           800 - 27 - 17 - 227 x 1.10 = 506 ps of wire
 request register to bank pin               800 - 27 - bank setup x 1.10, less the hold buffers
 accumulate loop, register to register      800 - 27 - 17 = 756 ps, clock to output included
 =========================================  ==========================================================
 
+Each level's constraints charge the uncertainty on their own checks, so a path across the tile boundary is charged
+once in flat timing and up to twice in the levels' budgets: the tile keeps 27 ps on its outputs that the top's
+check at the bank write register charges again. The budgets are therefore pessimistic by up to 27 ps, and the
+flat timing script, which charges it once, is the measure of every shuffle path.
+
 The coefficient port keeps a register at every pin, with no logic between, so 236 and 253 ps still leave about
-150 ps for the wire and a buffer. The registers' clock taps are sized from routed figures within sign-off's port
-skew window (5% of the period or 30 ps on ASAP7): an early tap on an output register only where its path needs it,
-and the input registers' early tap moved back toward the tree's mean where the paths after them allow, because an
-early input tap costs the path behind the register what it gains at the pin. The integration notes state the port
-paths' slack at 520 ps, so that the chip can see how far the grade also meets release 1.3's 578 ps.
+150 ps for the wire and a buffer. The budget stays 65% of the period, as the statement gives it, although the
+neighbour's wire across the precoder data path does not shrink with the period: at 578 ps outside the inside would
+be 222 ps, 178 ps at an input and 195 ps at an output. The integration notes therefore give the port paths' slack at
+520 ps, so that the chip can see how far the grade also meets release 1.3's 578 ps. The registers' clock taps are
+sized from routed figures within sign-off's port skew window (5% of the period or 30 ps on ASAP7). An early tap on
+an input register takes from the pin's path what it gives the path behind the register, and a late tap on an output
+register does the reverse, so an input register's early tap is moved back toward the tree's mean where its pin path
+needs the time and the path after it allows, and an output register gets an early tap only where its pin path needs
+it.
 
 The tile's budgets stay at 60% and 55% of the period, so every shuffle path is one cycle of 800 ps from register to
 register with no exception, checked by the flat timing script. Release 1.0's flat timing found at least 118 ps to
-spare on the shuffle paths at 888.89 ps, which leaves about 30 ps at 800 ps before the grade's own repairs.
+spare on the shuffle paths at 888.89 ps, which would leave 29 ps at 800 ps, and release 1.3's top lost 30 ps of
+setup when its edge guard on those nets was taken off, so no figure of an earlier release bounds them at 800 ps.
+The grade's flat timing measures them. Skew across the boundary would break the balance that the budgets count
+from, so if a shuffle path misses, its lever is a fifth fetch stage in the shuffle, within the statement's five
+cycles, built under the rules of lever 5 below.
 
 The bank paths have room: the macro's clock to output is 227 ps in its typical view, 250 ps with the 10% derate,
 and the read-data registers stand beside the bank pins. The input side carries the hold buffers for the banks'
@@ -358,8 +373,12 @@ and the read-data registers stand beside the bank pins. The input side carries t
 hundred.
 
 The element's accumulate stays a single-cycle loop: the 40-bit sum of the product and the accumulator must settle
-in 756 ps including the accumulator's clock to output. In release 1.3 the loop was not among the tile's worst paths.
-The fetch latency stays four cycles, since no stage is added between the bank request and the element operand.
+in 756 ps including the accumulator's clock to output. In release 1.3 the loop was not among the tile's worst paths,
+which bounds its slack only from below by the tile's +42.9 ps, so the accumulate check reports the loop's own slack
+at SS on every tile. Skew gives a register's path back to itself nothing, and a third multiplier stage lies before
+the loop, so its levers are SLVT and sizing, then a carry-save accumulator that keeps the cycle count and the
+rounding. The fetch latency stays four cycles, since no stage is added between the bank request and the element
+operand.
 
 Hold at FF does not depend on the period, but every lever below changes it: a faster cell or a delayed capture
 clock shortens the hold of the short paths into the same registers. Release 1.3 kept +7.8 ps at FF, with the flow's
@@ -372,8 +391,9 @@ in all against 3%.
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's tile netlist, laid out at 800 ps, would be about 46 ps short on the multiplier's first stage, and the
-top about 9 ps short. Both grade netlists are synthesized at 800 ps, so synthesis already sizes and picks the
+Release 1.3's tile netlist, laid out at 800 ps, would be about 46 ps short on the multiplier's first stage. The
+top's shortfall depends on the class of its worst path (a core path at +53.4 ps would end at -35.5 ps, a
+coefficient port path at +22.5 ps), so the grade's first routed top gives it by path class. Both grade netlists are synthesized at 800 ps, so synthesis already sizes and picks the
 flavour for the shorter period, and the layout runs the release's flow. What the routed layouts still miss against
 the project's +30 ps setup margin and sign-off's +5 ps hold is closed by the levers below, in this order, each
 judged on routed timing with setup at SS and hold at FF together:
@@ -383,10 +403,14 @@ judged on routed timing with setup at SS and hold at FF together:
 3. Useful skew on the capture registers where the stage after them has slack. A clock delayed by 46 ps at SS is
    delayed by about 25 ps at FF, and every path into those registers loses that much hold, so the skew goes only to
    registers that need it and is capped by the FF hold of the shortest path into them. Any hold buffer it costs is
-   counted at its SS delay.
+   counted at its SS delay. The tile's views hand the top the mean arrival over all its registers, which a delayed
+   group moves (500 flops delayed by 46 ps move it by 7 ps), so the views are written after the skew and the flat
+   timing judges the shuffle paths.
 4. Logic changes that keep the function and the cycle count, such as splitting the partial-product fanout.
-5. A third multiplier stage, only if the first four leave a miss at the routed tile. It adds a cycle to every
-   product, so the tone time must be measured again against 1,200 cycles. The top times its result writes and its
+5. A third multiplier stage, only if the first four leave a miss at the routed tile. It delays every result by a
+   cycle. A product's last row reaches the other column buffer about 7 cycles after its last broadcast entry and is
+   read from step 15 of the next product on, so products still start back to back and the tone grows by about a
+   cycle of fill, which the workload run measures against 1,200 cycles. The top times its result writes and its
    last-write flag from the broadcast, so the change must carry a valid with the results or make the top's result
    latency a parameter of the grade, equal to release 1.3's at the release value.
 
