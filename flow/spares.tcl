@@ -93,13 +93,39 @@ proc spare_sites {pitch} {
   return $sites
 }
 
-# Distance from a register to the nearest group centre
-proc site_distance {sites inst} {
+# A register's place in microns. Global placement may leave a register over a macro, from where legalization moves
+# it to the nearest row, so such a register counts from that row.
+proc register_point {inst} {
+  global macro_boxes
   set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   lassign [$inst getLocation] x y
+  set x [expr {$x / $units}]
+  set y [expr {$y / $units}]
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    foreach macro [[ord::get_db_block] getInsts] {
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+          [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+      }
+    }
+  }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [lindex [nearest_row_point [row_spans] $x $y] 0]
+    }
+  }
+  return [list $x $y]
+}
+
+# Distance from a register to the nearest group centre
+proc site_distance {sites inst} {
+  lassign [register_point $inst] x y
   set nearest 1e9
   foreach site $sites {
-    set nearest [expr {min($nearest, hypot($x / $units - [lindex $site 0], $y / $units - [lindex $site 1]))}]
+    set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
   }
   return $nearest
 }
@@ -133,8 +159,11 @@ proc cover_registers {sites reach} {
     if {$worst <= $reach} {
       return $sites
     }
-    lassign [$worst_inst getLocation] x y
-    lassign [nearest_row_point $spans [expr {$x / $units}] [expr {$y / $units}]] point
+    lassign [register_point $worst_inst] x y
+    lassign [nearest_row_point $spans $x $y] point
+    if {hypot($x - [lindex $point 0], $y - [lindex $point 1]) > $reach} {
+      fail [format "register %s is %.1f um from the nearest row" [$worst_inst getName] $worst]
+    }
     lappend sites $point
     puts [format "spares: a group beside %s, %.1f um from the grid" [$worst_inst getName] $worst]
   }

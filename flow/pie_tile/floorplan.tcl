@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
 set side [expr {sqrt($cell_area / $utilization)}]
 set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(ceil($side / $site_width))}]
+
+# A grade that drops into the release's floorplan keeps the release's core.
+if {[info exists core_rows_sites]} {
+  lassign $core_rows_sites rows sites
+}
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 snap_tracks

@@ -2,7 +2,7 @@
 
 load_stage floorplan
 
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 -density 0.60
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density 0.60
 place_spares $spare_pitch clk {*}$spare_fabric_clock
 
 # Core-clock flops in four chains by clock-gate domain; fabric-clock flops in a chain of their own. Every chain
