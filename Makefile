@@ -491,10 +491,13 @@ $(G_TOP_VIEWS) &: $(G_TOP)/views.sum
 	$(call grade_layout,pie_top,views,,$(G_TOP_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
-# constraints read back and a manifest. Release 1.3 is the top of ECO 2 (metal only) on the top of ECO 1, both on
-# the top with spare cells, with the tile with spare cells. Earlier releases are built from their own commits.
+# constraints read back and a manifest, a set for each grade. Release 1.4's 1.125 GHz set is release 1.3's: the
+# top of ECO 2 (metal only) on the top of ECO 1, both on the top with spare cells, with the tile with spare cells.
+# The 1.25 GHz set is the grade's tile and top, whose tile keeps the release's shift constraints. Earlier releases
+# are built from their own commits.
 HANDOFF := build/handoff
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_TILE_ORIGIN="release 1.3's tile with spare cells"
+G_HANDOFF := build/handoff-$(GRADE)
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=1.4
 
 ECO2_VIEWS := $(ECO2)/pie_top.lef $(ECO2)/pie_top_slow.lib $(ECO2)/pie_top_fast.lib $(ECO2)/pie_top_typical.lib
 
@@ -506,32 +509,51 @@ $(ECO2_VIEWS) &: $(ECO2)/views.sum
 	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO2)/final.gds $(ECO2_VIEWS)
-	$(HANDOFF_SET) HANDOFF_RELEASE=1.3 HANDOFF_TOP=$(ECO2) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco2/report.json \
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO2)/final.gds $(ECO2_VIEWS) \
+         $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds $(G_TOP_VIEWS)
+	$(HANDOFF_SET) HANDOFF_GRADE="1.125 GHz, clk 888.89 ps" \
+	  HANDOFF_TOP=$(ECO2) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco2/report.json \
 	  HANDOFF_TOP_ORIGIN="the top of ECO 2, a metal-only change on the top of ECO 1 with spare cells" \
+	  HANDOFF_TILE_REPORT=build/signoff/pie_tile/report.json \
+	  HANDOFF_TILE_ORIGIN="release 1.3's tile with spare cells" \
 	  scripts/handoff.sh $(BUILD) $(HANDOFF)
+	$(HANDOFF_SET) HANDOFF_GRADE="1.25 GHz, clk 800 ps" \
+	  HANDOFF_TOP=$(G_TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top_$(GRADE)/report.json \
+	  HANDOFF_TOP_ORIGIN="the 1.25 GHz grade's top, synthesized afresh from the RTL with both ECOs" \
+	  HANDOFF_TILE=$(G_TILE) HANDOFF_TILE_REPORT=build/signoff/pie_tile_$(GRADE)/report.json \
+	  HANDOFF_TILE_ORIGIN="the 1.25 GHz grade's tile" \
+	  HANDOFF_SDC_pie_tile_func=$(G_TILE_SDC) HANDOFF_SDC_pie_top_func=$(G_TOP_SDC) \
+	  HANDOFF_SDC_pie_top_shift=constraints/pie_top_$(GRADE)_shift.sdc \
+	  scripts/handoff.sh $(BUILD) $(G_HANDOFF)
 
-# Sign-off of both levels and of the ECO 1 and ECO 2 tops. The tile goes first, since the tops take its verdict;
-# the three tops then run side by side with SIGNOFF_TOP_THREADS each, their output kept in build/signoff/LEVEL.log
+# Sign-off of every level of both grades. Each tile goes first, since its tops take its verdict: release 1.3's tile
+# and then its top and the ECO 1 and ECO 2 tops side by side, and beside them the grade's tile and then its top.
+# Tiles take SIGNOFF_TILE_THREADS and tops SIGNOFF_TOP_THREADS each, with output kept in build/signoff/LEVEL.log
 # and shown when all have ended. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any
 # fails the target after all have run. The project's own checks read the sign-off reports and parasitics, so they
 # run after the command.
 SIGNOFF_TOPS := pie_top pie_top_eco1 pie_top_eco2
-SIGNOFF_TOP_THREADS ?= 5
+SIGNOFF_TILE_THREADS ?= 6
+SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_LEVELS := pie_tile $(SIGNOFF_TOPS) pie_tile_$(GRADE) pie_top_$(GRADE)
+
+# $(call signoff_level,LEVEL,THREADS) in the background, its process added to pids
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) \
+  > build/signoff/$(1).log 2>&1 & pids="$$pids $$!"
 
 signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied $(ECO2)/final.gds \
-         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied
+         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pie_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pie_tile || status=1; \
-	mkdir -p build/signoff; \
-	pids=""; \
-	for level in $(SIGNOFF_TOPS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(SIGNOFF_TOPS); do echo "== $$level"; cat build/signoff/$$level.log; done; \
+	( failed=0; pids=""; $(call signoff_level,pie_tile,$(SIGNOFF_TILE_THREADS)); wait $$pids || failed=1; pids=""; \
+	  $(foreach level,$(SIGNOFF_TOPS),$(call signoff_level,$(level),$(SIGNOFF_TOP_THREADS));) \
+	  for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed ) & release=$$!; \
+	( failed=0; pids=""; $(call signoff_level,pie_tile_$(GRADE),$(SIGNOFF_TILE_THREADS)); wait $$pids || failed=1; \
+	  pids=""; $(call signoff_level,pie_top_$(GRADE),$(SIGNOFF_TOP_THREADS)); wait $$pids || failed=1; \
+	  exit $$failed ) & grade=$$!; \
+	wait $$release || status=1; \
+	wait $$grade || status=1; \
+	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; cat build/signoff/$$level.log 2>/dev/null; done; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
@@ -542,6 +564,12 @@ signoff-scripts:
 early: $(TILE)/place.def $(TOP)/place.def
 	signoff run signoff/pie_tile.toml --early $(TILE)/place.def --out build/signoff/pie_tile.early
 	signoff run signoff/pie_top.toml --early $(TOP)/place.def --out build/signoff/pie_top.early
+
+# The same on the grade's placed levels
+.PHONY: early-$(GRADE)
+early-$(GRADE): $(G_TILE)/place.def $(G_TOP)/place.def
+	signoff run signoff/pie_tile_$(GRADE).toml --early $(G_TILE)/place.def --out build/signoff/pie_tile_$(GRADE).early
+	signoff run signoff/pie_top_$(GRADE).toml --early $(G_TOP)/place.def --out build/signoff/pie_top_$(GRADE).early
 
 # floorplan and scan targets held against the placed layouts
 check-floorplan: $(TILE)/place.def $(TOP)/place.def

@@ -2,8 +2,10 @@
 # Hand-off set of both levels
 #   scripts/handoff.sh BUILD OUT                         a release's set of the layouts in BUILD, written to OUT
 #   scripts/handoff.sh --read-back OUT LEVEL MODE SDC    one SDC read back on the netlist and SPEF of the set in OUT
-# A set is named by HANDOFF_RELEASE, HANDOFF_TOP_ORIGIN and HANDOFF_TILE_ORIGIN, and takes its top from HANDOFF_TOP
-# (BUILD/pie_top when unset) with the sign-off report HANDOFF_TOP_REPORT.
+# A set is named by HANDOFF_RELEASE, HANDOFF_GRADE (a line of the manifest when set), HANDOFF_TOP_ORIGIN and
+# HANDOFF_TILE_ORIGIN. It takes its levels from HANDOFF_TILE and HANDOFF_TOP (BUILD/pie_tile and BUILD/pie_top when
+# unset) with the sign-off reports HANDOFF_TILE_REPORT and HANDOFF_TOP_REPORT, which must exist when named, and
+# the SDC of each level and mode from HANDOFF_SDC_LEVEL_MODE (constraints/LEVEL_MODE.sdc when unset).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -18,11 +20,12 @@ fail() {
 }
 
 usage() {
-  sed -n -e '3,4s/^#  */usage: /p' -e '5,6s/^# //p' "$0" >&2
+  sed -n -e '3,4s/^#  */usage: /p' -e '5,8s/^# //p' "$0" >&2
   exit 2
 }
 
-# One openroad session: LOG SCRIPT [VARIABLE=VALUE ...]. Its exit code goes to LOG.rc.
+# One openroad session: LOG SCRIPT [VARIABLE=VALUE ...]. Its exit code goes to LOG.rc. The top's sessions read
+# the tile's views from the set, whichever folder the tile was taken from.
 session() {
   local log=$1 script=$2
   shift 2
@@ -177,18 +180,43 @@ fi
 : "${HANDOFF_TILE_ORIGIN:?HANDOFF_TILE_ORIGIN must say what made the tile of the set}"
 build=$(realpath -s -m "$1")
 out=$(realpath -s -m "$2")
+tile=$(realpath -s -m "${HANDOFF_TILE:-$build/pie_tile}")
 top=$(realpath -s -m "${HANDOFF_TOP:-$build/pie_top}")
+tile_report=$(realpath -s -m "${HANDOFF_TILE_REPORT:-$(dirname "$build")/signoff/$(basename "$tile")/report.json}")
 top_report=$(realpath -s -m "${HANDOFF_TOP_REPORT:-$(dirname "$build")/signoff/$(basename "$top")/report.json}")
+declare -A folder=([pie_tile]="$tile" [pie_top]="$top")
+declare -A project_sdc
+for level in $levels; do
+  for mode in $modes; do
+    name=HANDOFF_SDC_${level}_$mode
+    project_sdc[${level}_$mode]=${!name:-constraints/${level}_$mode.sdc}
+  done
+done
 
-# inputs
-declare -A folder=([pie_tile]="$build/pie_tile" [pie_top]="$top")
+# inputs, all missing ones named before the set fails
+missing=()
 for level in $levels; do
   for file in final.gds final.def final.odb final.v final.spef $level.lef \
               ${level}_slow.lib ${level}_typical.lib ${level}_fast.lib; do
-    [ -s "${folder[$level]}/$file" ] || fail "${folder[$level]}/$file is missing or empty"
+    [ -s "${folder[$level]}/$file" ] || missing+=("${folder[$level]}/$file")
   done
 done
-[ -s "$top/final.sum" ] || fail "$top/final.sum is missing or empty"
+[ -s "$top/final.sum" ] || missing+=("$top/final.sum")
+for sdc in "${project_sdc[@]}"; do
+  [ -s "$sdc" ] || missing+=("$(realpath -s -m "$sdc")")
+done
+
+# A report left at its default may be absent, and the manifest then says so. One that is named must be there.
+if [ -n "${HANDOFF_TILE_REPORT:-}" ] && [ ! -s "$tile_report" ]; then
+  missing+=("$tile_report")
+fi
+if [ -n "${HANDOFF_TOP_REPORT:-}" ] && [ ! -s "$top_report" ]; then
+  missing+=("$top_report")
+fi
+if [ ${#missing[@]} -gt 0 ]; then
+  printf '  %s\n' "${missing[@]#"$root/"}" >&2
+  fail "the inputs of the set listed above are missing or empty"
+fi
 
 rm -rf "$out"
 logs=$out/logs
@@ -210,7 +238,7 @@ done
 
 # The tile's views in the set must be those that the top's final stage read, by the sums it recorded.
 for file in pie_tile.lef pie_tile_slow.lib pie_tile_typical.lib pie_tile_fast.lib; do
-  recorded=$(awk -v name="/pie_tile/$file" 'substr($2, length($2) - length(name) + 1) == name { print $1 }' \
+  recorded=$(awk -v name="/$(basename "$tile")/$file" 'substr($2, length($2) - length(name) + 1) == name { print $1 }' \
     "$top/final.sum")
   [ -n "$recorded" ] || fail "$top/final.sum has no sum of $file"
   [ "$(sha256sum < "$out/pie_tile/$file" | cut -d' ' -f1)" = "$recorded" ] \
@@ -232,7 +260,7 @@ for level in $levels; do
   for mode in $modes; do
     mkdir -p "$work/${level}_$mode"
     start "$logs/sdc_${level}_$mode.log" scripts/write_sdc.tcl FLOW_LEVEL=$level \
-      FLOW_BUILD="$work/${level}_$mode" FLOW_SDC=constraints/${level}_$mode.sdc HANDOFF_FOLDER="$out/$level" \
+      FLOW_BUILD="$work/${level}_$mode" FLOW_SDC="${project_sdc[${level}_$mode]}" HANDOFF_FOLDER="$out/$level" \
       HANDOFF_MODE=$mode HANDOFF_SETUP_REPORT="$logs/check_setup_${level}_$mode.rpt"
   done
 done
@@ -269,7 +297,7 @@ rm -rf "$work"
 commit=$(git rev-parse HEAD)
 tree=clean
 [ -z "$(git status --porcelain)" ] || tree="dirty, the working tree held uncommitted changes"
-tile_record=$(signoff_record pie_tile "$(dirname "$build")/signoff/pie_tile/report.json")
+tile_record=$(signoff_record pie_tile "$tile_report")
 top_record=$(signoff_record pie_top "$top_report")
 signed=yes
 for file in pie_tile.lef pie_tile_slow.lib pie_tile_typical.lib pie_tile_fast.lib; do
@@ -279,6 +307,7 @@ done
 {
   echo "# Athi-PIE hand-off set, written by scripts/handoff.sh"
   echo "release $HANDOFF_RELEASE"
+  [ -z "${HANDOFF_GRADE:-}" ] || echo "grade $HANDOFF_GRADE"
   echo "commit $commit ($tree)"
   echo "pie_top: $HANDOFF_TOP_ORIGIN, from $(realpath -s --relative-to="$root" "$top")"
   echo "pie_tile: $HANDOFF_TILE_ORIGIN, from $(realpath -s --relative-to="$root" "${folder[pie_tile]}")"
