@@ -60,6 +60,26 @@ proc nearest_row_point {spans x y} {
   return [list $best $best_distance]
 }
 
+# A register that only narrow rows reach, such as one between a tile's pins and a bank, gets its group at the middle
+# of the nearest row that a group fits in (3.5 um).
+proc narrow_row_point {spans x y} {
+  set best {}
+  set best_distance 1e9
+  foreach span $spans {
+    lassign $span x0 x1 row_y
+    if {$x1 - $x0 < 3.5} {
+      continue
+    }
+    set px [expr {$x1 - $x0 < 8.0 ? ($x0 + $x1) / 2 : min(max($x, $x0 + 4.0), $x1 - 4.0)}]
+    set distance [expr {hypot($px - $x, $row_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $row_y]
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # Group centres: a grid at the pitch over the area that the registers span, each point that lies in the
 # standard-cell area or within a quarter pitch of it moved onto the nearest row. Points inside macros are dropped.
 proc spare_sites {pitch} {
@@ -160,8 +180,11 @@ proc cover_registers {sites reach} {
       return $sites
     }
     lassign [register_point $worst_inst] x y
-    lassign [nearest_row_point $spans $x $y] point
-    if {hypot($x - [lindex $point 0], $y - [lindex $point 1]) > $reach} {
+    lassign [nearest_row_point $spans $x $y] point distance
+    if {$distance > $reach} {
+      lassign [narrow_row_point $spans $x $y] point distance
+    }
+    if {$distance > $reach} {
       fail [format "register %s is %.1f um from the nearest row" [$worst_inst getName] $worst]
     }
     lappend sites $point
@@ -278,8 +301,8 @@ proc place_spares {pitch clock_port {second_port ""}} {
   puts $record "groups $group"
   puts $record "cells $count"
   puts $record "pitch $pitch"
-  foreach group $second_groups {
-    puts $record [format "flop spare_g%02d_flop %s" $group $second_port]
+  foreach index $second_groups {
+    puts $record [format "flop spare_g%02d_flop %s" $index $second_port]
   }
   foreach site $sites {
     puts $record [format "site %.2f %.2f" {*}$site]
@@ -292,19 +315,26 @@ proc place_spares {pitch clock_port {second_port ""}} {
   check_spare_reach $spare_reach
 }
 
-# Every register lies within the reach of a group's centre.
-proc check_spare_reach {reach} {
-  global build
-  set block [ord::get_db_block]
-  set units [expr {double([$block getDbUnitsPerMicron])}]
+# group centres of a placement's record
+proc read_spare_sites {file} {
   set sites {}
-  set source [open $build/spares.txt]
+  set source [open $file]
   foreach line [split [read $source] "\n"] {
     if {[regexp {^site (\S+) (\S+)$} $line -> x y]} {
       lappend sites [list $x $y]
     }
   }
   close $source
+  if {![llength $sites]} {
+    fail "no spare group in $file"
+  }
+  return $sites
+}
+
+# Every register lies within the reach of a group's centre.
+proc check_spare_reach {reach} {
+  global build
+  set sites [read_spare_sites $build/spares.txt]
   set worst 0.0
   set worst_name ""
   foreach inst [design_registers] {

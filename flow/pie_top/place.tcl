@@ -2,8 +2,9 @@
 
 load_stage floorplan
 
-global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density 0.60
-place_spares $spare_pitch clk {*}$spare_fabric_clock
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+  -density $placement_density
+place_spares $spare_pitch clk $spare_fabric_clock
 
 # Core-clock flops in four chains by clock-gate domain; fabric-clock flops in a chain of their own. Every chain
 # starts at the south edge, where its pins are.

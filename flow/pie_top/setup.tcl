@@ -11,9 +11,11 @@ set tap_distance 25
 
 # Spare groups on a grid over the center column and the channels
 set spare_pitch 35.0
-set spare_fabric_clock {}
+set spare_fabric_clock ""
 
-# placement: the routing estimate that routability-driven placement holds the crowded gcells to
+# placement: the bins' target density, and the routing estimate that routability-driven placement holds crowded
+# gcells to
+set placement_density 0.60
 set routability_target 0.85
 set core_chains {32 33 34 35}
 set fabric_chain 36

@@ -6,7 +6,10 @@ set tile_build [file dirname $build]/pie_tile_1250
 # on fab_clk.
 set spare_fabric_clock fab_clk
 
-# At 800 ps, timing-driven placement packs the shuffle between the bank columns tighter, and the global route
-# found 7 gcell edges over capacity there (104% of what detailed routing can fill at the die's centre), 2 of them
-# still after repair. The placer holds those gcells to a lower routing estimate.
-set routability_target 0.80
+# At 800 ps the global route finds gcell edges one track over capacity on M3, M5, M6 and M7 in the strip between
+# the bank columns at the die's centre, where release 1.3's top was already at 103% of what detailed routing can
+# fill. The nets through those gcells are the shuffle's selects, which fan out to the write selects of two bank rows
+# 50 um apart, and the selects themselves crowd there. With bins of 0.45 this placement routes with none, where
+# bins of 0.60, 0.50 and 0.40 left 1 to 7 edges over, but the centre stays at 103%, so a small change to the top
+# can bring an edge back.
+set placement_density 0.45
