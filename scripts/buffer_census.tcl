@@ -2,10 +2,12 @@
 # the spare cells apart and sign-off's power by group
 #
 # openroad -exit -no_splash -no_init scripts/buffer_census.tcl, from the repository, with FLOW_HOME set.
-# CENSUS_LEVEL (pie_top, pie_tile or an ECO of the top such as pie_top_eco1; default pie_top) names the layout folder
-# in CENSUS_LAYOUTS (default build/flow), which holds the stage DEFs and SPEF. An ECO folder without the early stages
-# takes the origin of the release's cells from CENSUS_RELEASE (default: the folder whose final.odb the ECO's stamp
-# records, in CENSUS_LAYOUTS), and a release that is itself an ECO from its own stamp's release. CENSUS_POWER names
+# CENSUS_LEVEL (pie_top, pie_tile, an ECO of the top such as pie_top_eco1, or a level of a speed grade such as
+# pie_tile_1250; default pie_top) names the layout folder in CENSUS_LAYOUTS (default build/flow), which holds the stage
+# DEFs and SPEF. A grade's level reads the grade's settings and constraints, and the grade's other level. An ECO
+# folder without the early stages takes the origin of the release's cells from CENSUS_RELEASE (default: the folder
+# whose final.odb the ECO's stamp records, in CENSUS_LAYOUTS), and a release that is itself an ECO from its own
+# stamp's release. CENSUS_POWER names
 # sign-off's per-instance power table of the same layout. CENSUS_OUT (default build/census) gets census_LEVEL.rpt and
 # census_LEVEL.tsv, and the detail tables, in CENSUS_OUT for pie_top and in CENSUS_OUT/LEVEL for the others. The
 # layout tool's databases are read as DEF, which every stage writes beside its database.
@@ -33,9 +35,11 @@ set repository [file normalize [file dirname [info script]]/..]
 set layouts [file normalize [setting CENSUS_LAYOUTS $repository/build/flow]]
 set out [file normalize [setting CENSUS_OUT $repository/build/census]]
 set census_level [setting CENSUS_LEVEL pie_top]
-if {![regexp {^(pie_tile|pie_top)(?:_(eco[0-9]+))?$} $census_level -> design eco_name]} {
-  stop "CENSUS_LEVEL is pie_tile, pie_top or an ECO such as pie_top_eco1, not $census_level"
+if {![regexp {^(pie_tile|pie_top)(?:_(eco[0-9]+)|_([0-9]+))?$} $census_level -> design eco_name grade]} {
+  stop "CENSUS_LEVEL is pie_tile, pie_top, an ECO such as pie_top_eco1 or a grade's level such as pie_tile_1250,\
+    not $census_level"
 }
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
 set level_build $layouts/$census_level
 set power_file [setting CENSUS_POWER ""]
 if {$power_file ne ""} {
@@ -52,7 +56,10 @@ set ::env(FLOW_BUILD) $details
 set ::env(FLOW_THREADS) [setting CENSUS_THREADS 4]
 source [need $repository/flow/common.tcl]
 source [need $repository/flow/$design/setup.tcl]
-set tile_build $layouts/pie_tile
+if {$grade ne ""} {
+  source [need $repository/flow/$design$grade_suffix/setup.tcl]
+}
+set tile_build $layouts/pie_tile$grade_suffix
 if {!$is_top} {
   set tile_master ""
 }
@@ -225,13 +232,13 @@ foreach earlier [lrange $stages 0 end-1] later [lrange $stages 1 end] {
 set copies 1
 if {$design eq "pie_tile"} {
   set copies 0
-  foreach {name master} [component_names [need $layouts/pie_top/final.def]] {
+  foreach {name master} [component_names [need $layouts/pie_top$grade_suffix/final.def]] {
     if {$master eq "pie_tile"} {
       incr copies
     }
   }
   if {!$copies} {
-    stop "$layouts/pie_top/final.def places no pie_tile"
+    stop "$layouts/pie_top$grade_suffix/final.def places no pie_tile"
   }
 }
 
@@ -244,7 +251,7 @@ if {$is_top} {
   read_lefs
 }
 set ::clock_tree_built 1
-set constraints [need $repository/constraints/${design}_func.sdc]
+set constraints [need $repository/constraints/$design${grade_suffix}_func.sdc]
 foreach {command path} [list read_def [need $level_build/final.def] read_sdc $constraints \
     read_spef [need $level_build/final.spef]] {
   if {[catch {$command $path} message]} {

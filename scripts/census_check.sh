@@ -1,7 +1,8 @@
 #!/bin/bash
 # Buffer census of the tile, the top and the ECO tops' final layouts, against release 1.2's buffer targets.
 # CENSUS_LAYOUTS (build/flow) and CENSUS_OUT (build/checks/census) move the folders. With CENSUS_SIGNOFF, the folder
-# of the levels' sign-off runs, each census also takes its level's per-instance power.
+# of the levels' sign-off runs, each census also takes its level's per-instance power. With CENSUS_GRADE (such as
+# 1250) the census is of that speed grade's tile and top, against the grade's targets.
 set -u
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export CENSUS_LAYOUTS=${CENSUS_LAYOUTS:-build/flow}
@@ -11,7 +12,10 @@ mkdir -p "$CENSUS_OUT"
 
 # Each ECO top is held to the database that its stamp records: ECO 1 to the release's top, ECO 2 to ECO 1's.
 declare -A release=([pie_top_eco1]=pie_top [pie_top_eco2]=pie_top_eco1)
-for level in pie_tile pie_top pie_top_eco1 pie_top_eco2; do
+levels="pie_tile pie_top pie_top_eco1 pie_top_eco2"
+grade=${CENSUS_GRADE:-}
+[ -n "$grade" ] && levels="pie_tile_$grade pie_top_$grade"
+for level in $levels; do
   power=
   [ -n "${CENSUS_SIGNOFF:-}" ] && power=$CENSUS_SIGNOFF/$level/power/instances.tsv
   if ! CENSUS_LEVEL=$level CENSUS_RELEASE=${release[$level]:+$CENSUS_LAYOUTS/${release[$level]}} CENSUS_POWER=$power \
@@ -23,4 +27,4 @@ for level in pie_tile pie_top pie_top_eco1 pie_top_eco2; do
   fi
   sed -n "s/^census: \(.* spare cells.*\)/$level: \1/p" "$CENSUS_OUT/$level.log"
 done
-python3 scripts/census_targets.py "$CENSUS_OUT"
+python3 scripts/census_targets.py "$CENSUS_OUT" ${grade:+--grade "$grade"}

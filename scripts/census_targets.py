@@ -2,8 +2,10 @@
 """Release 1.2's buffer targets against the census of each level's final layout, spare cells left out.
 
 python3 scripts/census_targets.py CENSUS_FOLDER, where the folder holds census_LEVEL.tsv of pie_tile, pie_top,
-pie_top_eco1 and pie_top_eco2 and the levels' buffer tables, as scripts/buffer_census.tcl writes them.
+pie_top_eco1 and pie_top_eco2 and the levels' buffer tables, as scripts/buffer_census.tcl writes them. With
+--grade GRADE the folder holds those of pie_tile_GRADE and pie_top_GRADE, which are held to the grade's targets.
 """
+import argparse
 import csv
 import re
 import sys
@@ -22,6 +24,20 @@ TARGETS = [
     ("pie_top_eco2", "hold buffers", ("group_cause_total", "hold"), 600),
     ("pie_tile", "hold buffers on scan paths", ("scan_hold", "all", "hold"), TILE_SCAN_HOLD_1_1 // 2),
     ("pie_tile", "hold buffers", ("group_cause_total", "hold"), TILE_HOLD_1_1 - 1),
+]
+
+# A speed grade keeps the two targets that the period does not move: the top's flow-added buffers, which the layout
+# tool's own edge cures once drove to 9,939, and the tile's hold buffers on scan paths, whose chains follow the clock
+# gates as in the release. The hold buffers in all are only reported, since the grade's clock skew on capture
+# registers trades hold buffers for setup by design.
+GRADE_TARGETS = [
+    ("pie_top_{grade}", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
+    ("pie_tile_{grade}", "hold buffers on scan paths", ("scan_hold", "all", "hold"), TILE_SCAN_HOLD_1_1 // 2),
+]
+GRADE_COUNTS = [
+    ("pie_top_{grade}", "hold buffers", ("group_cause_total", "hold")),
+    ("pie_tile_{grade}", "flow-added buffers and inverters", ("group_cause", "total", "all")),
+    ("pie_tile_{grade}", "hold buffers", ("group_cause_total", "hold")),
 ]
 
 
@@ -79,11 +95,27 @@ def figure(rows, key):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: census_targets.py CENSUS_FOLDER")
-    tables = {level: read(sys.argv[1], level) for level in dict.fromkeys(level for level, *_ in TARGETS)}
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--grade", help="a speed grade, such as 1250")
+    args = parser.parse_args()
+    targets, counts = TARGETS, []
+    if args.grade:
+        if not re.fullmatch(r"[0-9]+", args.grade):
+            raise SystemExit(f"FAIL census targets: {args.grade} is not a speed grade")
+        targets = [(level.format(grade=args.grade), *rest) for level, *rest in GRADE_TARGETS]
+        counts = [(level.format(grade=args.grade), *rest) for level, *rest in GRADE_COUNTS]
+    levels = dict.fromkeys(level for level, *_ in targets + counts)
+    tables = {level: read(args.folder, level) for level in levels}
     failed = 0
-    for level, title, key, most in TARGETS:
+    for level, title, key in counts:
+        value = figure(tables[level], key)
+        if value is None:
+            print(f"FAIL census targets: {level} has no figure for {title}")
+            failed += 1
+        else:
+            print(f"count {level} {title} {value:,}, no target")
+    for level, title, key, most in targets:
         value = figure(tables[level], key)
         if value is None:
             print(f"FAIL census targets: {level} has no figure for {title}")
@@ -94,8 +126,8 @@ def main():
         else:
             print(f"pass {level} {title} {value:,}, at most {most:,}")
     if failed:
-        raise SystemExit(f"FAIL census targets: {failed} of {len(TARGETS)} missed")
-    print(f"PASS census targets: {len(TARGETS)} of {len(TARGETS)} met")
+        raise SystemExit(f"FAIL census targets: {failed} of {len(targets) + len(counts)} missed")
+    print(f"PASS census targets: {len(targets)} of {len(targets)} met")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,9 @@
 # Holds a placed level and the flow's settings to the floorplan and scan targets.
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (pie_tile or pie_top), BUILD and FLOW_HOME set.
+# CHECK_LAYOUT names the level's layout folder (BUILD/CHECK_LEVEL), such as a speed grade's BUILD/pie_tile_1250, and
+# CHECK_TILE_LAYOUT the folder of the tile whose LEF the top reads (BUILD/pie_tile). The limits are those of the
+# layout folder's name (signoff/NAME.limits.toml) unless CHECK_LIMITS names a file, and the settings of a folder of
+# flow/ by that name follow the level's, as in the layout flow.
 
 set failures 0
 # Spare flops (the plan, section Spare cells) stay off the chains.
@@ -35,6 +39,12 @@ foreach name {CHECK_LEVEL BUILD FLOW_HOME} {
 set level $::env(CHECK_LEVEL)
 set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set layout [setting CHECK_LAYOUT $build/$level]
+set tile_layout [setting CHECK_TILE_LAYOUT $build/pie_tile]
+set layout_name [file tail [file normalize $layout]]
 
 # targets of the specification: the level's locked routing layers
 proc read_limit {file key} {
@@ -44,14 +54,18 @@ proc read_limit {file key} {
   }
   return $value
 }
-set limits signoff/$level.limits.toml
+set limits [setting CHECK_LIMITS signoff/$layout_name.limits.toml]
 set top_layer [read_limit $limits top_layer]
 set top_supply_layer [read_limit $limits top_supply_layer]
 set scan_limit 1000
 
 # the flow's settings, as the layout scripts use them
 set flow_dir flow
-foreach file [list flow/$level/setup.tcl] {
+set settings [list flow/$level/setup.tcl]
+if {$layout_name ne $level && [file exists flow/$layout_name/setup.tcl]} {
+  lappend settings flow/$layout_name/setup.tcl
+}
+foreach file $settings {
   if {[catch {source [need_file $file]} message]} {
     stop "can't read $file: $message"
   }
@@ -71,20 +85,20 @@ foreach vt {L SL R} {
 }
 if {$level eq "pie_top"} {
   read_lef [need_file $platform/lef/fakeram_256x64.lef]
-  read_lef [need_file $build/pie_tile/pie_tile.lef]
+  read_lef [need_file $tile_layout/pie_tile.lef]
 }
-if {[catch {read_def [need_file $build/$level/place.def]} message]} {
-  stop "can't read $build/$level/place.def: $message"
+if {[catch {read_def [need_file $layout/place.def]} message]} {
+  stop "can't read $layout/place.def: $message"
 }
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
-  stop "$build/$level/place.def holds no design"
+  stop "$layout/place.def holds no design"
 }
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($units)}]
 set die_height [expr {[$die dy] / double($units)}]
-puts [format "%s: die %.2f x %.2f um" $level $die_width $die_height]
+puts [format "%s: die %.2f x %.2f um" $layout_name $die_width $die_height]
 
 proc microns {value} {
   global units
@@ -524,7 +538,7 @@ if {$level eq "pie_tile"} {
 }
 
 if {$failures} {
-  puts "check_floorplan $level: $failures failures"
+  puts "check_floorplan $layout_name: $failures failures"
   exit 1
 }
-puts "check_floorplan $level: pass"
+puts "check_floorplan $layout_name: pass"

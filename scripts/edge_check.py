@@ -363,7 +363,8 @@ def check_inputs(arguments):
     records = [line.split("  ", 1)[::-1] for line in lines if re.match(r"[0-9a-f]{64}  ", line)]
     if not records and not failures:
         failures.append(f"{record} holds no sums")
-    for name in ["pie_tile/pie_tile.lef"] + [f"pie_tile/pie_tile_{corner}.lib" for corner in arguments.corners]:
+    tile = arguments.tile
+    for name in [f"{tile}/pie_tile.lef"] + [f"{tile}/pie_tile_{corner}.lib" for corner in arguments.corners]:
         path = os.path.join(build, name)
         sums = recorded(records, name)
         if not os.path.isfile(path):
@@ -496,6 +497,7 @@ def main():
     inputs = commands.add_parser("inputs")
     inputs.add_argument("--build", required=True)
     inputs.add_argument("--top", required=True)
+    inputs.add_argument("--tile", default="pie_tile")
     inputs.add_argument("--corners", nargs="+", required=True)
     inputs.add_argument("--spef", nargs="+", required=True, help="CODE=PATH")
     summary = commands.add_parser("summary")

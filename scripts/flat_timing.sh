@@ -2,14 +2,18 @@
 # Flat timing of both levels in OpenSTA: setup and hold at the slow and fast corners in both modes, and the shuffle paths.
 # scripts/flat_timing.sh [--dry]; --dry times the placed netlists without parasitics and is never signed off.
 # FLAT_TOP names the top's build folder and sign-off run: pie_top, or an ECO top such as pie_top_eco1 or pie_top_eco2.
+# FLAT_TILE names the tile's build folder (pie_tile, or a speed grade's such as pie_tile_1250), and FLAT_SDC_FUNC and
+# FLAT_SDC_SHIFT the top's constraints of each mode (constraints/pie_top_func.sdc and ..._shift.sdc).
 # FLAT_BUILD (build/flow), FLAT_TILE_SIGNOFF and FLAT_TOP_SIGNOFF (the levels' runs in build/signoff) and FLAT_OUT
 # (build/checks/flat*) move the folders. FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF_<SS|FF> and
-# FLAT_TILE_SPEF_<SS|FF> override single inputs, which are held to the same records.
+# FLAT_TILE_SPEF_<SS|FF> override single inputs, which are held to the same records. FLAT_JOBS (4) caps the runs
+# that go side by side.
 set -u
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 top=${FLAT_TOP:-pie_top}
+tile=${FLAT_TILE:-pie_tile}
 build=${FLAT_BUILD:-build/flow}
-tile_run=${FLAT_TILE_SIGNOFF:-build/signoff/pie_tile}
+tile_run=${FLAT_TILE_SIGNOFF:-build/signoff/$tile}
 top_run=${FLAT_TOP_SIGNOFF:-build/signoff/$top}
 folder=build/checks/flat
 [ "$top" != pie_top ] && folder=build/checks/flat_$top
@@ -24,7 +28,8 @@ else
   stage=final
 fi
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$build/$top/$stage.v}
-export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-$build/pie_tile/$stage.v}
+export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-$build/$tile/$stage.v}
+declare -A sdc=([func]=${FLAT_SDC_FUNC:-constraints/pie_top_func.sdc} [shift]=${FLAT_SDC_SHIFT:-constraints/pie_top_shift.sdc})
 
 # sign-off's extraction where the level's run has one, else the flow's
 declare -A spef
@@ -34,7 +39,7 @@ for code in SS FF; do
     if [ $level = top ]; then
       run=$top_run layout=$build/$top
     else
-      run=$tile_run layout=$build/pie_tile
+      run=$tile_run layout=$build/$tile
     fi
     if [ -n "${!override:-}" ]; then
       spef[$level$code]=${!override}
@@ -51,13 +56,13 @@ done
 # sum of the DEF it extracted, and its wire capacitance at a corner is the total of that corner's SPEF. Each SPEF must
 # hold exactly the netlist's connected cells, with their masters. Net names alone can't show a stale SPEF, since a
 # layout whose wires alone changed keeps every one of them.
-if [ $dry = 0 ] && ! python3 - "$build" "$top" "$FLAT_TILE_NETLIST" "$FLAT_TOP_NETLIST" \
+if [ $dry = 0 ] && ! python3 - "$build" "$top" "$tile" "$FLAT_TILE_NETLIST" "$FLAT_TOP_NETLIST" \
      "${spef[tileSS]}" "${spef[tileFF]}" "${spef[topSS]}" "${spef[topFF]}" << 'EOF'; then
 import hashlib, json, os, re, sys
 
-build, top, tile_netlist, top_netlist = sys.argv[1:5]
-spefs = dict(zip(["pie_tile SS", "pie_tile FF", "pie_top SS", "pie_top FF"], sys.argv[5:9]))
-folders = {"pie_tile": "pie_tile", "pie_top": top}
+build, top, tile_folder, tile_netlist, top_netlist = sys.argv[1:6]
+spefs = dict(zip(["pie_tile SS", "pie_tile FF", "pie_top SS", "pie_top FF"], sys.argv[6:10]))
+folders = {"pie_tile": tile_folder, "pie_top": top}
 failures = []
 
 
@@ -184,11 +189,11 @@ def same_cells(path, netlist, design):
 
 
 # tile views that the top was built with, and the tile database that they were written from
-tile = os.path.join(build, "pie_tile")
-views = ["pie_tile/pie_tile.lef"] + [f"pie_tile/pie_tile_{corner}.lib" for corner in ("slow", "fast", "typical")]
+tile = os.path.join(build, tile_folder)
+views = [f"{tile_folder}/pie_tile.lef"] + [f"{tile_folder}/pie_tile_{corner}.lib" for corner in ("slow", "fast", "typical")]
 held(sums(os.path.join(build, top, "final.sum")), f"the top's final stage ({build}/{top}/final.sum)", views)
 held(sums(os.path.join(tile, "views.sum")), f"the tile views' stage ({tile}/views.sum)",
-     ["pie_tile/final.odb", "pie_tile/final.spef"])
+     [f"{tile_folder}/final.odb", f"{tile_folder}/final.spef"])
 same_cells(os.path.join(tile, "final.spef"), tile_netlist, "pie_tile")
 
 # parasitics of each level and corner
@@ -238,11 +243,20 @@ EOF
   exit 1
 fi
 
+# four runs, FLAT_JOBS (4) of them side by side
+jobs=${FLAT_JOBS:-4}
+if ! [[ "$jobs" =~ ^[1-9][0-9]*$ ]]; then
+  echo "FAIL flat timing: FLAT_JOBS=$jobs is not a count of runs"
+  exit 1
+fi
 mkdir -p "$folder"
 runs=()
 declare -A spefs_of
 for mode in func shift; do
   for corner in slow fast; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
     code=$([ $corner = slow ] && echo SS || echo FF)
     if [ $dry = 1 ]; then
       export FLAT_TOP_SPEF= FLAT_TILE_SPEF=
@@ -250,7 +264,7 @@ for mode in func shift; do
       export FLAT_TOP_SPEF=${spef[top$code]} FLAT_TILE_SPEF=${spef[tile$code]}
     fi
     echo "${mode}_$corner: $FLAT_TOP_NETLIST ${FLAT_TOP_SPEF:-(no parasitics)}, $FLAT_TILE_NETLIST ${FLAT_TILE_SPEF:-(no parasitics)}"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$folder/${mode}_$corner \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=${sdc[$mode]} FLAT_REPORTS=$folder/${mode}_$corner \
       timeout 3600 sta -exit -no_init scripts/flat_timing.tcl > "$folder/${mode}_$corner.log" 2>&1 &
     runs+=("${mode}_$corner")
     spefs_of[${mode}_$corner]="$FLAT_TOP_SPEF $FLAT_TILE_SPEF"

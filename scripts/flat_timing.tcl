@@ -1,6 +1,7 @@
 # Flat timing of pie_top with the tile's netlist inside each u_tileN, for one mode and corner.
 # sta -exit -no_init scripts/flat_timing.tcl, with FLAT_MODE, FLAT_CORNER (slow or fast), FLAT_TOP_NETLIST,
 # FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF (both empty for a dry run), FLAT_REPORTS and FLOW_HOME set.
+# FLAT_SDC names the top's constraints of the mode (constraints/pie_top_MODE.sdc).
 
 proc stop {message} {
   puts "FLAT ERROR: $message"
@@ -61,7 +62,11 @@ if {!$dry} {
 
 # constraints of the mode, with the tree built unless dry
 set ::clock_tree_built [expr {!$dry}]
-read_sdc [need constraints/pie_top_$mode.sdc]
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  read_sdc [need $::env(FLAT_SDC)]
+} else {
+  read_sdc [need constraints/pie_top_$mode.sdc]
+}
 if {!$dry} {
   set_propagated_clock [all_clocks]
 }

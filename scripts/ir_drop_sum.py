@@ -33,10 +33,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--top", default="pie_top", help="sign-off run of the top, or of an ECO top")
+    parser.add_argument("--tile", default="pie_tile", help="sign-off run of the tile, or of a speed grade's tile")
     args = parser.parse_args()
     drops = {}
     for level, limit in LIMITS.items():
-        run = args.top if level == "pie_top" else level
+        run = args.top if level == "pie_top" else args.tile
         value, reason = drop(run, args.reports)
         if reason:
             print(f"FAIL IR drop {run}: {reason}")
