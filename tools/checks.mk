@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum,
-# the edge into the tiles and the buffer targets. CHECKS moves their outputs and CHECK_SIGNOFF the sign-off runs
-# that they read.
+# the edge into the tiles, the buffer targets, the accumulate loop and the fetch latency, on the release's levels
+# and the 1.25 GHz grade's. CHECKS moves their outputs and CHECK_SIGNOFF the sign-off runs that they read.
 
 CHECKS ?= build/checks
 CHECK_BUILD ?= $(or $(BUILD),build/flow)
@@ -54,10 +54,43 @@ CHECK_ir-drop-eco2 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) -
 CHECK_edge-eco2 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco2 EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco2 \
   EDGE_OUT=$(CHECKS)/edge_pie_top_eco2 scripts/edge_check.sh
 
+# the same on the 1.25 GHz grade, whose top is synthesized from ECO 2's RTL and whose tile keeps the release's
+# shift-mode constraints
+GRADE_TILE_BUILD = $(CHECK_BUILD)/pie_tile_1250
+GRADE_TOP_BUILD = $(CHECK_BUILD)/pie_top_1250
+CHECK_scan-tile-1250 = tools/scan_shift.sh $(call latest_netlist,pie_tile_1250) $(CHECKS)/scan_tile_1250
+CHECK_scan-top-1250 = tools/scan_shift.sh $(call latest_netlist,pie_top_1250) $(CHECKS)/scan_top_1250
+CHECK_control-netlist-1250 = env CONTROL_OUT=$(CHECKS)/control_netlist_1250 tools/control_known.sh netlist \
+  $(GRADE_TOP_BUILD)/synth/pie_top.v 1250
+CHECK_slvt-tile-1250 = python3 scripts/slvt_share.py $(call latest_netlist,pie_tile_1250)
+CHECK_slvt-top-1250 = python3 scripts/slvt_share.py $(call latest_netlist,pie_top_1250)
+CHECK_flat-timing-1250 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_1250 FLAT_TILE=pie_tile_1250 \
+  FLAT_SDC_FUNC=constraints/pie_top_1250_func.sdc FLAT_SDC_SHIFT=constraints/pie_top_1250_shift.sdc \
+  FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile_1250 FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_1250 \
+  FLAT_OUT=$(CHECKS)/flat_1250 scripts/flat_timing.sh
+CHECK_ir-drop-1250 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) --top pie_top_1250 --tile pie_tile_1250
+CHECK_edge-1250 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_1250 EDGE_TILE=pie_tile_1250 \
+  EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_1250 EDGE_SDC_FUNC=constraints/pie_top_1250_func.sdc \
+  EDGE_SDC_SHIFT=constraints/pie_top_1250_shift.sdc EDGE_TILE_SDC_FUNC=constraints/pie_tile_1250_func.sdc \
+  EDGE_TILE_SDC_SHIFT=constraints/pie_tile_shift.sdc EDGE_OUT=$(CHECKS)/edge_1250 scripts/edge_check.sh
+CHECK_census-1250 = env CENSUS_LAYOUTS=$(CHECK_BUILD) CENSUS_GRADE=1250 CENSUS_OUT=$(CHECKS)/census_1250 \
+  scripts/census_check.sh
+
+# the elements' accumulate loop in each tile, and the fetch latency of the release's RTL and of ECO 2's, which
+# the grade's top is built from
+CHECK_accumulate-tile = scripts/accumulate_loop.sh $(CHECK_BUILD)/pie_tile constraints/pie_tile_func.sdc \
+  $(CHECKS)/accumulate_tile
+CHECK_accumulate-tile-1250 = scripts/accumulate_loop.sh $(GRADE_TILE_BUILD) constraints/pie_tile_1250_func.sdc \
+  $(CHECKS)/accumulate_tile_1250
+CHECK_fetch-latency = env FETCH_OUT=$(CHECKS)/fetch tools/fetch_latency.sh rtl
+CHECK_fetch-latency-1250 = env FETCH_OUT=$(CHECKS)/fetch_1250 tools/fetch_latency.sh build/eco2/src/rtl 1250
+
+GRADE_CHECK_NAMES := scan-tile-1250 scan-top-1250 control-netlist-1250 slvt-tile-1250 slvt-top-1250 flat-timing-1250 \
+                     ir-drop-1250 edge-1250 census-1250 accumulate-tile-1250 fetch-latency-1250
 CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
                scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 \
                scan-top-eco2 control-rtl-eco2 control-netlist-eco2 slvt-top-eco2 flat-timing-eco2 ir-drop-eco2 edge-eco2 \
-               census
+               census accumulate-tile fetch-latency $(GRADE_CHECK_NAMES)
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 
