@@ -579,6 +579,13 @@ check-floorplan: $(TILE)/place.def $(TOP)/place.def
 $(TILE)/place.def: $(TILE)/place.odb
 $(TOP)/place.def: $(TOP)/place.odb
 
+.PHONY: check-floorplan-$(GRADE)
+check-floorplan-$(GRADE): $(G_TILE)/place.def $(G_TOP)/place.def
+	CHECK_LEVEL=pie_tile CHECK_LAYOUT=$(G_TILE) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
+	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+	CHECK_LEVEL=pie_top CHECK_LAYOUT=$(G_TOP) CHECK_TILE_LAYOUT=$(G_TILE) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
+	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
 # pictures of the placed levels
 pictures: $(TILE)/place.def $(TOP)/place.def
 	for level in pie_tile pie_top; do \
@@ -591,6 +598,14 @@ doc-picture: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PICTURE_LEVEL=pie_top PICTURE_STAGE=final \
 	  PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/pie_top.png \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/pie_top/doc_picture.log 2>&1
+
+# The grade's routed top for its run record (runs/pie_top_1250.png is written by this target)
+.PHONY: grade-picture
+grade-picture: $(G_TOP)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PICTURE_LEVEL=pie_top_$(GRADE) \
+	  PICTURE_TILE=pie_tile_$(GRADE) PICTURE_STAGE=final PICTURE_RESOLUTION=0.4 PICTURE_FILE=runs/pie_top_$(GRADE).png \
+	  openroad -exit -no_splash -no_init flow/picture.tcl > $(G_TOP)/picture.log 2>&1 \
+	  || { tail -5 $(G_TOP)/picture.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

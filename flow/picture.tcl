@@ -11,9 +11,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {$level eq "pie_top"} {
+set tile [expr {[info exists ::env(PICTURE_TILE)] ? $::env(PICTURE_TILE) : "pie_tile"}]
+if {[string match pie_top* $level]} {
   read_lef $platform/lef/fakeram_256x64.lef
-  read_lef $build/pie_tile/pie_tile.lef
+  read_lef $build/$tile/pie_tile.lef
 }
 read_def $build/$level/$stage.def
 save_image -resolution $resolution $picture

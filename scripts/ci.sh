@@ -52,6 +52,11 @@ step place-top make place-top
 step floorplan make check-floorplan
 step equiv-tile make equiv-tile
 step early make early
+# The 1.25 GHz grade through placement, on its own routed tile, with its early sign-off and floorplan check
+step place-tile-1250 make place-tile-1250
+step place-top-1250 make place-top-1250
+step floorplan-1250 make check-floorplan-1250
+step early-1250 make early-1250
 # The ECO stages on the routed tops, which need both levels routed
 step eco1 make eco1
 step scan-eco1 make check-scan-top-eco1
