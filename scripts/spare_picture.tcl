@@ -1,4 +1,5 @@
-# Picture of a level with its spare groups marked: unused spares yellow, spares that an ECO connected red
+# Picture of a level with its spare groups marked: unused spares yellow, spares that an ECO connected red and
+# ringed with a label, so that they show at the scale of the whole level
 #
 # QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/spare_picture.tcl, from the repository,
 # with FLOW_HOME, PICTURE_LEVEL (pie_tile or a top's build folder name) and PICTURE_FILE set. A top's ECO stage
@@ -39,41 +40,65 @@ if {$level ne "pie_tile"} {
 }
 read_def $def
 
+# used spares, each with the ECO that connected it
 set used {}
-foreach report [glob -nocomplain $layouts/$level/eco*.changes.rpt] {
+foreach report [lsort [glob -nocomplain $layouts/$level/eco*.changes.rpt]] {
+  regexp {^eco([0-9]*)} [file tail $report] -> number
   set source [open $report]
   while {[gets $source line] >= 0} {
     lassign [split $line " "] title name
     if {$title eq "spare"} {
-      dict set used $name 1
+      dict set used $name [string trim "ECO $number"]
     }
   }
   close $source
 }
 
-# The highlights need the layout viewer running, so the drawing runs inside it.
-proc draw {} {
-  global picture resolution used
-  set block [ord::get_db_block]
-  set spares 0
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
-      continue
-    }
-    incr spares
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($units)}]
+set height [expr {[$die yMax] / double($units)}]
+
+# spare groups
+set spares {}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+    lappend spares [$inst getName]
     dict set groups $group 1
-    gui::highlight_inst [$inst getName] [expr {[dict exists $used [$inst getName]] ? 4 : 1}]
   }
-  if {$spares == 0} {
-    stop "the layout has no spare cells"
+}
+if {![llength $spares]} {
+  stop "the layout has no spare cells"
+}
+
+# used spares by group, with their centres in um
+set marks {}
+dict for {name eco} $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    stop "used spare $name is not in the layout"
   }
-  dict for {name flag} $used {
-    if {[$block findInst $name] eq "NULL"} {
-      stop "used spare $name is not in the layout"
-    }
+  if {![regexp {^(spare_g[0-9]+)_(.+)$} $name -> group cell]} {
+    stop "used spare $name belongs to no spare group"
   }
-  puts "picture: [dict size $groups] groups, $spares spares, [dict size $used] used"
+  set box [$inst getBBox]
+  dict lappend marks $group [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $cell $eco]
+}
+puts "picture: [dict size $groups] groups, [llength $spares] spares, [dict size $used] used, in [dict size $marks]\
+  of the groups"
+
+# An error inside the layout viewer does not reach the exit code, so the checks above run before it and the
+# picture is looked for after it.
+file delete $picture
+
+proc draw {} {
+  global picture resolution used spares groups marks width height
+  foreach name $spares {
+    gui::highlight_inst $name [expr {[dict exists $used $name] ? 4 : 1}]
+  }
 
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -85,17 +110,48 @@ proc draw {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Labels" visible true
 
-  set units [$block getDbUnitsPerMicron]
-  set height [expr {[[$block getDieArea] yMax] / double($units)}]
-  set step [expr {$height / 50.0}]
+  # Label sizes are in pixels of the picture, whatever its resolution. The ring is a circle glyph about an eighth
+  # of the picture's width across (1.4 times its size), centred on the used cells of each group, with their names
+  # beside it.
+  set text_size [expr {max(10, int($width / $resolution / 60))}]
+  set step [expr {1.8 * $text_size * $resolution}]
+  set ring_size [expr {max(40, int($width / $resolution / 11))}]
+  set ring_radius [expr {0.7 * $ring_size * $resolution}]
+  dict for {group cells} $marks {
+    set xs [lmap cell $cells {lindex $cell 0}]
+    set ys [lmap cell $cells {lindex $cell 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # The glyph sits below the middle of its line, by about 0.13 of its size.
+    gui::add_label $x [expr {$y + 0.13 * $ring_size * $resolution}] "\u25ef" "center" #ff0000 $ring_size
+    set ecos [lsort -unique [lmap cell $cells {lindex $cell 3}]]
+    set text "$group: [join [lsort [lmap cell $cells {lindex $cell 2}]] {, }] ([join $ecos {, }])"
+    if {$x < $width / 2} {
+      gui::add_label [expr {$x + 1.1 * $ring_radius}] $y $text "left center" #ff0000 $text_size
+    } else {
+      gui::add_label [expr {$x - 1.1 * $ring_radius}] $y $text "right center" #ff0000 $text_size
+    }
+  }
+
+  set unused [expr {[llength $spares] - [dict size $used]}]
+  set legend [list "yellow: $unused unused spares in [dict size $groups] groups" #ffff00]
+  if {[dict size $used]} {
+    set count [dict size $marks]
+    set noun [expr {$count == 1 ? "group" : "groups"}]
+    lappend legend "red, ringed: [dict size $used] spares used by ECOs, in $count $noun" #ff0000
+  } else {
+    lappend legend "red, ringed: spares used by ECOs, none in this layout" #ff0000
+  }
   set y [expr {$height - $step}]
-  foreach {text colour} [list "yellow: [dict size $groups] spare groups, $spares cells" #ffff00 \
-                              "red: [dict size $used] spares used by ECOs" #ff0000] {
-    gui::add_label 2 $y $text "left center" $colour [expr {max(10, int($step * 3))}]
+  foreach {text colour} $legend {
+    gui::add_label 2 $y $text "left center" $colour $text_size
     set y [expr {$y - $step}]
   }
   save_image -resolution $resolution $picture
-  puts "picture: wrote $picture"
 }
 
 gui::show draw false
+if {![file exists $picture]} {
+  stop "no picture was written to $picture"
+}
+puts "picture: wrote $picture"
