@@ -309,3 +309,63 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,835, 44,481, 44,493, 44,493
      - 19-release-1.3
+   * - grade tile, first layout (core from its synthesis, one site wider)
+     - tile (1.25 GHz)
+     - sign-off, all but the record
+     - +40.7
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 2,834
+     - 20-grade-tile
+   * - grade tile (release 1.3's core)
+     - tile (1.25 GHz)
+     - sign-off PASS
+     - +38.9
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 2,832
+     - 20-grade-tile
+   * - grade top, release settings (t0)
+     - top (1.25 GHz)
+     - global route, FAIL (overflow)
+     - +12.8 (after the tree)
+     - 0
+     - +5.2 (after the tree)
+     - 7 / 2 edges
+     - n/a
+     - not recorded
+     - 21-grade-top
+   * - grade top, overflow trials t1 to t14
+     - top (1.25 GHz)
+     - global route; t4 and t5 to GDS
+     - +3.9 to +49.5 (first route to tree)
+     - 0
+     - +5.1 to +6.1 (after the tree)
+     - 0 / 0 (t4) to 18 / 14
+     - n/a
+     - not recorded
+     - 21-grade-top
+   * - grade top, bins 0.45 (t4 kept)
+     - top (1.25 GHz)
+     - sign-off, stopped after timing (hold goal missed)
+     - +44.5
+     - 0
+     - +4.9
+     - 0 / 0
+     - not run
+     - 44,570
+     - 21-grade-top
+   * - grade top, ECO on the routed wires at 11 ps
+     - top (1.25 GHz)
+     - sign-off
+     - +44.5
+     - 0
+     - +7.0
+     - 0 / 0
+     - see record
+     - 44,572
+     - 21-grade-top
