@@ -3,25 +3,49 @@ Athi-PIE integration notes
 
 ``pie_top`` is delivered as one hard block: eight ``pie_tile`` instances, eight SRAM banks and the top's own logic
 in a fixed outline, with its signal pins on the north and south edges and its supply on M9 straps. It runs on two
-asynchronous clocks, ``clk`` at 1.125 GHz (888.89 ps) and ``fab_clk`` at 500 MHz (2 ns). The ports and protocols are
-those of the interface specification. These notes give what the chip needs to place, route, clock, power and time
-the block.
+asynchronous clocks, the core clock ``clk`` and the fabric clock ``fab_clk`` at 500 MHz (2 ns). The ports and
+protocols are those of the interface specification. These notes give what the chip needs to place, route, clock,
+power and time the block.
 
-These notes are for release 1.3. Its top is the layout of ECO 2, a metal-only change that puts the accepted
-configuration into the configuration-good status word, made on the top of ECO 1, which puts the tone's
+Release 1.4 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
+of the coefficient port. Each grade has a hand-off set of its own.
+
+=========  =========  ====================  ============================================  ======================
+Grade      ``clk``    Coefficient port      Levels in the hand-off set                    Hand-off folder
+=========  =========  ====================  ============================================  ======================
+1.125 GHz  888.89 ps  578 ps outside        release 1.3's tile ``pie_tile`` and ECO 2     ``build/handoff``
+                                            top ``pie_top_eco2``
+1.25 GHz   800 ps     520 ps outside        the grade's tile ``pie_tile_1250`` and top    ``build/handoff-1250``
+                                            ``pie_top_1250``
+=========  =========  ====================  ============================================  ======================
+
+The 1.125 GHz grade is release 1.3's layout. Its top is the layout of ECO 2, a metal-only change that puts the
+accepted configuration into the configuration-good status word, made on the top of ECO 1, which puts the tone's
 configuration into the commit status word (the interface specification, section Status words). Both ECOs stand on
-the top with spare cells, and the tile is release 1.3's tile with spare cells (the plan, section Spare cells). The
-floorplan is kept, so the outline, pins, pin order and grid are those of releases 1.0 to 1.2. Unless a section names
-another source, the figures of those were read from the final DEF and abstract that the flow builds at commit
-88f7239, and the figures of the registers, clock tree, scan chains, timing and power from the layouts of release
-1.2 (commit a6a07c3); those of release 1.3 are in the README and its release record. The corners are those
-of the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+the top with spare cells, and the tile is release 1.3's tile with spare cells (the plan, section Spare cells).
+Release 1.4 builds both levels as release 1.3 did, and their final DEFs are identical to release 1.3's.
+
+The 1.25 GHz grade has the same RTL, both ECOs included, synthesized afresh and laid out with ``clk`` at 800 ps in
+the same floorplan (the plan, section Speed grade 1.25 GHz). Its outline, pins, pin order and supply grid are those
+of the 1.125 GHz grade: the DIEAREA, PINS and SPECIALNETS sections of its top's final DEF are identical to those of
+release 1.3's ECO 2 top. Its other figures depend on its own layouts, so the tables below give them in a column or
+rows for the grade.
+
+Unless a section names another source, the 1.125 GHz figures were read from the build of release 1.3's release run
+(commit 94bfd8a, the run record "Release 1.3"): the outline, pins and grid from the final DEF and abstract of the
+ECO 2 top, the registers, clock tree, scan chains and port timing from the final netlists and parasitics of
+``pie_tile`` and ``pie_top_eco2``, and the sign-off timing, power and IR drop from that run's sign-off reports of the
+two levels. The 1.25 GHz figures were read from the grade's own layouts and sign-off in the same way: the registers,
+clock tree, scan chains and port timing from the final netlists and parasitics of ``pie_tile_1250`` and
+``pie_top_1250``, and the sign-off timing, power and IR drop from the grade's sign-off runs of the two levels
+(``pie_tile_1250`` and ``pie_top_1250``). The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
 ------------------
 
 ================  ==============================================================================================
-Item              Value (final DEF and abstract at 88f7239)
+Item              Value (final DEF and abstract of release 1.3's ECO 2 top)
 ================  ==============================================================================================
 outline           204.66 x 306.99 um (62,829 um2), origin at the south-west corner (``FOREIGN pie_top 0 0``)
 orientation       built and timed in R0
@@ -50,7 +74,7 @@ Pin order
 
 The pins stand in the written order of the layout scripts, from west to east. The hand-off file ``pie_top.pins``
 lists every signal pin with its edge, layer and centre. The tables group them by bus, with x as the range of pin
-centres in um from the west edge (placed pins of the final DEF at 88f7239).
+centres in um from the west edge (placed pins of release 1.3's final DEF, as its ``pie_top.pins`` lists them).
 
 North edge, 278 pins:
 
@@ -99,63 +123,113 @@ Each scan pair is ``scan_in[c]`` followed by ``scan_out[c]``. The west tiles' gr
 Clocks
 ------
 
-===========  ==================  =====  =========  ==========================================================
-Clock        Pin                 Layer  Period     Sinks
-===========  ==================  =====  =========  ==========================================================
-``clk``      north, x = 104.028  M5     888.89 ps  2,518 top registers, 8 banks, 8 tiles (26,208 registers)
-``fab_clk``  south, x = 109.136  M7     2,000 ps   595 top registers
-===========  ==================  =====  =========  ==========================================================
+===========  ==================  =====  ==========================================  ===============================
+Clock        Pin                 Layer  Period                                      Sinks
+===========  ==================  =====  ==========================================  ===============================
+``clk``      north, x = 104.028  M5     888.89 ps (1.125 GHz) or 800 ps (1.25 GHz)  top registers, 8 banks, 8 tiles
+``fab_clk``  south, x = 109.136  M7     2,000 ps in both grades                     top registers
+===========  ==================  =====  ==========================================  ===============================
+
+The registers that the clocks reach are counted from the final netlists. The spare flops (see Hand-off files) are
+sinks of the trees, but are on no scan chain.
+
+=============================================  ============  ============
+Registers                                      1.125 GHz     1.25 GHz
+=============================================  ============  ============
+top, on ``clk`` (spare flops among them)       2,532 (14)    2,534 (16)
+top, on ``fab_clk`` (spare flops among them)   595 (0)       598 (3)
+one tile, on ``clk`` (spare flops among them)  3,292 (16)    3,292 (16)
+eight tiles                                    26,336 (128)  26,336 (128)
+=============================================  ============  ============
 
 The two clocks are asynchronous and every crossing goes through the block's own synchronizers (the plan, section
 Clocks and modes), so the chip need not relate them. The insertion delay from each clock pin to the registers'
 clock pins is given below for balancing at the chip level.
 
+1.125 GHz grade:
+
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,518)    306.5 ps  265.5 ps  342.4 ps
-``clk``      SS      tile clock pins (8)      152.5 ps  148.2 ps  157.8 ps
-``clk``      SS      bank clock pins (8)      213.0 ps  206.6 ps  221.0 ps
-``clk``      FF      top registers            188.2 ps  165.6 ps  221.7 ps
-``clk``      FF      tile clock pins          98.7 ps   93.9 ps   104.0 ps
-``clk``      FF      bank clock pins          133.8 ps  129.7 ps  140.5 ps
-``fab_clk``  SS      top registers (595)      110.5 ps  108.8 ps  112.4 ps
-``fab_clk``  FF      top registers            66.1 ps   64.4 ps   68.3 ps
+``clk``      SS      top registers (2,532)    287.7 ps  256.0 ps  308.7 ps
+``clk``      SS      tile clock pins (8)      143.6 ps  138.7 ps  148.6 ps
+``clk``      SS      bank clock pins (8)      192.7 ps  181.6 ps  202.4 ps
+``clk``      FF      top registers            172.9 ps  151.2 ps  187.6 ps
+``clk``      FF      tile clock pins          91.3 ps   85.9 ps   96.4 ps
+``clk``      FF      bank clock pins          118.0 ps  108.6 ps  126.0 ps
+``fab_clk``  SS      top registers (595)      106.0 ps  104.2 ps  107.5 ps
+``fab_clk``  FF      top registers            64.6 ps   62.3 ps   66.3 ps
 ===========  ======  =======================  ========  ========  ========
 
-Every row was timed on the ECO top's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner a session,
-with the constraints' 5% derate and the edge at the pin given below. Each figure lies midway between a register's
-early and late arrival, as the constraints count it. The tile's own registers come the tile's insertion delay after
-its clock pin, 153.3 ps at SS and 92.8 ps at FF (the tile's final netlist and SPEF at the edge that its tree is built
-for), so on average 305.8 ps at SS and 191.5 ps at FF. The banks are clocked ahead of the registers around them on
-purpose, to give their 50 ps hold time room, and the 133 registers behind the coefficient port's inputs one tree
-stage ahead of the rest, which spares their hold buffers. The earliest top registers are those.
+1.25 GHz grade:
+
+===========  ======  =======================  ========  ========  ========
+Clock        Corner  Sinks                    Mean      Min       Max
+===========  ======  =======================  ========  ========  ========
+``clk``      SS      top registers (2,534)    297.0 ps  257.1 ps  331.0 ps
+``clk``      SS      tile clock pins (8)      149.0 ps  145.8 ps  152.1 ps
+``clk``      SS      bank clock pins (8)      224.4 ps  199.9 ps  245.3 ps
+``clk``      FF      top registers            180.0 ps  155.6 ps  194.3 ps
+``clk``      FF      tile clock pins          95.6 ps   92.0 ps   98.9 ps
+``clk``      FF      bank clock pins          136.1 ps  124.0 ps  148.3 ps
+``fab_clk``  SS      top registers (598)      104.0 ps  102.1 ps  106.2 ps
+``fab_clk``  FF      top registers            62.4 ps   60.4 ps   64.5 ps
+===========  ======  =======================  ========  ========  ========
+
+Every row was timed on the top's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner a session,
+with the constraints' 5% derate. Each figure lies midway between a register's early and late arrival, as the
+constraints count it. The script puts a fixed edge on each clock pin (20.6 ps at SS and 11.1 ps at FF on ``clk``,
+25.6 and 13.9 ps on ``fab_clk``), which is close to the edge that the pins get in the layout (below).
+
+The tile's own registers come the tile's insertion delay after its clock pin (the tile's final netlist and SPEF at
+the edge that its tree is built for). Added to the mean arrival at the tile clock pins, this gives their mean
+arrival from the block's ``clk`` pin.
+
+=========================================  =============  =============  ============  ============
+Tile registers                             1.125 GHz, SS  1.125 GHz, FF  1.25 GHz, SS  1.25 GHz, FF
+=========================================  =============  =============  ============  ============
+insertion delay from the tile's clock pin  146.1 ps       88.3 ps        145.5 ps      87.4 ps
+mean arrival from the block's clock pin    289.7 ps       179.6 ps       294.5 ps      183.0 ps
+=========================================  =============  =============  ============  ============
+
+The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room, and the
+133 registers behind the coefficient port's inputs one tree stage ahead of the rest, which spares their hold
+buffers. In the 1.125 GHz grade the earliest top registers are those (256.0 to 264.6 ps at SS, where the others
+start at 271.7 ps). In the 1.25 GHz grade they lead the rest by less and overlap the earliest of them: at SS they
+arrive from 257.1 to 280.4 ps (277.7 ps on average) and the others from 277.2 ps (298.1 ps on average), so only 73
+of the 133 earliest top registers are theirs, and 11 at FF.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. The chip should therefore balance the neighbours' registers against 306.5 ps (SS) and 188.2 ps (FF) on
-``clk``, and against 110.5 ps (SS) and 66.1 ps (FF) on ``fab_clk``. The Liberty views carry the spread of all sinks
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on both clock pins, with the derates applied.
+mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 287.7 ps
+(SS) and 172.9 ps (FF) on ``clk``, and against 106.0 ps (SS) and 64.6 ps (FF) on ``fab_clk``. In the 1.25 GHz
+grade the means are 297.0 ps (SS) and 180.0 ps (FF) on ``clk``, and 104.0 ps (SS) and 62.4 ps (FF) on ``fab_clk``.
+The Liberty views carry the spread of all sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on
+both clock pins, with the derates applied.
 
 The constraints drive every input, the clocks included, from ``BUFx2_ASAP7_75t_R``. Into the pins' own load this
-gives the following edges (late transition, timed on release 1.1's layout, whose clock pins drive the same root
-buffers), with which the block was timed:
+gives the following edges (late transition, rising and falling, timed on the top's final netlist and SPEF with the
+constraints' driving cell), with which the block was signed off:
 
-===========  =======  =======
-Pin          SS       FF
-===========  =======  =======
-``clk``      20.6 ps  11.1 ps
-``fab_clk``  25.6 ps  13.9 ps
-===========  =======  =======
+===========  =========================  =========================  ========================  ========================
+Pin          1.125 GHz, SS rise / fall  1.125 GHz, FF rise / fall  1.25 GHz, SS rise / fall  1.25 GHz, FF rise / fall
+===========  =========================  =========================  ========================  ========================
+``clk``      29.2 / 23.9 ps             14.4 / 13.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
+``fab_clk``  24.6 / 20.6 ps             12.2 / 11.1 ps             24.6 / 20.7 ps            12.3 / 11.1 ps
+===========  =========================  =========================  ========================  ========================
 
-A slower edge delays every sink alike, by about 7 ps at SS and 5 ps at FF for a 60 ps edge (from the Liberty
-tables), and was not timed otherwise. We suggest keeping the edge at both pins within 60 ps at TT, the sign-off limit
-for a register's clock pin. The ``max_transition`` of 319 ps on the clock pins of the Liberty views is only the range
-of their tables.
+The rising edge, which clocks the registers, is slower on ``clk`` than the edge that the arrival script sets, so in
+the layout every ``clk`` sink of the 1.125 GHz grade comes 1.8 ps later at SS and 0.6 ps later at FF than the table
+gives, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
+rising edges above). In the 1.25 GHz grade the ``clk`` sinks come 0.8 ps later at SS and 0.2 ps later at FF, and the
+``fab_clk`` sinks 0.2 ps earlier at both corners. A slower edge delays every sink alike, by about 7 ps at SS and
+5 ps at FF for a 60 ps edge (from the clock tree tables of release 1.3's Liberty views). We suggest keeping the edge
+at both pins within 60 ps at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on
+the clock pins of the Liberty views is only the range of their tables.
 
-The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes, and an on-chip
-variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the chip's clock source beyond
-that uncertainty is not covered by the block's timing, and the skew between the block and its neighbours is the
-chip's to budget.
+The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes and both
+grades, and an on-chip variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the
+chip's clock source beyond that uncertainty is not covered by the block's timing, and the skew between the block
+and its neighbours is the chip's to budget.
 
 Port budgets
 ------------
@@ -165,15 +239,15 @@ pin. The neighbour's side of each interface gets the budget below, with a minimu
 from ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF, so a longer wire on the chip's side needs its own buffer
 beside the pin.
 
-============================  ===============================  ===========  ========  ===================
-Interface                     Ports                            Clock        Outside   Share of the period
-============================  ===============================  ===========  ========  ===================
-coefficient port              ``coef_*``                       ``clk``      578 ps    65.0% of 888.89 ps
-estimate and status streams   ``est_*``, ``sts_*``             ``fab_clk``  900 ps    45% of 2,000 ps
-scan, functional mode         ``scan_in``, ``scan_out`` 0-35   ``clk``      222.2 ps  25%
-scan, functional mode         ``scan_in``, ``scan_out`` 36     ``fab_clk``  500 ps    25%
-scan, shift mode              ``scan_in``, ``scan_out``        both         4,000 ps  40% of 10 ns
-============================  ===============================  ===========  ========  ===================
+============================  ===============================  ===========  =========  ========  ===================
+Interface                     Ports                            Clock        1.125 GHz  1.25 GHz  Share of the period
+============================  ===============================  ===========  =========  ========  ===================
+coefficient port              ``coef_*``                       ``clk``      578 ps     520 ps    65.0% of ``clk``
+estimate and status streams   ``est_*``, ``sts_*``             ``fab_clk``  900 ps     900 ps    45% of 2,000 ps
+scan, functional mode         ``scan_in``, ``scan_out`` 0-35   ``clk``      222.2 ps   200 ps    25%
+scan, functional mode         ``scan_in``, ``scan_out`` 36     ``fab_clk``  500 ps     500 ps    25%
+scan, shift mode              ``scan_in``, ``scan_out``        both         4,000 ps   4,000 ps  40% of 10 ns
+============================  ===============================  ===========  =========  ========  ===================
 
 The budget is the same for inputs and outputs. The coefficient and stream ports keep their functional budgets in the
 shift mode. The resets have no budget (see Resets), and ``scan_en`` is held constant in each mode, so no path from it
@@ -182,36 +256,78 @@ is timed.
 A maximum input delay of 578 ps means that data launched at one clock edge must reach the pin no later than 578 ps
 after that edge reaches the block's registers. The minimum of 0 ps means that it must not change before the edge
 reaches them. An output delay of 578 ps leaves the block 310.9 ps, its own uncertainty included, so the neighbour
-gets 578 ps from the edge at the block's registers to the next edge at its own. A worked example for the coefficient
-port, with an edge at the ``clk`` pin at 0 ps:
+gets 578 ps from the edge at the block's registers to the next edge at its own. In the 1.25 GHz grade the budget
+of 520 ps leaves the block 280 ps. A worked example for the coefficient port, with an edge at the ``clk`` pin at
+0 ps:
 
-=================================================  ========================  ==========
-Event                                              SS                        FF
-=================================================  ========================  ==========
-the edge reaches the top's registers (mean)        306.5 ps                  188.2 ps
-``coef_rd_data`` for the next edge at the pin by   306.5 + 578 = 884.5 ps
-``coef_rd_data`` held at the pin until at least                              188.2 ps
-``coef_wr_data`` at the pin by                     306.5 + 310.9 = 617.4 ps
-the next edge reaches the top's registers          1,195.4 ps                1,077.1 ps
-=================================================  ========================  ==========
+=================================================  ========================  =============  ======================  ============
+Event                                              1.125 GHz, SS             1.125 GHz, FF  1.25 GHz, SS            1.25 GHz, FF
+=================================================  ========================  =============  ======================  ============
+the edge reaches the top's registers (mean)        287.7 ps                  172.9 ps       297.0 ps                180.0 ps
+``coef_rd_data`` for the next edge at the pin by   287.7 + 578 = 865.7 ps                   297.0 + 520 = 817.0 ps
+``coef_rd_data`` held at the pin until at least                              172.9 ps                               180.0 ps
+``coef_wr_data`` at the pin by                     287.7 + 310.9 = 598.6 ps                 297.0 + 280 = 577.0 ps
+the next edge reaches the top's registers          1,176.6 ps                1,061.8 ps     1,097.0 ps              980.0 ps
+=================================================  ========================  =============  ======================  ============
 
-A neighbour balanced to 306.5 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 287.7 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
-work alike on ``fab_clk``, with inputs at the pin by 110.3 + 900 = 1,010.3 ps and outputs by 110.3 + 1,100 =
-1,210.3 ps at SS, and no change before 66.1 ps at FF.
+work alike on ``fab_clk``, with inputs at the pin by 106.0 + 900 = 1,006.0 ps and outputs by 106.0 + 1,100 =
+1,206.0 ps at SS, and no change before 64.6 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
+budgets give 104.0 + 900 = 1,004.0 ps and 104.0 + 1,100 = 1,204.0 ps at SS, and 62.4 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
 the mean at every corner, so a timer that reads ``pie_top_func.sdc`` sees the same budgets.
+
+Timing
+------
+
+The worst slacks of both levels, from the sign-off with its own extraction and from the hand-off set's SDC read
+back on the set's netlist and SPEF (``readback.txt`` of the set), are:
+
+============================================  ===============  ================
+Worst slack, functional mode                  1.125 GHz        1.25 GHz
+============================================  ===============  ================
+tile, setup at SS / hold at FF, sign-off      +42.9 / +8.6 ps  +38.9 / +8.8 ps
+top, setup at SS / hold at FF, sign-off       +53.4 / +7.8 ps  +44.5 / +7.0 ps
+tile, setup at SS / hold at FF, read back     +35.6 / +9.2 ps  +32.6 / +9.5 ps
+top, setup at SS / hold at FF, read back      +45.3 / +9.2 ps  +44.7 / +10.7 ps
+============================================  ===============  ================
+
+The 1.25 GHz sign-off rows come from the grade's sign-off runs ``pie_tile_1250`` and ``pie_top_1250``, and its
+read-back rows from the grade's stand-alone SDCs, written and read back on its final netlists and SPEF as the
+hand-off set does it. The worst setup path of the grade's top at sign-off runs from ``coef_rd_data[19]`` into its
+beat register, so the coefficient port's inputs set the top's margin in this grade.
+
+The coefficient port's paths are timed at each grade's own budget and, for the 1.25 GHz grade, at 578 ps as well,
+so that the chip can see how far the grade also meets the 1.125 GHz grade's budget. At 578 ps the block's side of
+each setup path is 58 ps shorter than at 520 ps, so its setup slack is 58 ps less, and the hold paths don't change
+because the minimum stays at 0 ps. The figures were timed on the top's final netlist and the flow's parasitics
+with the project's constraints, setup at SS and hold at FF.
+
+=====================================  ==================  ==================  ==================
+Coefficient port paths, worst slack    1.125 GHz, 578 ps   1.25 GHz, 520 ps    1.25 GHz, 578 ps
+=====================================  ==================  ==================  ==================
+inputs to the port registers, setup    +79.2 ps            +45.0 ps            -13.0 ps
+inputs to the port registers, hold     +18.4 ps            +11.8 ps            as at 520 ps
+port registers to outputs, setup       +126.3 ps           +77.8 ps            +19.8 ps
+port registers to outputs, hold        +28.3 ps            +40.3 ps            as at 520 ps
+=====================================  ==================  ==================  ==================
+
+The 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it gives the slack at
+520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's outputs but not on
+its inputs, which miss it by 13.0 ps (``coef_rd_data[15]`` into its beat register). Its inputs take a budget of
+at most 565 ps.
 
 Resets
 ------
 
 Both resets are asynchronous and active low. Each is synchronized into both clock domains inside the block, so both
 clocks must run while a reset is asserted. Assertion and release need no timing relation to either clock. The
-constraints bound only the block's own path from the pin to the first synchronizer stage (888.89 ps, and 10 ns in
-the shift mode).
+constraints bound only the block's own path from the pin to the first synchronizer stage (one ``clk`` period, and
+10 ns in the shift mode).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +338,7 @@ the shift mode).
      - Alone, it clears
    * - ``rst_n``
      - north, x = 104.272
-     - 32 ``clk`` cycles (28.4 ns)
+     - 32 ``clk`` cycles (28.4 ns at 1.125 GHz, 25.6 ns at 1.25 GHz)
      - the core, that is the tones in the engine, the drain, any open coefficient transfer, the parser, the
        configuration and both FIFOs, and it holds the fabric side in reset with it
    * - ``fab_rst_n``
@@ -240,29 +356,30 @@ reset no configuration is in force until the stream sends one.
 Scan
 ----
 
-Scan is full and each chain stays inside its level. The chain lengths come from the scan check of the tile's placed
-layout at 88f7239 and of the ECO's final netlist.
+Scan is full and each chain stays inside its level. The chain lengths come from the project's scan check of the
+final netlists of the tile and the top.
 
-=====================  ===========  ==================  ==============================================
-Chains (ports)         Clock        Flops               Contents
-=====================  ===========  ==================  ==============================================
-0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      548, 662, 760, 548  the top's core-clock flops
-36                     ``fab_clk``  595                 the top's fabric-clock flops
-=====================  ===========  ==================  ==============================================
+=====================  ===========  ==================  ==================  ==========================================
+Chains (ports)         Clock        Flops, 1.125 GHz    Flops, 1.25 GHz     Contents
+=====================  ===========  ==================  ==================  ==========================================
+0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  816, 820, 824, 816  chain c of tile t, with no flop of the top
+32, 33, 34, 35         ``clk``      548, 657, 765, 548  626, 631, 776, 485  the top's core-clock flops
+36                     ``fab_clk``  595                 595                 the top's fabric-clock flops
+=====================  ===========  ==================  ==================  ==========================================
 
-Each level's chains hold whole clock-gate domains where their sizes allow. ECO 1's fifteen flops are in chains 33
-(ten) and 34 (five). The block holds 29,321 scan flops in 37 chains, the longest of 832. ``scan_en`` is 1 while the chains shift and 0
-otherwise, and it also enables the clock gates. The shift mode (``pie_top_shift.sdc``) runs both clocks at 10 ns and
-gives the tester 40% of the period on the scan ports. No chain crosses between the clocks, so the tester may shift
-both at that rate in any phase. Because ``scan_en`` is untimed in both modes, the chip should change it only while
-both clocks are stopped.
+Each level's chains hold whole clock-gate domains where their sizes allow. In the 1.125 GHz grade ECO 1's fifteen
+flops are in chains 33 (five) and 34 (ten), and the block holds 29,321 scan flops in 37 chains, the longest of 832.
+The 1.25 GHz grade holds the same 29,321 scan flops in 37 chains, with 824 in the longest. The spare flops are on no
+chain. ``scan_en`` is 1 while the chains shift and 0 otherwise, and it also enables the clock gates. The shift mode
+(``pie_top_shift.sdc``) runs both clocks at 10 ns in both grades and gives the tester 40% of the period on the scan
+ports. No chain crosses between the clocks, so the tester may shift both at that rate in any phase. Because
+``scan_en`` is untimed in both modes, the chip should change it only while both clocks are stopped.
 
 Power
 -----
 
 The supply pins are vertical M9 straps over the full height of the core, from y = 2.151 to 304.839 um. Each ``VDD``
-strap lies 1.0 um east of a ``VSS`` strap (the final DEF and abstract at 88f7239).
+strap lies 1.0 um east of a ``VSS`` strap (the final DEF and abstract of release 1.3's ECO 2 top).
 
 =======  =====  ======  ======  =======  =========================  =========================
 Net      Layer  Straps  Width   Pitch    First strap (x, um)        Last strap (x, um)
@@ -271,46 +388,61 @@ Net      Layer  Straps  Width   Pitch    First strap (x, um)        Last strap (
 ``VDD``  M9     9       1.6 um  21.6 um  9.36 to 10.96              182.16 to 183.76
 =======  =====  ======  ======  =======  =========================  =========================
 
+The power is that of the sign-off workload in the functional mode at TT. The top counts each tile with the power of
+the tile's own run and each bank with its view and a set 3 mW (3.34 mW in the 1.25 GHz grade).
+
+===========================================  =========  =========
+Power at TT                                  1.125 GHz  1.25 GHz
+===========================================  =========  =========
+whole block                                  113.35 mW  125.39 mW
+counted in the eight tiles                   57.6 mW    63.2 mW
+counted in the eight banks (estimate)        49.6 mW    54.9 mW
+one tile in its own run                      7.21 mW    7.91 mW
+===========================================  =========  =========
+
 The static IR drop was measured with every M9 strap held at the supply along its whole length. The chip should feed
 every strap, best from above along its length, because a feed at the strap ends alone adds the drop along 300 um of
 M9. The chip's own grid adds its drop to the block's.
 
-============================  ================  ================  =======
-Static IR drop (of 0.70 V)    VDD               VSS               Limit
-============================  ================  ================  =======
-top level                     1.227% (8.59 mV)  1.316% (9.21 mV)  2%
-inside a tile                 0.436% (3.05 mV)  0.348% (2.44 mV)  1%
-whole block, worst sum        1.75%                               3%
-============================  ================  ================  =======
+==========================  ================  ================  ================  =================  =====
+Static IR drop (of 0.70 V)  VDD, 1.125 GHz    VSS, 1.125 GHz    VDD, 1.25 GHz     VSS, 1.25 GHz      Limit
+==========================  ================  ================  ================  =================  =====
+top level                   1.229% (8.60 mV)  1.316% (9.21 mV)  1.351% (9.46 mV)  1.456% (10.19 mV)  2%
+inside a tile               0.315% (2.20 mV)  0.290% (2.03 mV)  0.255% (1.78 mV)  0.308% (2.15 mV)   1%
+whole block, worst sum      1.63%                               1.76%                                3%
+==========================  ================  ================  ================  =================  =====
 
-The block draws 112.2 mW at TT on the sign-off workload in the functional mode, of which 56.5 mW is counted in the
-tiles and 49.6 mW in the banks. A tile draws 7.06 mW in its own run. The figures come from the release run of
-commit a6a07c3 (``runs/15-release-1.2.rst``; ``runs/signoff.csv``, ``pie_top_eco1`` and ``pie_tile``), and the
-rails' drops from that run's voltage files of the ir check, since the IR drop is not recorded in
-``runs/signoff.csv``. The recovery took 0.7 mW off the block's power (``runs/14-recovery.rst``) and raised the
-tile's drop, whose VDD rail is now its worse one, from 0.364% to 0.436%. The top's rails read as before, since the
-banks draw most of the top's current. The worst sum adds the worse rail of the top to that of a tile.
+The 1.125 GHz figures come from the sign-off reports of release 1.3's release run (``pie_top_eco2`` and
+``pie_tile``, their power and ir checks), with the rails' drops from that run's voltage files of the ir check. The
+worst sum adds the worse rail of the top to that of a tile, as the project's IR drop sum check does. The 1.25 GHz
+figures come in the same way from the grade's sign-off runs (``pie_top_1250`` and ``pie_tile_1250``), whose top
+counts each tile with the power of the grade's tile run.
 
 Banks
 -----
 
 The eight banks are ``fakeram_256x64`` macros, which have a typical timing view only and no layout. The constraints
 read that view at every corner and derate it by 10% instead of 5%, to cover the slow and fast corners. Every figure
-that rests on the banks is therefore an estimate: their paths in the SS and FF views, their power (the view's and a
-set 3 mW a macro) and their share of the IR drop, whose worst points lie at banks 0 and 3. In ``pie_top.gds`` the
-cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layout under that name.
+that rests on the banks is therefore an estimate: their paths in the SS and FF views, their power (the view's and
+the set power of each macro, see Power) and their share of the IR drop, whose worst points lie at banks 0 and 3. In
+``pie_top.gds`` the cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layout under that
+name.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the set of release 1.3 to ``build/handoff``, one folder a level. It holds the top of ECO 2,
-which the metal-only ECO stage made on the top of ECO 1, and the tile with spare cells. The sets of earlier releases
-are built at their own commits.
+``make handoff`` writes both sets, one folder a level in each. The set of the 1.125 GHz grade, in ``build/handoff``,
+is release 1.3's: the top of ECO 2, which the metal-only ECO stage made on the top of ECO 1, and the tile with spare
+cells. The set of the 1.25 GHz grade, in ``build/handoff-1250``, holds the grade's top and tile with the same files.
+The sets of earlier releases are built at their own commits.
 
-Both levels carry groups of spare cells (``spare_gNN_*``, 16 groups in the tile and 14 in the top) for later
-metal-only fixes. Their inputs are tied low through the group's tie cell and their outputs are open, so the chip
-sees them only as leakage and, for each group's flop, a clock pin on ``clk``. ECO 2 uses three of the top's
-spares.
+Both levels carry groups of 16 spare cells (``spare_gNN_*``) for later metal-only fixes. The tile of each grade has
+16 groups (256 cells) and release 1.3's top has 14 (224 cells). The 1.25 GHz top has 19 groups (304 cells), placed
+by release 1.3's rule on the grade's own placement. Their inputs are tied low through the group's tie cell and their
+outputs are open, so the chip sees them only as leakage and, for each group's flop, a clock pin on ``clk``. In the
+1.25 GHz top the three groups nearest the packet interface's registers (``spare_g00``, ``spare_g01`` and
+``spare_g14``) clock their flop on ``fab_clk`` instead. ECO 2 uses three of the 1.125 GHz top's spares, while the
+1.25 GHz top has both ECOs in its netlist and uses none.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -330,7 +462,7 @@ File                                           Contents
 =============================================  ====================================================================
 
 The Liberty views model the functional mode only, so test timing uses the netlist, SPEF and ``pie_top_shift.sdc``.
-To time the block alone at SS from the hand-off set, run ``sta -exit -no_init`` in the set's folder on:
+To time the block alone at SS from a hand-off set, run ``sta -exit -no_init`` in the set's folder on:
 
 .. code-block:: tcl
 
@@ -349,7 +481,7 @@ To time the block alone at SS from the hand-off set, run ``sta -exit -no_init`` 
 The SDC comes before the SPEF, because a load set after the parasitics is timed wrongly until they are read again.
 The timer warns that the tap cells have no timing view and leaves them as black boxes, which is harmless. At the
 chip level the block is one cell of ``pie_top_slow.lib``, and the timer takes its insertion delay from the
-Liberty tables:
+Liberty tables. The clock's period is 888.89 ps for the 1.125 GHz set and 800 ps for the 1.25 GHz set:
 
 .. code-block:: tcl
 
@@ -363,16 +495,18 @@ Liberty tables:
 Known limits and open items
 ---------------------------
 
+- With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs miss the 1.125 GHz grade's budget of 578 ps by
+  13.0 ps and take at most 565 ps, while its outputs meet it (see Timing).
 - Bank timing and power rest on the SRAM's typical view only, and so does the banks' share of the IR drop. These
   figures are estimates (see Banks).
 - The IR drop was measured with the top's M9 supply pins as ideal sources. No bump map of the chip was available to
   model the grid above the block.
 - The P = 1 build is simulated at the top only by the core integration bench, not by the sign-off bench, which runs
   at the built size P = 2.
-- Six mutants of the top's draws survive: 19 and 25 of the draw over all modules, and 91, 99, 100 and 108 of the
-  control draw, and seven of the tile's (1, 6, 18, 93, 95, 96 and 98). None of them can change the ports. The run
-  records "Top mutants: three survivors answered by the bench" and "Clean sign-off and the worst paths" (section
-  Mutant survivors) give the reasons.
+- Six mutants of the top's draws survive in release 1.3's sign-off of the ECO 2 top: 19 and 25 of the draw over all
+  modules, and 91, 99, 100 and 108 of the control draw, and seven of the tile's (1, 6, 18, 93, 95, 96 and 98). None
+  of them can change the ports. The run records "Top mutants: three survivors answered by the bench" and "Clean
+  sign-off and the worst paths" (section Mutant survivors) give the reasons.
 - The edge of the nets into and over the tiles is held to 200 ps by the tile's views and checked by the project's
   edge check, against crosstalk from the tiles' wires that no timing run models. The bound rests on a random sum of
   the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis.

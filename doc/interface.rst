@@ -29,7 +29,7 @@ Ports of pie_top
 ==================  ====  =====  =========  ================================================================
 Port                Dir   Width  Clock      Function
 ==================  ====  =====  =========  ================================================================
-``clk``             in    1                 core clock, 1.125 GHz
+``clk``             in    1                 core clock, 1.125 GHz, or 1.25 GHz in the 1.25 GHz grade
 ``rst_n``           in    1      async      core reset, active low
 ``fab_clk``         in    1                 fabric clock, 500 MHz, asynchronous to ``clk``
 ``fab_rst_n``       in    1      async      fabric reset, active low
