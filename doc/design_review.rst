@@ -216,21 +216,23 @@ with the grade's constraints) and before any other layout of the grade. The last
      - high
      - The grade's flat timing measures the shuffle paths. A fifth fetch stage in the shuffle, within the statement's
        five cycles, is their lever, under the rules of a pipeline change.
-     - flat timing script on the grade's levels (``make signoff-scripts``, flat-timing-1250)
+     - flat timing script on the grade's levels (``make signoff-scripts``, flat-timing-1250): shuffle reads
+       +148.9 ps and writes +115.7 ps at SS (``runs/21-grade-top.rst``)
    * - G2
      - The coefficient port's 520 ps assumes a neighbour 58 ps faster. At 578 ps the inside is 222 ps, 195 ps at an
        output, which a 90 ps clock to output and 100 ps of wire leave at +5 ps.
      - medium
      - None to the budget, which is the statement's 65%. The integration notes give the port paths' slack at 520 ps,
        from which their slack at 578 ps follows.
-     - the grade top's sign-off slack; the integration notes, section Timing of the 1.25 GHz grade
+     - the grade top's sign-off slack (inputs +44.5 ps, outputs +75.4 ps at 520 ps, so -13.5 and +17.4 ps at
+       578 ps); the integration notes
    * - G3
      - The single-cycle accumulate had no slack figure: not being among the worst paths bounds it only by the tile's
        +42.9 ps, and a loop at +100 ps at 888.89 ps ends at +11 ps at 800 ps. Skew and a third stage do not act on it.
      - medium
      - The accumulate check reports the loop's slack at SS on every tile, with SLVT, sizing and a carry-save
        accumulator as its levers.
-     - accumulate check on both tiles (``make signoff-scripts``)
+     - accumulate check on both tiles (``make signoff-scripts``): +83.3 ps at 888.89 ps, +53.1 ps at 800 ps
    * - G4
      - A third multiplier stage was said to add a cycle to every product. A product's last row reaches the other
        buffer about 7 cycles after its last entry and is read from step 15, so the tone grows by about one cycle.

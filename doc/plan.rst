@@ -516,3 +516,21 @@ setup WNS at SS                    +42.9 ps                   +53.4 ps
 hold WNS at FF                     +8.6 ps                    +7.8 ps
 power at TT                        7.21 mW                    113.35 mW with the tiles (estimate)
 =================================  =========================  ==============================
+
+Release 1.4 keeps release 1.3's four levels, whose final layouts it builds bit for bit, and adds the 1.25 GHz grade
+(section Speed grade 1.25 GHz, ``runs/20-grade-tile.rst`` and ``runs/21-grade-top.rst``). Both grade netlists
+were synthesized at 800 ps and laid out by the release's flow, the tile in release 1.3's core and the top with bins
+of 0.45 and an ECO on the routed wires that keeps 11 ps of hold.
+
+=================================  =========================  ==============================
+Figure                             pie_tile_1250              pie_top_1250
+=================================  =========================  ==============================
+outline                            67.39 x 67.50 um           204.66 x 306.99 um
+placed cells                       17,484 (256 spares)        15,889 (304 spares; 155,761 in all)
+flow-added buffers and inverters   1,811                      4,067
+setup WNS at SS                    +38.9 ps                   +44.5 ps
+hold WNS at FF                     +8.8 ps                    +7.0 ps
+SLVT share                         6.9%                       6.0%
+static IR drop                     0.308%                     1.456% (sum 1.764%)
+power at TT                        7.91 mW                    125.39 mW with the tiles (estimate)
+=================================  =========================  ==============================
