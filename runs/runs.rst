@@ -369,3 +369,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - see record
      - 44,572
      - 21-grade-top
+   * - release run of 0795330 (--release)
+     - tile, top, top (ECO 1), top (ECO 2), grade tile, grade top
+     - sign-off PASS, all six; project checks 37 passed
+     - +42.9, +79.7, +78.0, +53.4, +38.9, +44.5
+     - 0
+     - +8.6, +8.4, +7.8, +7.8, +8.8, +7.0
+     - 0
+     - 0
+     - 2,835, 44,481, 44,493, 44,493, 2,832, 44,572
+     - 22-release-1.4
