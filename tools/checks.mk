@@ -76,17 +76,26 @@ CHECK_edge-1250 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_1250 EDGE_TILE=
 CHECK_census-1250 = env CENSUS_LAYOUTS=$(CHECK_BUILD) CENSUS_GRADE=1250 CENSUS_OUT=$(CHECKS)/census_1250 \
   scripts/census_check.sh
 
-# the elements' accumulate loop in each tile, and the fetch latency of the release's RTL and of ECO 2's, which
-# the grade's top is built from
+# the elements' accumulate loop in each tile, and the fetch latency of the release's RTL and of the grade's
+# (ECO 2's with the read-select tree)
 CHECK_accumulate-tile = scripts/accumulate_loop.sh $(CHECK_BUILD)/pie_tile constraints/pie_tile_func.sdc \
   $(CHECKS)/accumulate_tile
 CHECK_accumulate-tile-1250 = scripts/accumulate_loop.sh $(GRADE_TILE_BUILD) constraints/pie_tile_1250_func.sdc \
   $(CHECKS)/accumulate_tile_1250
 CHECK_fetch-latency = env FETCH_OUT=$(CHECKS)/fetch tools/fetch_latency.sh rtl
-CHECK_fetch-latency-1250 = env FETCH_OUT=$(CHECKS)/fetch_1250 tools/fetch_latency.sh build/eco2/src/rtl 1250
+CHECK_fetch-latency-1250 = env FETCH_OUT=$(CHECKS)/fetch_1250 tools/fetch_latency.sh build/grade/src/rtl 1250
+CHECK_control-rtl-1250 = env CONTROL_OUT=$(CHECKS)/control_rtl_1250 tools/control_known.sh rtl build/grade/src/rtl 1250
 
-GRADE_CHECK_NAMES := scan-tile-1250 scan-top-1250 control-netlist-1250 slvt-tile-1250 slvt-top-1250 flat-timing-1250 \
-                     ir-drop-1250 edge-1250 census-1250 accumulate-tile-1250 fetch-latency-1250
+# The flow's hold at FF on the grade top's final layout against its sign-off run: the banks' data inputs within
+# 1 ps, and the routed repairs' margin (flow/pie_top_1250/eco.tcl) no less than the gap asks for
+CHECK_hold-agreement-1250 = $(call grade_layout,pie_top,holdlist,,constraints/pie_top_1250_func.sdc,,,\
+  $(GRADE_TOP_BUILD)) && python3 scripts/hold_agreement.py $(GRADE_TOP_BUILD)/holdlist.txt \
+  $(CHECK_SIGNOFF)/pie_top_1250/timing/func/FF/sta.tsv --tolerance 1 \
+  --kept-margin $$(sed -n 's/^set routed_hold_margin //p' flow/pie_top_1250/eco.tcl)
+
+GRADE_CHECK_NAMES := scan-tile-1250 scan-top-1250 control-rtl-1250 control-netlist-1250 slvt-tile-1250 slvt-top-1250 \
+                     flat-timing-1250 ir-drop-1250 edge-1250 census-1250 accumulate-tile-1250 fetch-latency-1250 \
+                     hold-agreement-1250
 CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
                scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 \
                scan-top-eco2 control-rtl-eco2 control-netlist-eco2 slvt-top-eco2 flat-timing-eco2 ir-drop-eco2 edge-eco2 \
