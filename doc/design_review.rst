@@ -9,7 +9,11 @@ same way on its RTL change and the interface specification (E1 to E5), and its r
 bench. The plan's section Speed grade 1.25 GHz was reviewed in two rounds: R14 to R17 on the section as it was
 first written, and G1 to G8 by one reviewer with only the requirements and the plan, hunting budget faults in the
 section as the project wrote it. The second round ended after the grade's first tile layout (the release's flow
-with the grade's constraints) and before any other layout of the grade. The last column names the bench run
+with the grade's constraints) and before any other layout of the grade. The plan's section Routing margin at the
+shuffle's centre was reviewed the same way: R18 to R22 on the section's first form, and M1 to M8 by one reviewer
+with only the requirements and the plan, on the section as the project wrote it from the measurement, before any
+trial of a fix. The section's second form, after the first trials (the stack opened at its middle, placement
+settings beside it), was reviewed again the same way (N1 to N6). The last column names the bench run
 (``+test=NAME``) or flow run that covers each row, and its state.
 
 .. list-table::
@@ -264,3 +268,128 @@ with the grade's constraints) and before any other layout of the grade. The last
      - low
      - The views are written after any skew, and flat timing judges the shuffle paths.
      - not built: the grade's tile uses no skew (``runs/20-grade-tile.rst``); flat timing
+   * - R18
+     - Per-row copies of a write-select control don't remove a crossing: a control with loads at y = 144 and 196 um
+       keeps its input net across the middle, reaches all four rows and adds clock, scan enable and scan pins in the
+       strip. The controls are a small share beside 256 write data nets with loads in every row.
+     - high
+     - Each candidate is judged by the count of nets crossing the middle after the change, with its added nets
+       counted. Register copies come last.
+     - the measurement's crossing counts by class, before and after each fix (``runs/23-strip-measure.rst``)
+   * - R19
+     - The floorplan lever isn't free: the outline and pins are release 1.3's, and moving the 4.32 um bank gap narrows
+       the strip or crowds the gap in which each tile's pins climb from M4 to M6.
+     - high
+     - The die width is not a lever. The gap's use is counted whenever the bank gap or the scan enable's buffers move.
+     - floorplan check; the gap's figures in every run's strip measure
+   * - R20
+     - A hold correction where the flow sets wire values, extracts and reads libraries changes release 1.3's
+       parasitics, repairs and final DEFs. The ECO margin also rests on a gap measured over all endpoints within 15 ps.
+     - high
+     - The correction goes into the grade's own files, release 1.3's final DEFs are compared byte for byte, and the
+       ECO margin is derived again.
+     - byte comparison of release 1.3's final DEFs; the hold agreement record
+   * - R21
+     - The targets judged only the route stage's routes, but the delivered top is the ECO stage's output, which pads
+       hold at bank inputs inside the tight area and routes again.
+     - medium
+     - Zero overflow and under 100% also hold for the ECO stage's incremental route at each of the three seeds.
+     - the three seeds' records with the ECO stage's route
+   * - R22
+     - A first select level at each bank row puts most of the middle rows' selects inside the tight area, since their
+       read pins lie there, and the broadcast and column words' last level stays at the centre in any case.
+     - medium
+     - The tree is judged from the banks' pin map with a count at y = 165 um, and the north rows' orientation stands
+       beside it as a floorplan lever.
+     - the strip measure's count at y = 165 um for each variant
+   * - M1
+     - The tree barely cuts crossings: about 784 nets at y = 153.5 um (-7%), and at y = 165 um the north half words
+       replace the north read words, plus the drain's, so the count can rise. The relief at the tightest gcells is not
+       shown by the crossing counts.
+     - high
+     - The plan gives both counts honestly, places the drain's 2:1 by the north half (the median of its pins), and
+       judges the tree by the vertical layers' use in the tightest area at the first global route.
+     - the strip measure of each trial at the first global route
+   * - M2
+     - Flipping row 1 brings its write selects, request registers and their hold buffers (several hundred cells) into
+       y = 154.7 to 178.5 um, next to row 2's write side, which may add as much local demand as the read side frees.
+     - high
+     - The tree runs alone and with the flip, at the same seed, at bins of 0.45 and 0.60. The flip stays only if the
+       tightest area falls with it.
+     - four first-global-route trials with their strip tables
+   * - M3
+     - One run with both fixes can't show which fix acts, or that the flip costs less than it frees.
+     - medium
+     - As M2: four runs, each recorded.
+     - the trials' records
+   * - M4
+     - The timing claims named the wrong endpoint and said that paths into the tiles were unchanged, although the read
+       paths are the paths into the tiles. Row 1's words travel up to 50 um more, and the half words need repeaters.
+     - medium
+     - The plan gives the expected slack by path class (into the tiles about +45 to +65 ps, flat reads about +100
+       ps) and reads the drain and result paths from the first routed run.
+     - the grade's sign-off by path class, flat timing, the edge check, sign-off hold at the bank inputs
+   * - M5
+     - If the select lines were one-hot, a 2:1 on bank bit 1 would differ from the 8-way OR with two lines set, and
+       an equivalence proof against the unpatched RTL would fail.
+     - medium
+     - The selects are 3-bit binary codes (``broadcast_select``, ``column_select``, ``drain_select``), so the tree is
+       the same Boolean function; the plan says so.
+     - equivalence of the grade's netlist to release 1.4's grade RTL, seen failing on a wrong bit choice
+   * - M6
+     - The floorplan text and the floorplan check hold every bank at MY or R0, and the grid and spare grid over the
+       flipped banks are not re-derived.
+     - low
+     - The plan names bank 1 at R180 and bank 5 at MX in the grade, the floorplan check takes the setting, and the
+       grid is judged by sign-off.
+     - floorplan check (``make check-floorplan-1250``); sign-off's grid, IR and supply checks
+   * - M7
+     - "Scan chains stay" is too strong: chains are stitched by placement, so their order and the hold on scan paths
+       change when about 280 flops move.
+     - low
+     - The plan says that the chains keep their flops and may change order.
+     - scan shift check on the grade top; sign-off hold at FF
+   * - M8
+     - The 4.32 um gap has no target although demand pushed out of the strip may spill into it, and trying the fixes
+       on release 1.3's top reads as a change to its levels.
+     - low
+     - The gap's use is given for every run (no target: it routes with no edge over capacity today). The release 1.3
+       trial is a separate build that changes none of its levels.
+     - the strip measure's gap figures; the trial's record
+   * - N1
+     - The reason for opening the stack didn't follow from the figures: the crossing still passes the strip beside the
+       inner bank rows (the necks at y = 132.4 and 174.9 um), so the peak at the middle must be the selects' own
+       wiring, which could form again at a neck.
+     - high
+     - The plan gives the cause as the selects' wiring on top of the crossing, and the strip measure is read at the
+       necks too.
+     - the strip measure's bands and tightest area at each seed (``runs/25-strip-fixes.rst``)
+   * - N2
+     - The timing estimate used too low a wire delay: 40 um more at the plan's own 39 ps for 50 um is about 36 ps,
+       which takes the paths into the tiles to about +30 ps. The result writes lengthen too.
+     - high
+     - The plan budgets with its own figure, reads every class from the first routed run, and makes the opening
+       smaller first if the paths into the tiles fall under +30 ps.
+     - the grade top's sign-off by path class
+   * - N3
+     - The placement settings beside the fixes had no figure behind them and read as a sweep.
+     - medium
+     - The plan gives the runs that chose them: release settings 100% and 99%, estimate 0.75 with bins 0.45 at 95
+       to 99% over three seeds, with bins 0.60 one edge over.
+     - the trials and seed runs in ``runs/25-strip-fixes.rst``
+   * - N4
+     - The coefficient port's drain path and the port registers' clock taps change with the new tree and the moved
+       banks, and the port class was the tight one at 578 ps.
+     - medium
+     - The port's slack at 520 and 578 ps and the taps within the port skew window are read on the opened layout.
+     - the grade top's sign-off (port budgets, port skew); the integration notes
+   * - N5
+     - The banks' hold at FF was left to sign-off, although the ECO margin had been derived on the old layout.
+     - medium
+     - The flow's hold is compared with sign-off's again on the opened layout before the margin is final.
+     - ``make hold-agreement-1250`` on the opened layout (``runs/24-hold-agreement.rst``)
+   * - N6
+     - Nothing held the grade's bank rows, so a changed opening would pass the floorplan check.
+     - low
+     - The floorplan check holds the rows bank_spacing apart, the opening and the stack's centring.
+     - ``make check-floorplan-1250``, seen failing on the layout without the opening

@@ -429,6 +429,148 @@ flop there. Scan, chains and clock gates are as in release 1.3.
 Power at TT is stated against release 1.3's, with the dynamic part scaled by 1.25 / 1.125 and the static part
 (leakage and the banks' standby) kept apart, so that the grade's own cost in leakage and larger cells shows.
 
+Routing margin at the shuffle's centre
+--------------------------------------
+
+Release 1.4's grade top routes with no gcell edge over capacity, but its tightest area, in the strip between the
+bank columns (x = 90.59 to 114.07 um) near the middle of the bank stack, sits at 103% of what detailed routing can
+fill, and its zero overflow rests on one placement (``runs/21-grade-top.rst``). This section takes the cause out
+for the grade's top. Release 1.3's four levels keep their sources and layouts.
+
+What the measurement shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kept layout was measured at the route stage's first global route (``scripts/strip_demand.py`` on the output of
+``flow/pie_top/strip.tcl``, ``runs/23-strip-measure.rst``). Use is the router's usage over its capacity in tracks.
+
+============================  ======  ======  ======  ======  ======  ======
+Strip area                    M2 H    M3 V    M4 H    M5 V    M6 H    M7 V
+============================  ======  ======  ======  ======  ======  ======
+whole stack, y 66 to 241 um   56%     67%     49%     68%     52%     74%
+y 100 to 130 um               60%     69%     50%     70%     55%     76%
+centre, y 144 to 170 um       59%     86%     56%     87%     57%     91%
+y 180 to 210 um               61%     74%     54%     74%     59%     82%
+tightest area (4 x 4 gcells)  61%     97%     59%     98%     56%     100%
+============================  ======  ======  ======  ======  ======  ======
+
+The limit is the vertical tracks. M3, M5 and M7 fill toward the centre, while M2 and M4, which the cells' pins
+reach, stay near 60% even in the tightest area. So pin access is not what runs out, although the 10 x 8 um around
+the tightest area holds 233 cells and 1,299 signal pins (16 per um2), 116 of them 7- and 8-input AND-OR cells of
+the read selects.
+
+Nets crossing the strip's middle, by class (a net counts once):
+
+===================================  ============  ==========  ======================
+Class                                y = 153.5 um  y = 165 um  through tightest area
+===================================  ============  ==========  ======================
+bank read data                       277           199         49
+write source words (loader, port)    213           215         14
+broadcast and column words           102           99          32
+result words                         65            64          1
+other sequencer and tile controls    88            80          22
+bank requests                        40            53          2
+read select controls                 20            34          16
+drain words                          8             41          16
+write select controls                11            12          0
+clock, scan enable, scan chains      18            21          1
+all                                  842           818         153
+===================================  ============  ==========  ======================
+
+The cause is on the read side. The three 8:1 read selects (broadcast, column and drain) take all 512 read data words
+and sit at the centre, where those words meet, so the read words of the far half of the stack cross the middle and
+the selects' own wiring fills the centre's vertical tracks. Row 1 (banks 1 and 5, y = 154.7 to 196.7 um) adds to
+it: its read pins lie in the lower 18.2 um of its pin edge (y = 154.7 to 172.9 um), so its read data registers
+stand at y = 163 to 165 um, in the tightest gcells. The write side is already where it belongs. The write selects
+of each bank stand by its write pins (median y = 188 um for the north banks, 136 um for the south ones), no write
+data word into a bank crosses the middle, and the 256 write source words cross once each, as any source that
+serves both halves must. The scan enable (6 nets) and the select controls (31 nets at y = 153.5 um) are small.
+
+Fixes
+~~~~~
+
+1. The read selects as a tree (the grade's own RTL patch, ``rtl/pie_top_1250.patch``). Each select becomes a 4:1
+   select over each half of the stack (banks 0, 1, 4 and 5 in the north, 2, 3, 6 and 7 in the south, told apart by
+   bit 1 of the bank number) and a 2:1 select of the halves. The selects are 3-bit binary codes, so the tree is the
+   same Boolean function. The halves' words are kept nets, so synthesis keeps the tree. Across y = 153.5 um, the
+   256 read words of the south half give way to its three half words (192 nets) and a few controls, about 784
+   nets in all (-7%), if the first levels stay in their halves. At y = 165 um the 199 north read words give way to
+   192 north half words. The drain's 2:1 select has three pins, at the two half words and the coefficient port in
+   the north, so the placer puts it by the north half. The crossings fall little. What the tree removes from the
+   tightest gcells is the selects' own wiring: 49 read words, 32 select outputs, 16 select controls and 16 drain
+   words pass through the router's tightest area, most of them to the 116 wide cells there.
+2. The bank stack opened at its middle (``bank_middle_gap`` of 40.5 um in the grade's setup). The peak at the
+   middle is the selects' own wiring on top of the crossing traffic (about 800 nets), and both meet where only the
+   23.48 um strip between the bank columns carries vertical routes on M3, while the centre column is 65.56 um wide
+   and its ends above and below the stack (64 um each) hold little (the vertical layers at 48 to 58% at the
+   stack's ends). Moving each half of the stack 20.25 um toward its end gives the select logic and the crossing the
+   whole column's width for 40.5 um and leaves 44 um at each end for the port and stream logic. The crossing still
+   passes the strip beside the inner bank rows (the necks at y = 132.4 and 174.9 um), so the measurement is read
+   there too. The banks keep their columns, orientation and the 4.32 um gap to the tiles (R19), and the outline and
+   pins don't change. The floorplan check holds the rows, the opening and the stack's centring.
+3. Beside those, placement settings. With the release's settings (bins 0.60, routing estimate 0.85) the tree and
+   the opening came to 100% and 99% of what detailed routing can fill, since routability-driven placement stops
+   once its own estimate meets its target. Holding the estimate to 0.75 with bins of 0.45 (release 1.4's) gave 95
+   to 99% over three seeds, and with bins of 0.60 one edge over. These are settings beside the fixes, chosen from
+   those runs, and the run record gives each.
+
+Tried and dropped, from the trials' figures (``runs/25-strip-fixes.rst``). Row 1 upside down (its read pins out of
+the tight area) gave the same tightest area as the tree alone (100% against 99 to 100%), since its write side came
+to the middle instead (M2). Placement regions that held each half's first level in its half acted as fences for
+every other cell and left 13 to 39 gcell edges over. Left free, the placer put both first levels and the 2:1 selects
+north of the middle, so the south read words still cross it; the stack's opening gives that traffic room rather than
+moving it.
+
+Not taken, from the measurement. The centre's pin density is not the limit (M2 and M4 at 59 to 61% in the tightest
+area), and the tree takes the wide selects out of the centre, so synthesis keeps its cells. The scan enable's 6
+nets don't justify a tree of their own, and none passes through the tightest area. Copies of select control
+registers would add their own input, clock, scan enable and scan nets (R18) for 31 control nets, so they are not
+built. The gap's use is given for every run (release 1.4: M3 87 to 88%, M5 84 to 86%, M7 89 to 91%, with some
+gcells full on one layer where the tiles' pins climb); it gets no target of its own, since it routes with no edge
+over capacity today.
+
+Timing and function
+~~~~~~~~~~~~~~~~~~~
+
+Every read path stays register to register in one cycle with no exception. The read data register drives the two
+select levels and then the tile's ``bc_data`` or ``col_data`` pin, which the top times against the tile's input
+budget (its side of the boundary budget at 800 ps), or the coefficient port's drain register. Release 1.4's top
+closes the paths into the tiles at +87.5 ps at SS, and flat timing closes the shuffle reads at +148.9 ps. The tree
+adds a 2:1 level (about 20 ps at SS) and the half words' wire and repeaters, and the opened stack moves every bank
+20.25 um from the middle, so a read word from a middle row travels up to about 40 um more. At the spare-cell
+section's figure (39 ps for 50 um, plus about 7 ps of resistance) that is about 36 ps, so the paths into the tiles
+could come to about +30 ps, at the margin. The result writes (the banks move, the tiles don't), the drain paths to
+the coefficient port and the port's clock taps, which the new tree sets again, are read from the first routed run
+by path class, with the port's slack at 520 ps and at 578 ps. If the paths into the tiles fall under +30 ps, the
+opening is made smaller before any other lever. More logic on the read paths only lengthens their hold, but the
+banks' clock pins move with them, so the flow's hold at the bank inputs is compared with sign-off's again on the
+opened layout before the ECO margin is set. The edge check holds the nets into the tiles at 200 ps.
+
+The patch adds no register and changes no cycle, so the fetch latency (4 cycles) and the tone time (1,024 cycles)
+stay. The chains keep their flops, but the order within each chain follows the placement and may change. The grade's
+bench (release 1.3's, with both ECO bench patches, held in the lock) runs on the RTL and the netlists, sign-off
+proves the grade's netlist equal to the grade's RTL, and the project's equivalence run proves the grade's
+synthesized netlist equal to release 1.4's grade RTL without the patch, which shows that the tree changes no
+function. The routed-wire ECO stage only pads hold, and both ECOs are in the RTL that the patch is applied to, so
+neither is affected. The banks keep their orientation, and sign-off's grid, IR and supply checks see them at their
+new heights. The spare groups follow the release's rule on the grade's own placement.
+
+Seeds and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets hold at the kept placement seed (1) and at seeds 2 and 3: no gcell edge over capacity in the route
+stage's first and incremental global routes and in the ECO stage's incremental route (R21), and each of those routes'
+tightest area under 100% of what detailed routing can fill. The same fixes are also built into a separate trial of
+release 1.3's top, from its own RTL with the patch, up to its global route only. It changes none of release 1.3's
+levels and is recorded, so that the 1.125 GHz line's next base-layer change knows what it gains.
+
+Hold agreement at the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off read hold at the banks' data inputs 4.2 ps below the flow. The flow's and sign-off's per-endpoint hold are
+compared on the same layout, split into parasitics, library and clock, and the flow is corrected at the cause in the
+grade's own files. Release 1.3's final DEFs are compared byte for byte after the change (R20). The routed-wire ECO
+margin is then derived again as 5 ps plus the worst flow-to-sign-off gap over all endpoints within 15 ps of slack.
+
 Sizes from the layout
 ---------------------
 
