@@ -391,7 +391,7 @@ G_TOP_SDC := constraints/pie_top_$(GRADE)_func.sdc
 G_TILE_FLOW := $(G_TILE_SDC) $(FLOW_COMMON) flow/pie_tile/setup.tcl flow/pie_tile_$(GRADE)/setup.tcl \
                tools/tools.mk tools/grade.mk
 G_TOP_FLOW := $(G_TOP_SDC) $(FLOW_COMMON) flow/pie_top/setup.tcl flow/pie_top_$(GRADE)/setup.tcl \
-              tools/tools.mk tools/grade.mk
+              flow/pie_top_$(GRADE)/extraction.tcl flow/pie_top_$(GRADE)/openrcx.tcl tools/tools.mk tools/grade.mk
 G_TILE_VIEWS := $(G_TILE)/pie_tile.lef $(G_TILE)/pie_tile_slow.lib $(G_TILE)/pie_tile_fast.lib \
                 $(G_TILE)/pie_tile_typical.lib
 G_TILE_LATENCY := $(foreach corner,slow fast typical,$(G_TILE)/pie_tile_$(corner).latency)
@@ -457,12 +457,33 @@ $(G_TILE_VIEWS) $(G_TILE_LATENCY) &: $(G_TILE)/views.sum
 	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
-# grade top, from the RTL with both ECOs (ECO 2's copy of the sources)
-$(G_TOP)/synth.sum: $(ECO2_RTL) $(G_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
+# The grade top's sources: ECO 2's copy with the grade's own patch on top, which builds the read selects as a
+# tree over the halves of the bank stack
+G_TOP_SRC := build/grade/src
+G_TOP_PATCHES := $(ECO2_PATCHES) rtl/pie_top_$(GRADE).patch
+G_TOP_RTL := $(addprefix $(G_TOP_SRC)/,$(TOP_RTL))
+
+.PHONY: grade-src
+grade-src: $(G_TOP_SRC)/applied
+
+$(G_TOP_SRC).sum: $(G_TOP_PATCHES) $(ECO_SOURCES) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(G_TOP_SRC)/applied: $(G_TOP_SRC).sum
+	rm -rf $(G_TOP_SRC)
+	mkdir -p $(G_TOP_SRC)
+	cp --parents $(ECO_SOURCES) $(G_TOP_SRC)/
+	for patch in $(G_TOP_PATCHES); do patch -p1 -s -d $(G_TOP_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(G_TOP_RTL): $(G_TOP_SRC)/applied ;
+
+# grade top
+$(G_TOP)/synth.sum: $(G_TOP_RTL) $(G_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
 
 $(G_TOP)/synth/pie_top.v: $(G_TOP)/synth.sum
-	$(call synthesize,pie_top,$(@D),$(ECO2_RTL),pie_tile,$(BANK_LIB),$(G_TOP_SDC))
+	$(call synthesize,pie_top,$(@D),$(G_TOP_RTL),pie_tile,$(BANK_LIB),$(G_TOP_SDC))
 
 $(eval $(call grade_stage,pie_top,floorplan,$(G_TOP)/synth/pie_top.v $(G_TILE_VIEWS) flow/pie_top/pdn.tcl,\
   $(G_TOP)/floorplan.odb,$(G_TOP)/synth/pie_top.v))
@@ -479,6 +500,114 @@ $(G_TOP)/gds.sum: $(G_TOP)/final.def $(G_TILE)/final.gds $(G_TILE)/pie_tile.lef 
 
 $(G_TOP)/final.gds: $(G_TOP)/gds.sum
 	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(G_TILE)/pie_tile.lef,$(G_TILE)/final.gds,fakeram_256x64,,$(G_TOP))
+
+# Routing demand at the shuffle's centre (plan, section Routing margin at the shuffle's centre): the route stage's
+# first global route again from the tree's database, and what the route and ECO stages' last global routes left
+# in theirs, each read by scripts/strip_demand.py into FOLDER/strip.json and a text report.
+# $(call strip_measure,BUILD_FOLDER,SDC,GRADE_SETTINGS[,ECO])
+strip_from = $(3) FLOW_STRIP_FROM=$(2) FLOW_STRIP_ROUTE=$(if $(filter cts,$(2)),fresh,stored) FLOW_STRIP_OUT=$(1)/strip/$(4)
+define strip_measure
+rm -rf $(1)/strip
+$(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),cts,$(3),first),_first,$(1))
+python3 scripts/strip_demand.py $(1)/strip/first --log $(1)/strip_first.log > $(1)/strip/first.txt
+$(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),grt,$(3),grt),_grt,$(1))
+python3 scripts/strip_demand.py $(1)/strip/grt --log $(1)/grt.log > $(1)/strip/grt.txt
+$(if $(4),if grep -q "nothing to repair" $(1)/eco.changes.rpt; then \
+  echo "ECO stage: nothing to repair and no incremental route; the database is the routed one" > $(1)/strip/eco.txt; \
+else \
+  $(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),eco,$(3),eco),_eco,$(1)) && \
+  python3 scripts/strip_demand.py $(1)/strip/eco --log $(1)/eco.log > $(1)/strip/eco.txt; \
+fi)
+python3 scripts/strip_picture.py $(1)/strip/first $(1)/strip/first.png
+head -1 $(1)/strip/first.txt $(1)/strip/grt.txt $(if $(4),$(1)/strip/eco.txt)
+endef
+
+.PHONY: strip-$(GRADE) seeds-$(GRADE) strip-tree
+strip-$(GRADE): $(G_TOP)/cts.odb $(G_TOP)/grt.odb $(G_TOP)/eco.odb
+	$(call strip_measure,$(G_TOP),$(G_TOP_SDC),,eco)
+
+# The grade top at placement seeds 2 and 3, through the ECO stage, each in a folder of its own beside the kept
+# seed's (1), measured as above. The stages run in order from the kept seed's floorplan.
+SEEDS := 2 3
+$(foreach seed,$(SEEDS),$(BUILD)/pie_top_$(GRADE)_seed$(seed)/eco.odb): $(BUILD)/pie_top_$(GRADE)_seed%/eco.odb: \
+    $(G_TOP)/floorplan.odb $(G_TOP_FLOW) $(G_TILE_VIEWS) $(G_TILE_LATENCY) \
+    $(wildcard flow/pie_top/*.tcl flow/pie_top_$(GRADE)/*.tcl)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(G_TOP)/floorplan.odb $(@D)/
+	for stage in place cts grt route eco; do \
+	  $(call grade_layout,pie_top,$$stage,,$(G_TOP_SDC),FLOW_PLACEMENT_SEED=$*,,$(@D)) || exit 1; \
+	done
+
+seeds-$(GRADE): $(foreach seed,$(SEEDS),$(BUILD)/pie_top_$(GRADE)_seed$(seed)/eco.odb)
+	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed2,$(G_TOP_SDC),,eco)
+	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed3,$(G_TOP_SDC),,eco)
+
+# Equivalence of the grade top's synthesized netlist to the grade's sources, and to release 1.4's grade sources
+# without the read-select tree, which shows that the tree changes no function. The synthesis stages trace the
+# patched sources, so the second proof goes without them.
+.PHONY: equiv-top-$(GRADE) equiv-top-$(GRADE)-tree
+equiv-top-$(GRADE): $(G_TOP)/synth/pie_top.v $(G_TOP_RTL)
+	$(call top_equivalence,$(G_TOP)/equiv/grade_rtl,$(G_TOP_RTL),$(G_TOP)/synth/pie_top.v,$(G_TOP)/synth/stages)
+
+equiv-top-$(GRADE)-tree: $(G_TOP)/synth/pie_top.v $(ECO2_RTL)
+	$(call top_equivalence,$(G_TOP)/equiv/eco2_rtl,$(ECO2_RTL),$(G_TOP)/synth/pie_top.v)
+
+# The flow's hold at FF against sign-off's on the grade top's final layout (the grade's sign-off run must have
+# been made on that layout): the worst gap over endpoints within 15 ps, the gap at the banks' data inputs, and the
+# routed repairs' margin that follows
+.PHONY: hold-agreement-$(GRADE)
+hold-agreement-$(GRADE): $(G_TOP)/final.odb $(G_TOP)/final.spef
+	$(call grade_layout,pie_top,holdlist,,$(G_TOP_SDC))
+	python3 scripts/hold_agreement.py $(G_TOP)/holdlist.txt build/signoff/pie_top_$(GRADE)/timing/func/FF/sta.tsv \
+	  --tolerance 1
+
+# Release 1.3's top with the grade's two routing fixes (the read-select tree and bank row 1 upside down), built
+# to its global route only, as a record for the 1.125 GHz line's next base-layer change. It is not released.
+TREE := $(BUILD)/pie_top_tree
+TREE_SRC := build/tree/src
+TREE_RTL := $(addprefix $(TREE_SRC)/,$(TOP_RTL))
+TREE_FLOW := constraints/pie_top_func.sdc $(FLOW_COMMON) flow/pie_top/setup.tcl flow/pie_top_tree/setup.tcl \
+             tools/tools.mk tools/grade.mk
+
+$(TREE_SRC).sum: rtl/pie_top_$(GRADE).patch $(ECO_SOURCES) FORCE
+	$(call sums,$(filter-out FORCE,$^))
+
+$(TREE_SRC)/applied: $(TREE_SRC).sum
+	rm -rf $(TREE_SRC)
+	mkdir -p $(TREE_SRC)
+	cp --parents $(ECO_SOURCES) $(TREE_SRC)/
+	patch -p1 -s -d $(TREE_SRC) < rtl/pie_top_$(GRADE).patch
+	touch $@
+
+$(TREE_RTL): $(TREE_SRC)/applied ;
+
+$(TREE)/synth.sum: $(TREE_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
+
+$(TREE)/synth/pie_top.v: $(TREE)/synth.sum
+	$(call synthesize,pie_top,$(@D),$(TREE_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
+
+# $(call tree_stage,STAGE,INPUTS,OUTPUTS[,NETLIST]), with the trial's settings (flow/pie_top_tree/)
+define tree_stage
+$(TREE)/$(1).sum: $(2) $$(TREE_FLOW) $$(wildcard flow/pie_top/$(1).tcl) FORCE
+	$$(call sums,$$(filter-out FORCE,$$^))
+
+$(3) &: $(TREE)/$(1).sum
+	$$(call grade_layout,pie_top,$(1),$(strip $(4)),constraints/pie_top_func.sdc,FLOW_GRADE=tree,,$(TREE))
+endef
+
+$(eval $(call tree_stage,floorplan,$(TREE)/synth/pie_top.v $(TILE_VIEWS) flow/pie_top/pdn.tcl,$(TREE)/floorplan.odb,\
+  $(TREE)/synth/pie_top.v))
+$(eval $(call tree_stage,place,$(TREE)/floorplan.odb $(TILE_VIEWS),$(TREE)/place.odb))
+$(eval $(call tree_stage,cts,$(TREE)/place.odb $(TILE_VIEWS) $(TILE_LATENCY),$(TREE)/cts.odb))
+$(eval $(call tree_stage,grt,$(TREE)/cts.odb $(TILE_VIEWS),$(TREE)/grt.odb))
+
+# The trial beside release 1.3's own top, both measured alike (the strip stage only routes, so the trial's settings
+# don't bear on the release's database)
+strip-tree: $(TREE)/grt.odb $(TOP)/grt.odb
+	$(call strip_measure,$(TREE),constraints/pie_top_func.sdc,FLOW_GRADE=tree)
+	$(call strip_measure,$(TOP),constraints/pie_top_func.sdc,FLOW_GRADE=tree)
 
 G_TOP_VIEWS := $(G_TOP)/pie_top.lef $(G_TOP)/pie_top_slow.lib $(G_TOP)/pie_top_fast.lib $(G_TOP)/pie_top_typical.lib
 
@@ -542,7 +671,8 @@ signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out buil
   > build/signoff/$(1).log 2>&1 & pids="$$pids $$!"
 
 signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied $(ECO2)/final.gds \
-         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds
+         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds \
+         $(G_TOP_SRC)/applied
 	mkdir -p build/signoff
 	status=0; \
 	( failed=0; pids=""; $(call signoff_level,pie_tile,$(SIGNOFF_TILE_THREADS)); wait $$pids || failed=1; pids=""; \

@@ -389,7 +389,7 @@ if {$level eq "pie_tile"} {
     if {$master eq "pie_tile"} {
       dict lappend columns $side [list [microns [$box yMin]] [microns [$box yMax]] [$inst getName] [$inst getOrient]]
     } elseif {$master eq "fakeram_256x64"} {
-      dict lappend banks $side [list [$inst getName] [$inst getOrient]]
+      dict lappend banks $side [list [$inst getName] [$inst getOrient] [microns [$box yMin]] [microns [$box yMax]]]
     }
   }
   foreach side {west east} orient {R0 MY} {
@@ -426,6 +426,39 @@ if {$level eq "pie_tile"} {
     }
   }
   passed "banks by set and orientation"
+
+  # the stack: rows bank_spacing apart, opened by bank_middle_gap between its halves, and centred in height
+  set row_height 0.270
+  set opening [expr {ceil($bank_middle_gap / $row_height) * $row_height}]
+  set stack_failures $failures
+  foreach side {west east} {
+    set rows [lsort -real -index 2 [dict get $banks $side]]
+    if {[llength $rows] != 4} {
+      continue
+    }
+    set gaps {}
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+      lappend gaps [expr {[lindex $upper 2] - [lindex $lower 3]}]
+    }
+    set expected [list $bank_spacing [expr {$bank_spacing + $opening}] $bank_spacing]
+    foreach gap $gaps want $expected {
+      if {abs($gap - $want) > 0.02} {
+        failed [format "banks on the $side side stand %s um apart, not %s" \
+          [join [lmap g $gaps {format %.2f $g}] ", "] [join [lmap w $expected {format %.2f $w}] ", "]]
+        break
+      }
+    }
+    set low [lindex $rows 0 2]
+    set high [lindex $rows end 3]
+    set margin [expr {abs(($low - [microns [$die yMin]]) - ([microns [$die yMax]] - $high))}]
+    if {$margin > 2 * $row_height} {
+      failed [format "the $side bank stack (%.2f to %.2f um) is off the die's middle by %.2f um" $low $high \
+        [expr {$margin / 2}]]
+    }
+  }
+  if {$failures == $stack_failures} {
+    passed [format "bank stack: rows %.2f um apart, opened by %.2f um at its middle" $bank_spacing $opening]
+  }
 
   # keep-outs: no standard cell within a micron of a macro
   set macros {}

@@ -48,11 +48,16 @@ set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 puts [format "floorplan: die %.2f x %.2f um, center column %.2f um" $die_width $die_height $center_width]
 
 # Tiles from the north down, west ones as drawn and east ones mirrored so that their pins face the center.
-proc place_column {insts numbers x orientation bottom height step} {
+proc place_column {insts numbers x orientation bottom height step {middle_gap 0}} {
   set y $bottom
+  set placed 0
   foreach number [lreverse $numbers] {
     place_macro -macro_name [[dict get $insts $number] getName] -location [list $x $y] -orientation $orientation
     set y [expr {$y + $height + $step}]
+    incr placed
+    if {$placed == [llength $numbers] / 2} {
+      set y [expr {$y + $middle_gap}]
+    }
   }
 }
 place_column $tiles [dict get $tile_columns west] $core_margin R0 $core_margin $tile_height $tile_channel
@@ -60,10 +65,14 @@ place_column $tiles [dict get $tile_columns east] $center_east MY $core_margin $
 
 # Banks in two columns of four, centered in height: set A on the west mirrored so that its pins face east,
 # set B on the east as drawn with its pins facing west, and the shuffle between them.
-set stack [expr {4 * $bank_height + 3 * $bank_spacing}]
+# bank_middle_gap opens the stack between its two halves.
+set middle_gap [snap $bank_middle_gap $row_height]
+set stack [expr {4 * $bank_height + 3 * $bank_spacing + $middle_gap}]
 set bank_bottom [snap [expr {($die_height - $stack) / 2}] $row_height]
-place_column $banks [dict get $bank_columns west] [expr {$center_west + $bank_gap}] MY $bank_bottom $bank_height $bank_spacing
-place_column $banks [dict get $bank_columns east] [expr {$center_east - $bank_gap - $bank_width}] R0 $bank_bottom $bank_height $bank_spacing
+place_column $banks [dict get $bank_columns west] [expr {$center_west + $bank_gap}] MY $bank_bottom $bank_height \
+  $bank_spacing $middle_gap
+place_column $banks [dict get $bank_columns east] [expr {$center_east - $bank_gap - $bank_width}] R0 $bank_bottom \
+  $bank_height $bank_spacing $middle_gap
 foreach inst [concat [dict values $tiles] [dict values $banks]] {
   $inst setPlacementStatus FIRM
 }

@@ -3,7 +3,7 @@
 load_stage floorplan
 
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
-  -density $placement_density
+  -density $placement_density -random_seed $placement_seed
 place_spares $spare_pitch clk $spare_fabric_clock
 
 # Core-clock flops in four chains by clock-gate domain; fabric-clock flops in a chain of their own. Every chain

@@ -17,6 +17,7 @@ set spare_fabric_clock ""
 # gcells to
 set placement_density 0.60
 set routability_target 0.85
+set placement_seed 1
 set core_chains {32 33 34 35}
 set fabric_chain 36
 
@@ -50,6 +51,7 @@ set eco2_layers M2-M5
 # Columns list tile and bank numbers from the north down.
 set tile_columns {west {0 2 4 6} east {1 3 5 7}}
 set bank_columns {west {0 1 2 3} east {4 5 6 7}}
+set bank_middle_gap 0
 
 # Pin order from west to east. North: the read beat, the request, the clock and reset, and the write beat. Bits
 # j and 64 + j of a beat share a word bit behind the beat registers, so they sit side by side. South: the west

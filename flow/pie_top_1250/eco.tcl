@@ -5,10 +5,10 @@ load_stage route
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 set_global_routing_layer_adjustment $signal_layers($level) $route_adjustment
 
-# Sign-off's extraction read the hold of the banks' data inputs 4.2 ps below the flow's final figure on the grade's
-# first routed top (+4.9 ps against +9.1 ps), over the 3.24 ps that the routed repairs' margin allows for. The ECO
-# on the routed wires keeps 11 ps, so that those inputs keep sign-off's 5 ps.
-set routed_hold_margin 11
+# With the routed parasitics from sign-off's extractor, the flow's hold at FF came within 0.6 ps of sign-off's over
+# every endpoint within 15 ps of slack, on the grade's kept layout (runs/24-hold-agreement.rst). The ECO on the routed
+# wires keeps 5 ps for sign-off's goal and that gap, rounded up.
+set routed_hold_margin 6
 
 eco_stage
 save_stage eco

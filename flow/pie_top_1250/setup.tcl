@@ -6,10 +6,19 @@ set tile_build [file dirname $build]/pie_tile_1250
 # on fab_clk.
 set spare_fabric_clock fab_clk
 
-# At 800 ps the global route finds gcell edges one track over capacity on M3, M5, M6 and M7 in the strip between
-# the bank columns at the die's centre, where release 1.3's top was already at 103% of what detailed routing can
-# fill. The nets through those gcells are the shuffle's selects, which fan out to the write selects of two bank rows
-# 50 um apart, and the selects themselves crowd there. With bins of 0.45 this placement routes with none, where
-# bins of 0.60, 0.50 and 0.40 left 1 to 7 edges over, but the centre stays at 103%, so a small change to the top
-# can bring an edge back.
+# The read selects' tree (the grade's RTL patch) and an opening of 40.5 um between the two halves of the bank
+# stack take the crowding out of the strip between the bank columns, where the crossing traffic peaks at the
+# stack's middle: there it now has the whole centre column's width (runs/25-strip-fixes.rst). Beside those, the
+# placer holds its routing estimate to 0.75 and its bins to 0.45, so that the router's tightest area stays under
+# what detailed routing can fill at every placement seed tried.
+set bank_middle_gap 40.5
+set routability_target 0.75
 set placement_density 0.45
+
+# Placement seed trials draw other seeds without a change to the settings.
+if {[info exists ::env(FLOW_PLACEMENT_SEED)]} {
+  set placement_seed $::env(FLOW_PLACEMENT_SEED)
+}
+
+# Routed parasitics by OpenROAD's extractor, as sign-off reads them
+source [file dirname [info script]]/extraction.tcl
