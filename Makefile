@@ -648,7 +648,7 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO2)/final.gds $(ECO2_VIEWS) \
 	  scripts/handoff.sh $(BUILD) $(HANDOFF)
 	$(HANDOFF_SET) HANDOFF_GRADE="1.25 GHz, clk 800 ps" \
 	  HANDOFF_TOP=$(G_TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top_$(GRADE)/report.json \
-	  HANDOFF_TOP_ORIGIN="the 1.25 GHz grade's top, synthesized afresh from the RTL with both ECOs" \
+	  HANDOFF_TOP_ORIGIN="the 1.25 GHz grade's top, synthesized afresh from the RTL with both ECOs and the read-select tree, bank stack opened at its middle" \
 	  HANDOFF_TILE=$(G_TILE) HANDOFF_TILE_REPORT=build/signoff/pie_tile_$(GRADE)/report.json \
 	  HANDOFF_TILE_ORIGIN="the 1.25 GHz grade's tile" \
 	  HANDOFF_SDC_pie_tile_func=$(G_TILE_SDC) HANDOFF_SDC_pie_top_func=$(G_TOP_SDC) \
