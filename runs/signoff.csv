@@ -44,19 +44,19 @@ pie_top,wire_length_um,289967
 pie_top_1250,bench_config_commits,38
 pie_top_1250,bench_config_words,72
 pie_top_1250,bench_tone_cycles,1024
-pie_top_1250,cell_area_um2,2401.65
+pie_top_1250,cell_area_um2,2418.78
 pie_top_1250,core_area_um2,60636.9
 pie_top_1250,die_area_um2,62828.6
 pie_top_1250,excepted_endpoints,1912
 pie_top_1250,exceptions,14
-pie_top_1250,hold_slack_ns,0.006959
+pie_top_1250,hold_slack_ns,0.006852
 pie_top_1250,max_delays_ns,10.8
 pie_top_1250,period_ns,0.8
-pie_top_1250,power_mw,125.386
-pie_top_1250,setup_slack_ns,0.044512
-pie_top_1250,synth_cells,11545
+pie_top_1250,power_mw,125.634
+pie_top_1250,setup_slack_ns,0.057753
+pie_top_1250,synth_cells,12065
 pie_top_1250,timed_endpoints,16586
-pie_top_1250,wire_length_um,302420
+pie_top_1250,wire_length_um,311603
 pie_top_eco1,bench_config_commits,38
 pie_top_eco1,bench_tone_cycles,1024
 pie_top_eco1,cell_area_um2,2322.17
