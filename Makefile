@@ -626,7 +626,7 @@ $(G_TOP_VIEWS) &: $(G_TOP)/views.sum
 # are built from their own commits.
 HANDOFF := build/handoff
 G_HANDOFF := build/handoff-$(GRADE)
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=1.4
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=1.5
 
 ECO2_VIEWS := $(ECO2)/pie_top.lef $(ECO2)/pie_top_slow.lib $(ECO2)/pie_top_fast.lib $(ECO2)/pie_top_typical.lib
 

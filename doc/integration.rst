@@ -7,7 +7,7 @@ asynchronous clocks, the core clock ``clk`` and the fabric clock ``fab_clk`` at 
 protocols are those of the interface specification. These notes give what the chip needs to place, route, clock,
 power and time the block.
 
-Release 1.4 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
+Release 1.5 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
 of the coefficient port. Each grade has a hand-off set of its own.
 
 =========  =========  ====================  ============================================  ======================
@@ -23,13 +23,18 @@ The 1.125 GHz grade is release 1.3's layout. Its top is the layout of ECO 2, a m
 accepted configuration into the configuration-good status word, made on the top of ECO 1, which puts the tone's
 configuration into the commit status word (the interface specification, section Status words). Both ECOs stand on
 the top with spare cells, and the tile is release 1.3's tile with spare cells (the plan, section Spare cells).
-Release 1.4 builds both levels as release 1.3 did, and their final DEFs are identical to release 1.3's.
+Release 1.5 builds both levels as release 1.3 did, and their final DEFs are identical to release 1.3's.
 
-The 1.25 GHz grade has the same RTL, both ECOs included, synthesized afresh and laid out with ``clk`` at 800 ps in
-the same floorplan (the plan, section Speed grade 1.25 GHz). Its outline, pins, pin order and supply grid are those
-of the 1.125 GHz grade: the DIEAREA, PINS and SPECIALNETS sections of its top's final DEF are identical to those of
-release 1.3's ECO 2 top. Its other figures depend on its own layouts, so the tables below give them in a column or
-rows for the grade.
+The 1.25 GHz grade has the same function, both ECOs included, synthesized afresh and laid out with ``clk`` at
+800 ps (the plan, section Speed grade 1.25 GHz). Its top carries two changes for routing margin in the middle of the
+bank stack (the plan, section Routing margin at the shuffle's centre). The banks' read selects are built as a tree,
+which changes the RTL's structure but not its function, and the bank stack is opened by 40.5 um at its middle. The
+banks therefore stand at other heights than in the 1.125 GHz grade, whose stack runs from y = 66.4 to 240.9 um
+without a gap: the two southern rows from y = 46.2 to 132.3 um and the two northern rows from y = 175.0 to
+261.2 um. The grade's outline, pins, pin order and M9 supply straps are those of the 1.125 GHz grade. The DIEAREA
+and PINS sections of its top's final DEF and every M9 shape in it are identical to those of release 1.3's ECO 2
+top, while the rails and straps below M9 follow the banks to their new places. Its other figures depend on its own
+layouts, so the tables below give them in a column or rows for the grade.
 
 Unless a section names another source, the 1.125 GHz figures were read from the build of release 1.3's release run
 (commit 94bfd8a, the run record "Release 1.3"): the outline, pins and grid from the final DEF and abstract of the
@@ -136,8 +141,8 @@ sinks of the trees, but are on no scan chain.
 =============================================  ============  ============
 Registers                                      1.125 GHz     1.25 GHz
 =============================================  ============  ============
-top, on ``clk`` (spare flops among them)       2,532 (14)    2,534 (16)
-top, on ``fab_clk`` (spare flops among them)   595 (0)       598 (3)
+top, on ``clk`` (spare flops among them)       2,532 (14)    2,528 (10)
+top, on ``fab_clk`` (spare flops among them)   595 (0)       600 (5)
 one tile, on ``clk`` (spare flops among them)  3,292 (16)    3,292 (16)
 eight tiles                                    26,336 (128)  26,336 (128)
 =============================================  ============  ============
@@ -166,14 +171,14 @@ Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,534)    297.0 ps  257.1 ps  331.0 ps
-``clk``      SS      tile clock pins (8)      149.0 ps  145.8 ps  152.1 ps
-``clk``      SS      bank clock pins (8)      224.4 ps  199.9 ps  245.3 ps
-``clk``      FF      top registers            180.0 ps  155.6 ps  194.3 ps
-``clk``      FF      tile clock pins          95.6 ps   92.0 ps   98.9 ps
-``clk``      FF      bank clock pins          136.1 ps  124.0 ps  148.3 ps
-``fab_clk``  SS      top registers (598)      104.0 ps  102.1 ps  106.2 ps
-``fab_clk``  FF      top registers            62.4 ps   60.4 ps   64.5 ps
+``clk``      SS      top registers (2,528)    296.7 ps  259.5 ps  307.0 ps
+``clk``      SS      tile clock pins (8)      158.3 ps  153.6 ps  162.7 ps
+``clk``      SS      bank clock pins (8)      216.6 ps  209.7 ps  227.6 ps
+``clk``      FF      top registers            185.3 ps  162.6 ps  195.4 ps
+``clk``      FF      tile clock pins          104.2 ps  99.8 ps   108.5 ps
+``clk``      FF      bank clock pins          138.4 ps  132.3 ps  148.2 ps
+``fab_clk``  SS      top registers (600)      112.7 ps  111.2 ps  114.1 ps
+``fab_clk``  FF      top registers            68.1 ps   66.5 ps   70.2 ps
 ===========  ======  =======================  ========  ========  ========
 
 Every row was timed on the top's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner a session,
@@ -189,20 +194,20 @@ arrival from the block's ``clk`` pin.
 Tile registers                             1.125 GHz, SS  1.125 GHz, FF  1.25 GHz, SS  1.25 GHz, FF
 =========================================  =============  =============  ============  ============
 insertion delay from the tile's clock pin  146.1 ps       88.3 ps        145.5 ps      87.4 ps
-mean arrival from the block's clock pin    289.7 ps       179.6 ps       294.5 ps      183.0 ps
+mean arrival from the block's clock pin    289.7 ps       179.6 ps       303.8 ps      191.6 ps
 =========================================  =============  =============  ============  ============
 
 The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room, and the
 133 registers behind the coefficient port's inputs one tree stage ahead of the rest, which spares their hold
-buffers. In the 1.125 GHz grade the earliest top registers are those (256.0 to 264.6 ps at SS, where the others
-start at 271.7 ps). In the 1.25 GHz grade they lead the rest by less and overlap the earliest of them: at SS they
-arrive from 257.1 to 280.4 ps (277.7 ps on average) and the others from 277.2 ps (298.1 ps on average), so only 73
-of the 133 earliest top registers are theirs, and 11 at FF.
+buffers. In both grades the earliest top registers are those, at SS from 256.0 to 264.6 ps in the 1.125 GHz grade,
+where the others start at 271.7 ps, and from 259.5 to 284.5 ps (281.9 ps on average) in the 1.25 GHz grade, where
+the others start at 290.6 ps (297.5 ps on average). At FF, too, the 133 earliest top registers of the 1.25 GHz
+grade are theirs.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
 mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 287.7 ps
 (SS) and 172.9 ps (FF) on ``clk``, and against 106.0 ps (SS) and 64.6 ps (FF) on ``fab_clk``. In the 1.25 GHz
-grade the means are 297.0 ps (SS) and 180.0 ps (FF) on ``clk``, and 104.0 ps (SS) and 62.4 ps (FF) on ``fab_clk``.
+grade the means are 296.7 ps (SS) and 185.3 ps (FF) on ``clk``, and 112.7 ps (SS) and 68.1 ps (FF) on ``fab_clk``.
 The Liberty views carry the spread of all sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on
 both clock pins, with the derates applied.
 
@@ -214,17 +219,17 @@ constraints' driving cell), with which the block was signed off:
 Pin          1.125 GHz, SS rise / fall  1.125 GHz, FF rise / fall  1.25 GHz, SS rise / fall  1.25 GHz, FF rise / fall
 ===========  =========================  =========================  ========================  ========================
 ``clk``      29.2 / 23.9 ps             14.4 / 13.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
-``fab_clk``  24.6 / 20.6 ps             12.2 / 11.1 ps             24.6 / 20.7 ps            12.3 / 11.1 ps
+``fab_clk``  24.6 / 20.6 ps             12.2 / 11.1 ps             27.2 / 22.4 ps            13.5 / 12.2 ps
 ===========  =========================  =========================  ========================  ========================
 
 The rising edge, which clocks the registers, is slower on ``clk`` than the edge that the arrival script sets, so in
 the layout every ``clk`` sink of the 1.125 GHz grade comes 1.8 ps later at SS and 0.6 ps later at FF than the table
 gives, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
 rising edges above). In the 1.25 GHz grade the ``clk`` sinks come 0.8 ps later at SS and 0.2 ps later at FF, and the
-``fab_clk`` sinks 0.2 ps earlier at both corners. A slower edge delays every sink alike, by about 7 ps at SS and
-5 ps at FF for a 60 ps edge (from the clock tree tables of release 1.3's Liberty views). We suggest keeping the edge
-at both pins within 60 ps at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on
-the clock pins of the Liberty views is only the range of their tables.
+``fab_clk`` sinks 0.4 ps later at SS and 0.1 ps earlier at FF. A slower edge delays every sink alike, by about 7 ps
+at SS and 5 ps at FF for a 60 ps edge (from the clock tree tables of release 1.3's Liberty views). We suggest keeping
+the edge at both pins within 60 ps at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of
+319 ps on the clock pins of the Liberty views is only the range of their tables.
 
 The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes and both
 grades, and an on-chip variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the
@@ -263,11 +268,11 @@ of 520 ps leaves the block 280 ps. A worked example for the coefficient port, wi
 =================================================  ========================  =============  ======================  ============
 Event                                              1.125 GHz, SS             1.125 GHz, FF  1.25 GHz, SS            1.25 GHz, FF
 =================================================  ========================  =============  ======================  ============
-the edge reaches the top's registers (mean)        287.7 ps                  172.9 ps       297.0 ps                180.0 ps
-``coef_rd_data`` for the next edge at the pin by   287.7 + 578 = 865.7 ps                   297.0 + 520 = 817.0 ps
-``coef_rd_data`` held at the pin until at least                              172.9 ps                               180.0 ps
-``coef_wr_data`` at the pin by                     287.7 + 310.9 = 598.6 ps                 297.0 + 280 = 577.0 ps
-the next edge reaches the top's registers          1,176.6 ps                1,061.8 ps     1,097.0 ps              980.0 ps
+the edge reaches the top's registers (mean)        287.7 ps                  172.9 ps       296.7 ps                185.3 ps
+``coef_rd_data`` for the next edge at the pin by   287.7 + 578 = 865.7 ps                   296.7 + 520 = 816.7 ps
+``coef_rd_data`` held at the pin until at least                              172.9 ps                               185.3 ps
+``coef_wr_data`` at the pin by                     287.7 + 310.9 = 598.6 ps                 296.7 + 280 = 576.7 ps
+the next edge reaches the top's registers          1,176.6 ps                1,061.8 ps     1,096.7 ps              985.3 ps
 =================================================  ========================  =============  ======================  ============
 
 A neighbour balanced to 287.7 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
@@ -276,7 +281,7 @@ the block, the neighbour's output budget shrinks by the difference and its input
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
 work alike on ``fab_clk``, with inputs at the pin by 106.0 + 900 = 1,006.0 ps and outputs by 106.0 + 1,100 =
 1,206.0 ps at SS, and no change before 64.6 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
-budgets give 104.0 + 900 = 1,004.0 ps and 104.0 + 1,100 = 1,204.0 ps at SS, and 62.4 ps at FF.
+budgets give 112.7 + 900 = 1,012.7 ps and 112.7 + 1,100 = 1,212.7 ps at SS, and 68.1 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
 the mean at every corner, so a timer that reads ``pie_top_func.sdc`` sees the same budgets.
@@ -291,35 +296,36 @@ back on the set's netlist and SPEF (``readback.txt`` of the set), are:
 Worst slack, functional mode                  1.125 GHz        1.25 GHz
 ============================================  ===============  ================
 tile, setup at SS / hold at FF, sign-off      +42.9 / +8.6 ps  +38.9 / +8.8 ps
-top, setup at SS / hold at FF, sign-off       +53.4 / +7.8 ps  +44.5 / +7.0 ps
+top, setup at SS / hold at FF, sign-off       +53.4 / +7.8 ps  +57.8 / +6.9 ps
 tile, setup at SS / hold at FF, read back     +35.6 / +9.2 ps  +32.6 / +9.5 ps
-top, setup at SS / hold at FF, read back      +45.3 / +9.2 ps  +44.7 / +10.7 ps
+top, setup at SS / hold at FF, read back      +45.3 / +9.2 ps  +57.6 / +6.8 ps
 ============================================  ===============  ================
 
 The 1.25 GHz sign-off rows come from the grade's sign-off runs ``pie_tile_1250`` and ``pie_top_1250``, and its
 read-back rows from the grade's stand-alone SDCs, written and read back on its final netlists and SPEF as the
-hand-off set does it. The worst setup path of the grade's top at sign-off runs from ``coef_rd_data[19]`` into its
-beat register, so the coefficient port's inputs set the top's margin in this grade.
+hand-off set does it. The worst setup path of the grade's top at sign-off runs from ``coef_rd_valid`` into the
+port's ``read_ready_q`` register, so the coefficient port's inputs set the top's margin in this grade.
 
 The coefficient port's paths are timed at each grade's own budget and, for the 1.25 GHz grade, at 578 ps as well,
 so that the chip can see how far the grade also meets the 1.125 GHz grade's budget. At 578 ps the block's side of
 each setup path is 58 ps shorter than at 520 ps, so its setup slack is 58 ps less, and the hold paths don't change
 because the minimum stays at 0 ps. The figures were timed on the top's final netlist and the flow's parasitics
-with the project's constraints, setup at SS and hold at FF.
+(for the 1.25 GHz top those of OpenROAD's extractor, which sign-off uses too) with the project's constraints, setup
+at SS and hold at FF.
 
 =====================================  ==================  ==================  ==================
 Coefficient port paths, worst slack    1.125 GHz, 578 ps   1.25 GHz, 520 ps    1.25 GHz, 578 ps
 =====================================  ==================  ==================  ==================
-inputs to the port registers, setup    +79.2 ps            +45.0 ps            -13.0 ps
-inputs to the port registers, hold     +18.4 ps            +11.8 ps            as at 520 ps
-port registers to outputs, setup       +126.3 ps           +77.8 ps            +19.8 ps
-port registers to outputs, hold        +28.3 ps            +40.3 ps            as at 520 ps
+inputs to the port registers, setup    +79.2 ps            +58.1 ps            +0.1 ps
+inputs to the port registers, hold     +18.4 ps            +9.5 ps             as at 520 ps
+port registers to outputs, setup       +126.3 ps           +100.2 ps           +42.2 ps
+port registers to outputs, hold        +28.3 ps            +37.1 ps            as at 520 ps
 =====================================  ==================  ==================  ==================
 
 The 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it gives the slack at
-520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's outputs but not on
-its inputs, which miss it by 13.0 ps (``coef_rd_data[15]`` into its beat register). Its inputs take a budget of
-at most 565 ps.
+520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's outputs and, by
+only 0.1 ps, on its inputs (``coef_rd_valid`` into the port's ``read_ready_q`` register). Its inputs take a budget of
+at most 578.1 ps.
 
 Resets
 ------
@@ -363,7 +369,7 @@ final netlists of the tile and the top.
 Chains (ports)         Clock        Flops, 1.125 GHz    Flops, 1.25 GHz     Contents
 =====================  ===========  ==================  ==================  ==========================================
 0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  816, 820, 824, 816  chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      548, 657, 765, 548  626, 631, 776, 485  the top's core-clock flops
+32, 33, 34, 35         ``clk``      548, 657, 765, 548  563, 652, 755, 548  the top's core-clock flops
 36                     ``fab_clk``  595                 595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==================  ==========================================
 
@@ -394,9 +400,9 @@ the tile's own run and each bank with its view and a set 3 mW (3.34 mW in the 1.
 ===========================================  =========  =========
 Power at TT                                  1.125 GHz  1.25 GHz
 ===========================================  =========  =========
-whole block                                  113.35 mW  125.39 mW
+whole block                                  113.35 mW  125.63 mW
 counted in the eight tiles                   57.6 mW    63.2 mW
-counted in the eight banks (estimate)        49.6 mW    54.9 mW
+counted in the eight banks (estimate)        49.6 mW    55.2 mW
 one tile in its own run                      7.21 mW    7.91 mW
 ===========================================  =========  =========
 
@@ -407,9 +413,9 @@ M9. The chip's own grid adds its drop to the block's.
 ==========================  ================  ================  ================  =================  =====
 Static IR drop (of 0.70 V)  VDD, 1.125 GHz    VSS, 1.125 GHz    VDD, 1.25 GHz     VSS, 1.25 GHz      Limit
 ==========================  ================  ================  ================  =================  =====
-top level                   1.229% (8.60 mV)  1.316% (9.21 mV)  1.351% (9.46 mV)  1.456% (10.19 mV)  2%
+top level                   1.229% (8.60 mV)  1.316% (9.21 mV)  1.364% (9.54 mV)  1.467% (10.27 mV)  2%
 inside a tile               0.315% (2.20 mV)  0.290% (2.03 mV)  0.255% (1.78 mV)  0.308% (2.15 mV)   1%
-whole block, worst sum      1.63%                               1.76%                                3%
+whole block, worst sum      1.63%                               1.77%                                3%
 ==========================  ================  ================  ================  =================  =====
 
 The 1.125 GHz figures come from the sign-off reports of release 1.3's release run (``pie_top_eco2`` and
@@ -424,7 +430,8 @@ Banks
 The eight banks are ``fakeram_256x64`` macros, which have a typical timing view only and no layout. The constraints
 read that view at every corner and derate it by 10% instead of 5%, to cover the slow and fast corners. Every figure
 that rests on the banks is therefore an estimate: their paths in the SS and FF views, their power (the view's and
-the set power of each macro, see Power) and their share of the IR drop, whose worst points lie at banks 0 and 3. In
+the set power of each macro, see Power) and their share of the IR drop, whose worst points lie at banks 0 and 3 in
+the 1.125 GHz grade and at bank 2 in the 1.25 GHz grade. In
 ``pie_top.gds`` the cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layout under that
 name.
 
@@ -437,12 +444,12 @@ cells. The set of the 1.25 GHz grade, in ``build/handoff-1250``, holds the grade
 The sets of earlier releases are built at their own commits.
 
 Both levels carry groups of 16 spare cells (``spare_gNN_*``) for later metal-only fixes. The tile of each grade has
-16 groups (256 cells) and release 1.3's top has 14 (224 cells). The 1.25 GHz top has 19 groups (304 cells), placed
+16 groups (256 cells) and release 1.3's top has 14 (224 cells). The 1.25 GHz top has 15 groups (240 cells), placed
 by release 1.3's rule on the grade's own placement. Their inputs are tied low through the group's tie cell and their
 outputs are open, so the chip sees them only as leakage and, for each group's flop, a clock pin on ``clk``. In the
-1.25 GHz top the three groups nearest the packet interface's registers (``spare_g00``, ``spare_g01`` and
-``spare_g14``) clock their flop on ``fab_clk`` instead. ECO 2 uses three of the 1.125 GHz top's spares, while the
-1.25 GHz top has both ECOs in its netlist and uses none.
+1.25 GHz top the five groups nearest the packet interface's registers (``spare_g00``, ``spare_g01``, ``spare_g02``,
+``spare_g11`` and ``spare_g13``) clock their flop on ``fab_clk`` instead. ECO 2 uses three of the 1.125 GHz top's
+spares, while the 1.25 GHz top has both ECOs in its netlist and uses none.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -495,8 +502,8 @@ Liberty tables. The clock's period is 888.89 ps for the 1.125 GHz set and 800 ps
 Known limits and open items
 ---------------------------
 
-- With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs miss the 1.125 GHz grade's budget of 578 ps by
-  13.0 ps and take at most 565 ps, while its outputs meet it (see Timing).
+- With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs meet the 1.125 GHz grade's budget of 578 ps by
+  only 0.1 ps and take at most 578.1 ps, while its outputs meet it by 42.2 ps (see Timing).
 - Bank timing and power rest on the SRAM's typical view only, and so does the banks' share of the IR drop. These
   figures are estimates (see Banks).
 - The IR drop was measured with the top's M9 supply pins as ideal sources. No bump map of the chip was available to

@@ -379,3 +379,143 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,835, 44,481, 44,493, 44,493, 2,832, 44,572
      - 22-release-1.4
+   * - strip measure of release 1.4's grade top
+     - top (1.25 GHz)
+     - first global route again
+     - n/a
+     - n/a
+     - n/a
+     - 0 (103%)
+     - n/a
+     - 44,572
+     - 23-strip-measure
+   * - tree, bins 0.45 (tA45)
+     - top (1.25 GHz)
+     - global route
+     - +58.2 (grt)
+     - 0
+     - +9.1 (grt)
+     - 0 / 0 (99% / 100%)
+     - n/a
+     - 44,608
+     - 25-strip-fixes
+   * - tree, bins 0.60 (tA60)
+     - top (1.25 GHz)
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 6 (104%)
+     - n/a
+     - not kept
+     - 25-strip-fixes
+   * - tree, bank row 1 upside down (tB45, tB60)
+     - top (1.25 GHz)
+     - global route
+     - +50.7, +37.2 (grt)
+     - 0
+     - +9.1, +9.0 (grt)
+     - 0 / 0 (100%, 101%)
+     - n/a
+     - 44,632
+     - 25-strip-fixes
+   * - tree, placement regions (tAR45, tBR45, tAS45)
+     - top (1.25 GHz)
+     - global route or placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 39, placement stopped, 13
+     - n/a
+     - not kept
+     - 25-strip-fixes
+   * - tree, stack opened (tP45, tP60)
+     - top (1.25 GHz)
+     - placement stopped; global route
+     - +48.9 (grt, tP60)
+     - 0
+     - +9.1 (grt)
+     - 0 / 0 (100% / 99%)
+     - n/a
+     - 44,615
+     - 25-strip-fixes
+   * - tree, estimate 0.75 (tR75, tPR60 opened at bins 0.60)
+     - top (1.25 GHz)
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 2, 1
+     - n/a
+     - not kept
+     - 25-strip-fixes
+   * - tree, stack opened, estimate 0.75, bins 0.45 (kept)
+     - top (1.25 GHz)
+     - final
+     - +56.4 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0 / 0 / 0 (96% / 95%)
+     - 0
+     - 44,591
+     - 25-strip-fixes
+   * - as kept, without the tree (tNT45)
+     - top (1.25 GHz)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 0 / 0 (98% / 98%)
+     - n/a
+     - 44,577
+     - 25-strip-fixes
+   * - kept settings, placement seed 2
+     - top (1.25 GHz)
+     - ECO stage
+     - +40.2 (routed)
+     - 0
+     - +4.7 (routed, before the ECO)
+     - 0 / 0 / 0 (99% / 99%)
+     - n/a
+     - 44,556
+     - 25-strip-fixes
+   * - kept settings, placement seed 3
+     - top (1.25 GHz)
+     - ECO stage
+     - +40.2 (routed)
+     - 0
+     - +4.6 (routed, before the ECO)
+     - 0 / 0 / 0 (96% / 96%)
+     - n/a
+     - 44,611
+     - 25-strip-fixes
+   * - release 1.3's top with the fixes
+     - top (1.125 GHz), not released
+     - global route
+     - +59.1 (grt)
+     - 0
+     - +9.1 (grt)
+     - 0 / 0 (98% / 98%)
+     - n/a
+     - 44,575
+     - 25-strip-fixes
+   * - kept layout, ECO at 6 ps
+     - top (1.25 GHz)
+     - sign-off, stopped after timing
+     - +57.8
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 44,591
+     - 24-hold-agreement
+   * - kept layout, ECO at 7 ps (record)
+     - top (1.25 GHz)
+     - sign-off PASS
+     - +57.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 44,591
+     - 24-hold-agreement, 25-strip-fixes
