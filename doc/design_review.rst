@@ -309,19 +309,21 @@ settings beside it), was reviewed again the same way (N1 to N6). The last column
      - high
      - The plan gives both counts honestly, places the drain's 2:1 by the north half (the median of its pins), and
        judges the tree by the vertical layers' use in the tightest area at the first global route.
-     - the strip measure of each trial at the first global route
+     - the strip measure of each trial (``runs/25-strip-fixes.rst``): the tree alone 842 to 777 nets across the
+       middle, 103% to 99 to 100%
    * - M2
      - Flipping row 1 brings its write selects, request registers and their hold buffers (several hundred cells) into
        y = 154.7 to 178.5 um, next to row 2's write side, which may add as much local demand as the read side frees.
      - high
      - The tree runs alone and with the flip, at the same seed, at bins of 0.45 and 0.60. The flip stays only if the
        tightest area falls with it.
-     - four first-global-route trials with their strip tables
+     - trials tA45, tA60, tB45 and tB60 (``runs/25-strip-fixes.rst``): the flip gave 100% against 99 to 100% and
+       was dropped
    * - M3
      - One run with both fixes can't show which fix acts, or that the flip costs less than it frees.
      - medium
      - As M2: four runs, each recorded.
-     - the trials' records
+     - the trials' table in ``runs/25-strip-fixes.rst``, with a run without the tree (tNT45)
    * - M4
      - The timing claims named the wrong endpoint and said that paths into the tiles were unchanged, although the read
        paths are the paths into the tiles. Row 1's words travel up to 50 um more, and the half words need repeaters.
@@ -340,15 +342,16 @@ settings beside it), was reviewed again the same way (N1 to N6). The last column
      - The floorplan text and the floorplan check hold every bank at MY or R0, and the grid and spare grid over the
        flipped banks are not re-derived.
      - low
-     - The plan names bank 1 at R180 and bank 5 at MX in the grade, the floorplan check takes the setting, and the
-       grid is judged by sign-off.
-     - floorplan check (``make check-floorplan-1250``); sign-off's grid, IR and supply checks
+     - The plan named the flipped orientations and the grid's checks; the flip was dropped after its trials, so
+       every bank keeps release 1.3's orientation.
+     - floorplan check (``make check-floorplan-1250``, orientation and the stack); sign-off's grid, IR and supply
+       checks
    * - M7
      - "Scan chains stay" is too strong: chains are stitched by placement, so their order and the hold on scan paths
        change when about 280 flops move.
      - low
      - The plan says that the chains keep their flops and may change order.
-     - scan shift check on the grade top; sign-off hold at FF
+     - scan shift check on the grade top (37 chains shifted); sign-off hold at FF (+6.9 ps)
    * - M8
      - The 4.32 um gap has no target although demand pushed out of the strip may spill into it, and trying the fixes
        on release 1.3's top reads as a change to its levels.

@@ -676,3 +676,23 @@ SLVT share                         6.9%                       6.0%
 static IR drop                     0.308%                     1.456% (sum 1.764%)
 power at TT                        7.91 mW                    125.39 mW with the tiles (estimate)
 =================================  =========================  ==============================
+
+Release 1.5 keeps release 1.3's four levels and the grade's tile, whose final layouts it builds bit for bit, and
+changes the grade's top (section Routing margin at the shuffle's centre, ``runs/25-strip-fixes.rst`` and
+``runs/24-hold-agreement.rst``): the read selects as a tree, the bank stack opened by 40.5 um at its middle, the
+placer's routing estimate at 0.75 with bins of 0.45, routed parasitics from sign-off's extractor, and an ECO on the
+routed wires that keeps 7 ps of hold.
+
+=================================  ==============================  ==============================
+Figure                             pie_top_1250, release 1.4       pie_top_1250, release 1.5
+=================================  ==============================  ==============================
+synthesized cells                  11,545                          12,065
+placed cells                       15,889 (304 spares)             16,213 (240 spares; 156,085 in all)
+flow-added buffers and inverters   4,067                           3,944
+tightest area, first / last route  103% / 103%                     96% / 95% (seeds 2 and 3: 99%, 96%)
+setup WNS at SS                    +44.5 ps                        +57.8 ps
+hold WNS at FF                     +7.0 ps                         +6.9 ps
+SLVT share                         6.0%                            2.8%
+static IR drop                     1.456% (sum 1.764%)             1.467% (sum 1.774%)
+power at TT                        125.39 mW with the tiles        125.63 mW with the tiles (estimates)
+=================================  ==============================  ==============================

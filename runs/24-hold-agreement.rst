@@ -12,15 +12,15 @@ Cause
 On the kept layout's final database, at FF, at the worst bank input (``u_bank5.u_macro/wd_in[56]``, sign-off
 +6.96 ps), the gap splits as follows. Each row changes one thing and times the same netlist.
 
-=================================================================  ===========  ==============
-Run                                                                Hold         Step
-=================================================================  ===========  ==============
-layout tool, the flow's own parasitics (as the flow runs)          +11.26 ps
-layout tool, sign-off's parasitics (``parasitics/FF.spef``)        +7.50 ps     parasitics -3.77
-OpenROAD's timer, the flow's / sign-off's parasitics               +10.73 / +6.96  parasitics -3.77
-layout tool against OpenROAD's timer on the same parasitics         +7.50 / +6.96  timer -0.53
-the bank's view and derate: three corners loaded or fast alone      +7.50 / +7.50  0
-=================================================================  ===========  ==============
+===========================================================  =================  ===================
+Run                                                          Hold               Step
+===========================================================  =================  ===================
+layout tool, the flow's own parasitics (as the flow runs)    +11.26 ps
+layout tool, sign-off's parasitics (``parasitics/FF.spef``)  +7.50 ps           parasitics -3.77 ps
+OpenROAD's timer, the flow's / sign-off's parasitics         +10.73 / +6.96 ps  parasitics -3.77 ps
+layout tool against OpenROAD's timer, same parasitics        +7.50 / +6.96 ps   timer -0.53 ps
+the bank's view and derate: three corners or fast alone      +7.50 / +7.50 ps   0
+===========================================================  =================  ===================
 
 The parasitics carry the gap. With the same extraction rules, the layout tool's extraction reads M7 about 7% lighter
 and M2 to M6 5 to 20% heavier than OpenROAD's extractor, which sign-off uses (a fit of capacitance per layer over

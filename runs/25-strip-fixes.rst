@@ -16,23 +16,23 @@ Trials
 All trials run on the netlist with the read-select tree (``rtl/pie_top_1250.patch``) but the last, with the
 placement seed 1.
 
-======  ==========================================  ======  ============  ============  =====================
-Trial   Change beside the tree                       Bins    Estimate      First / incr  Edges (first / incr)
-======  ==========================================  ======  ============  ============  =====================
-tA45    none                                         0.45    0.85          99% / 100%    0 / 0
-tA60    none                                         0.60    0.85          103% / 104%   - / 6
-tB45    bank row 1 upside down                       0.45    0.85          100% / 100%   0 / 0
-tB60    bank row 1 upside down                       0.60    0.85          100% / 101%   0 / 0
-tAR45   each half's first level held in its half     0.45    0.85          - / 103%      - / 39
-tBR45   as tAR45, row 1 upside down                  0.45    0.85          placement stopped
-tAS45   first levels held in 12 um boxes             0.45    0.85          - / 102%      - / 13
-tP45    stack opened by 40.5 um                      0.45    0.85          placement stopped
-tP60    stack opened by 40.5 um                      0.60    0.85          100% / 99%    0 / 0
-tR75    none                                         0.45    0.75          - / 97%       - / 2
-tPR60   stack opened by 40.5 um                      0.60    0.75          - / 99%       - / 1
-tPR45   stack opened by 40.5 um (kept)               0.45    0.75          96% / 95%     0 / 0
-tNT45   as tPR45, without the tree                   0.45    0.75          98% / 98%     0 / 0
-======  ==========================================  ======  ============  ============  =====================
+=====  ========================================  ====  ========  =================  ====================
+Trial  Change beside the tree                    Bins  Estimate  First / incr       Edges (first / incr)
+=====  ========================================  ====  ========  =================  ====================
+tA45   none                                      0.45  0.85      99% / 100%         0 / 0
+tA60   none                                      0.60  0.85      103% / 104%        - / 6
+tB45   bank row 1 upside down                    0.45  0.85      100% / 100%        0 / 0
+tB60   bank row 1 upside down                    0.60  0.85      100% / 101%        0 / 0
+tAR45  each half's first level held in its half  0.45  0.85      - / 103%           - / 39
+tBR45  as tAR45, row 1 upside down               0.45  0.85      placement stopped  -
+tAS45  first levels held in 12 um boxes          0.45  0.85      - / 102%           - / 13
+tP45   stack opened by 40.5 um                   0.45  0.85      placement stopped  -
+tP60   stack opened by 40.5 um                   0.60  0.85      100% / 99%         0 / 0
+tR75   none                                      0.45  0.75      - / 97%            - / 2
+tPR60  stack opened by 40.5 um                   0.60  0.75      - / 99%            - / 1
+tPR45  stack opened by 40.5 um (kept)            0.45  0.75      96% / 95%          0 / 0
+tNT45  as tPR45, without the tree                0.45  0.75      98% / 98%          0 / 0
+=====  ========================================  ====  ========  =================  ====================
 
 A dash is a first route that the trial's folder no longer holds (the flow stopped at the incremental route, and
 the folder was cleared for the next trial); the edges of those first routes were not kept either.
@@ -87,6 +87,11 @@ The strip's vertical layers by 10 um band, from the stack's south end, kept layo
     46-56: 46%, 56-66: 51%, 66-76: 57%, 76-86: 60%, 86-96: 64%, 96-106: 66%, 106-116: 69%, 116-126: 76%,
     126-136: 79%, 136-146: 77%, 146-156: 77%, 156-166: 76%, 166-176: 76%, 176-186: 78%, 186-196: 78%,
     196-206: 73%, 206-216: 69%, 216-226: 61%, 226-236: 55%, 236-246: 50%, 246-256: 45%, 256-261: 42%
+
+The 4.32 um gap between each tile column and its bank column kept its width (R19), and its vertical layers fell a
+little, over the stack's height: west M3 86.6% to 84.1%, M5 84.0% to 80.6%, M7 89.2% to 86.3%; east M3 88.1% to
+86.7%, M5 85.5% to 84.8%, M7 91.3% to 89.9%. Some gcells there are full on one layer in both, where the tiles' pins
+climb, with no edge over.
 
 The peak at the middle is gone: the strip is at 76 to 79% from y = 116 to 196 um, where release 1.4 climbed to 89%.
 The tightest gcells now sit at the strip's west edge beside the inner bank rows (the necks at y = 160 to 178 um), at
