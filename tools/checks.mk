@@ -88,8 +88,8 @@ CHECK_control-rtl-1250 = env CONTROL_OUT=$(CHECKS)/control_rtl_1250 tools/contro
 
 # The flow's hold at FF on the grade top's final layout against its sign-off run: the banks' data inputs within
 # 1 ps, and the routed repairs' margin (flow/pie_top_1250/eco.tcl) no less than the gap asks for
-CHECK_hold-agreement-1250 = $(call grade_layout,pie_top,holdlist,,constraints/pie_top_1250_func.sdc,,,\
-  $(GRADE_TOP_BUILD)) && python3 scripts/hold_agreement.py $(GRADE_TOP_BUILD)/holdlist.txt \
+HOLDLIST_1250 = $(call grade_layout,pie_top,holdlist,,constraints/pie_top_1250_func.sdc,,,$(GRADE_TOP_BUILD))
+CHECK_hold-agreement-1250 = $(HOLDLIST_1250) && python3 scripts/hold_agreement.py $(GRADE_TOP_BUILD)/holdlist.txt \
   $(CHECK_SIGNOFF)/pie_top_1250/timing/func/FF/sta.tsv --tolerance 1 \
   --kept-margin $$(sed -n 's/^set routed_hold_margin //p' flow/pie_top_1250/eco.tcl)
 
