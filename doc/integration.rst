@@ -43,7 +43,9 @@ ECO 2 top, the registers, clock tree, scan chains and port timing from the final
 two levels. The 1.25 GHz figures were read from the grade's own layouts and sign-off in the same way: the registers,
 clock tree, scan chains and port timing from the final netlists and parasitics of ``pie_tile_1250`` and
 ``pie_top_1250``, and the sign-off timing, power and IR drop from the grade's sign-off runs of the two levels
-(``pie_tile_1250`` and ``pie_top_1250``). The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
+(``pie_tile_1250`` and ``pie_top_1250``): the top's record run on the layout of commit f4b7577, whose final DEF
+release 1.5's release run built again byte for byte (the run records "Hold agreement at the grade top's banks" and
+"Release 1.5"), and the tile's of release 1.4, whose layout is unchanged. The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
 TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers

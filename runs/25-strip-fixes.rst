@@ -140,3 +140,25 @@ setup after the grt stage's repair (SS)     +59.2 ps              +59.1 ps
 ==========================================  ====================  ====================
 
 The same fixes give release 1.3's top 5 points; a base-layer change of the 1.125 GHz line can take them.
+
+Function and checks
+-------------------
+
+The tree changes no function. ``make equiv-top-1250`` proves the grade top's synthesized netlist equal to the
+grade's RTL (6 s) and ``make equiv-top-1250-tree`` to release 1.4's grade RTL without the patch (3 s); on a copy of
+the patched RTL with the south half's broadcast select on the wrong bank bit the proof ended without an answer
+(exit 2, 463 s, 512 differing points named at the tiles' ``bc_data``), which fails the target. Sign-off's bench,
+gate-level simulation and equivalence passed on the grade's RTL and netlists (``pie_top_1250``, 29 passed), and the
+project's checks on its RTL gave known control outputs and a fetch latency of 4 edges.
+
+The floorplan check now holds the bank stack. On tA45's layout (no opening) against the grade's settings it failed::
+
+    FAIL banks on the west side stand 2.16, 2.16, 2.16 um apart, not 2.16, 42.66, 2.16
+    FAIL banks on the east side stand 2.16, 2.16, 2.16 um apart, not 2.16, 42.66, 2.16
+
+``scripts/strip_demand.py`` stops on a log without the router's tightest area (seen on an ECO stage that routed
+nothing, before the Makefile learnt to say so), and ``scripts/strip_picture.py`` on a folder without the gcell or
+macro files.
+
+Not measured: crosstalk; the first routes of trials whose folders were cleared; attribution of the 2 to 3 points
+between the tree and the placement settings beyond tNT45.
