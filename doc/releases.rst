@@ -6,6 +6,69 @@ SIGNOFF PASS at every level under the sign-off command's release bars (``--relea
 checks. A release is rebuilt by checking out its commit and running the make targets given in its section. The newest
 release comes first.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``41f658d``. It keeps release 1.3's four levels at 1.125 GHz and the 1.25 GHz grade's tile,
+whose final layouts it builds bit for bit, and gives the grade's top routing margin at the middle of its bank stack
+(the plan, section Routing margin at the shuffle's centre). A measurement of release 1.4's grade top at global route
+put the cause on the read side: the three 8:1 read selects met all 512 read words at the stack's middle, where their
+own wiring filled the vertical layers on top of about 900 nets that cross the middle in any case
+(``runs/23-strip-measure.rst``). The grade's top now builds its read selects as a tree (``rtl/pie_top_1250.patch``,
+shown equal in function to release 1.4's grade RTL), opens the bank stack by 40.5 um at its middle and holds the
+placer's routing estimate to 0.75, which takes the router's tightest area from 103% to 96% and 95% of what detailed
+routing can fill, and 99% and 96% at two other placement seeds (``runs/25-strip-fixes.rst``). Its routed parasitics
+come from the extractor that sign-off uses, so the flow's hold at the banks' inputs agrees with sign-off's within
+0.05 ps, and the ECO on the routed wires keeps 7 ps instead of 11 ps (``runs/24-hold-agreement.rst``).
+
+A run from a fresh clone with an empty ``build/``, beside the locked copy, gave SIGNOFF PASS for ``pie_tile`` (28
+passed), ``pie_top`` (30), ``pie_top_eco1`` (32), ``pie_top_eco2`` (32), ``pie_tile_1250`` (28) and
+``pie_top_1250`` (30) under the release bars, with the lock and every recorded figure compared. The project's
+checks passed on both grades (39 passed, 0 failed), and ``make handoff`` built both hand-off sets (``runs/26-release-1.5.rst``).
+The figures below come from that run of commit ``41f658d``; the commits after it add records and documents only. The
+1.125 GHz column and the grade's tile are those of release 1.4.
+
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Figure                            | 1.125 GHz grade           | 1.25 GHz grade            | Target            |
++===================================+===========================+===========================+===================+
+| Setup WNS at SS: tile / top /     | +42.9 / +53.4 / +43.0 ps  | +38.9 / +57.8 / +38.9 ps  | at least +30 ps   |
+| flat (ECO 2 top for 1.125 GHz)    |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Hold WNS at FF: tile / top / flat | +8.6 / +7.8 / +7.8 ps     | +8.8 / +6.9 / +8.5 ps     | at least +5 ps    |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Coefficient port, worst input /   | at 578 ps: met            | at 520 ps: +57.8 /        | met               |
+| output                            |                           | +100.6 ps                 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Shuffle, flat: read / write at SS | no exception              | +125.4 / +100.5 ps        | one cycle, no     |
+|                                   |                           |                           | exception         |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| SLVT share, tile / top            | 6.6% / 0.9%               | 6.9% / 2.8%               | 28%               |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Placed cells: tile / top / all    | 17,455 / 15,525 / 155,165 | 17,484 / 16,213 / 156,085 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Spare groups: tile / top          | 16 / 14                   | 16 / 15 (5 flops on       | 1 to 2% of placed |
+|                                   |                           | ``fab_clk``)              | cells             |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Global-route overflow, first /    | 0 / 0                     | 0 / 0 / 0; tightest area  | 0, under 100%     |
+| incremental / ECO route           |                           | 96% / 95%                 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| IR drop, top + tile               | 1.316% + 0.315% = 1.630%  | 1.467% + 0.308% = 1.774%  | 2% + 1%, 3%       |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Edge into or over a tile          | 169.2 ps                  | 191.0 ps                  | at most 200 ps    |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Accumulate loop, worst slack at   | +83.3 ps                  | +53.1 ps                  | one cycle         |
+| SS                                |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Power at TT: tile / top with      | 7.2055 / 113.35 mW        | 7.9056 / 125.63 mW        | stated            |
+| tiles (estimate)                  |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+
+The grade top's worst edge rose from 179.5 ps to 191.0 ps, on the tiles' ``res_data`` nets at SS, 9 ps under the
+limit; its cause was not traced. The top's leakage is 1.058 mW of the 125.63 mW.
+
+To rebuild release 1.5, check out ``41f658d`` and run ``make signoff`` and then ``make handoff``. The first builds
+and signs off all six levels, the second both hand-off sets.
+
 Release 1.4
 -----------
 

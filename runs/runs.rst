@@ -519,3 +519,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 44,591
      - 24-hold-agreement, 25-strip-fixes
+   * - release run of 41f658d (--release)
+     - tile, top, top (ECO 1), top (ECO 2), grade tile, grade top
+     - sign-off PASS, all six; project checks 39 passed
+     - +42.9, +79.7, +78.0, +53.4, +38.9, +57.8
+     - 0
+     - +8.6, +8.4, +7.8, +7.8, +8.8, +6.9
+     - 0
+     - 0
+     - 2,835, 44,481, 44,493, 44,493, 2,832, 44,591
+     - 26-release-1.5
