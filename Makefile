@@ -8,13 +8,13 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eco.mk
 include tools/grade.mk
 
 TILE_RTL := rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_element.sv rtl/pie_tile.sv
 TOP_RTL := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BANK_LIB := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 FLOW_COMMON := flow/run.tcl flow/common.tcl flow/scan.tcl flow/spares.tcl tools/hooks.tcl
+TOP_SETUP := $(addprefix flow/pie_top/,setup.tcl extraction.tcl openrcx.tcl)
 
 # GDS by KLayout: the routed DEF with the layouts of the cells and blocks merged in
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
@@ -151,14 +151,14 @@ $(TOP)/synth/pie_top.v: $(TOP)/synth.sum
 	$(call synthesize,pie_top,$(@D),$(TOP_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
 
 $(TOP)/floorplan.sum: $(TOP)/synth/pie_top.v $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                      $(addprefix flow/pie_top/,setup.tcl floorplan.tcl pdn.tcl) tools/tools.mk FORCE
+                      $(TOP_SETUP) $(addprefix flow/pie_top/,floorplan.tcl pdn.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,pie_top,floorplan,$(TOP)/synth/pie_top.v,constraints/pie_top_func.sdc)
 
 $(TOP)/place.sum: $(TOP)/floorplan.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                  $(addprefix flow/pie_top/,setup.tcl place.tcl) tools/tools.mk FORCE
+                  $(TOP_SETUP) $(addprefix flow/pie_top/,place.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/place.odb: $(TOP)/place.sum
@@ -167,14 +167,14 @@ $(TOP)/place.odb: $(TOP)/place.sum
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/cts.sum: $(TOP)/place.odb $(TILE_VIEWS) $(TILE_LATENCY) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                $(addprefix flow/pie_top/,setup.tcl cts.tcl) tools/tools.mk FORCE
+                $(TOP_SETUP) $(addprefix flow/pie_top/,cts.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call layout,pie_top,cts,,constraints/pie_top_func.sdc)
 
 $(TOP)/grt.sum: $(TOP)/cts.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                $(addprefix flow/pie_top/,setup.tcl grt.tcl) tools/tools.mk FORCE
+                $(TOP_SETUP) $(addprefix flow/pie_top/,grt.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/grt.odb: $(TOP)/grt.sum
@@ -184,21 +184,21 @@ route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 
 $(TOP)/route.sum: $(TOP)/grt.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                  $(addprefix flow/pie_top/,setup.tcl route.tcl) tools/tools.mk FORCE
+                  $(TOP_SETUP) $(addprefix flow/pie_top/,route.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/route.odb $(TOP)/route.spef &: $(TOP)/route.sum
 	$(call layout,pie_top,route,,constraints/pie_top_func.sdc)
 
 $(TOP)/eco.sum: $(TOP)/route.odb $(TOP)/route.spef $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                 $(addprefix flow/pie_top/,setup.tcl eco.tcl) tools/tools.mk FORCE
+                 $(TOP_SETUP) $(addprefix flow/pie_top/,eco.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(call layout,pie_top,eco,,constraints/pie_top_func.sdc)
 
 $(TOP)/final.sum: $(TOP)/eco.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(FLOW_COMMON) \
-                  $(addprefix flow/pie_top/,setup.tcl final.tcl) tools/tools.mk FORCE
+                  $(TOP_SETUP) $(addprefix flow/pie_top/,final.tcl) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.sum
@@ -217,7 +217,7 @@ $(TOP)/final.gds: $(TOP)/gds.sum
 TOP_VIEWS := $(TOP)/pie_top.lef $(TOP)/pie_top_slow.lib $(TOP)/pie_top_fast.lib $(TOP)/pie_top_typical.lib
 
 $(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(FLOW_COMMON) \
-                  flow/pie_top/setup.tcl tools/tools.mk FORCE
+                  $(TOP_SETUP) tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^))
 
 $(TOP_VIEWS) &: $(TOP)/views.sum
@@ -225,164 +225,9 @@ $(TOP_VIEWS) &: $(TOP)/views.sum
 	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call layout,pie_top,views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
-# ECO 1 on release 1.0's routed top: the commit status word carries the tone's configuration. The RTL, bench and
-# model changes are patches that apply to a copy of the sources; the layout change is a stage on the release's
-# final database, and the tile is the release's.
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py tests/run_bench.sh tests/cases/* \
-                 tests/unit/*/* designs/*.json))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO := $(BUILD)/pie_top_eco1
-
-.PHONY: eco-src synth-eco1 eco1 gds-eco1
-
-eco-src: $(ECO_SRC)/applied
-synth-eco1: $(ECO)/synth/pie_top.v
-eco1: $(ECO)/final.odb
-gds-eco1: $(ECO)/final.gds
-
-$(ECO_SRC).sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO_SRC)/applied: $(ECO_SRC).sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_RTL): $(ECO_SRC)/applied ;
-
-# The ECO's reference netlist: the patched RTL synthesized as the release's was
-$(ECO)/synth.sum: $(ECO_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
-
-$(ECO)/synth/pie_top.v: $(ECO)/synth.sum
-	$(call synthesize,pie_top,$(@D),$(ECO_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
-
-# ECO 2's sources: ECO 1's patches, then ECO 2's, on a copy of the sources of its own
-ECO2_SRC := build/eco2/src
-ECO2_PATCHES := $(ECO_PATCHES) eco/eco2-rtl.patch eco/eco2-bench.patch
-ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(TOP_RTL))
-
-.PHONY: eco2-src
-eco2-src: $(ECO2_SRC)/applied
-
-$(ECO2_SRC).sum: $(ECO2_PATCHES) $(ECO_SOURCES) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO2_SRC)/applied: $(ECO2_SRC).sum
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO2_RTL): $(ECO2_SRC)/applied ;
-
-# The release's scan chains and register masters, then the reference netlist with them
-ECO_SETTINGS := FLOW_RELEASE=$(TOP)
-ECO_FLOW := $(FLOW_COMMON) flow/eco_scan.tcl flow/eco_changes.tcl flow/pie_top/setup.tcl tools/eco.mk tools/eco_hooks.tcl
-
-$(ECO)/eco1_scan.sum: $(TOP)/final.odb $(ECO_FLOW) flow/pie_top/eco1_scan.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO)/release_scan.tcl: $(ECO)/eco1_scan.sum
-	$(call eco_layout,$(ECO),eco1_scan,,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
-
-$(ECO)/eco1_target.sum: $(ECO)/synth/pie_top.v $(ECO)/release_scan.tcl $(ECO_FLOW) flow/pie_top/eco1_target.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO)/target.v: $(ECO)/eco1_target.sum
-	$(call eco_layout,$(ECO),eco1_target,$(ECO)/synth/pie_top.v,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
-
-# The ECO stage on the release's final database, then the final stage as the release has it
-$(ECO)/eco1.sum: $(TOP)/final.odb $(ECO)/target.v $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) \
-                 flow/pie_top/eco1.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO)/eco.odb: $(ECO)/eco1.sum
-	$(call eco_layout,$(ECO),eco1,,constraints/pie_top_func.sdc,$(ECO_SETTINGS))
-
-$(ECO)/final.sum: $(ECO)/eco.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/final.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.sum
-	$(call eco_layout,$(ECO),final,,constraints/pie_top_func.sdc)
-
-$(ECO)/gds.sum: $(ECO)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds.py FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO)/final.gds: $(ECO)/gds.sum
-	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO))
-
-# The run record's picture of the ECO's cells (runs/eco1-cells.png is written by this target)
-.PHONY: eco1-picture
-eco1-picture: $(ECO)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) ECO_LAYOUTS=$(BUILD) \
-	  openroad -exit -no_splash -no_init scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1 \
-	  || { tail -5 $(ECO)/picture.log; exit 1; }
-
-# ECO 2 on the ECO 1 top, in the metal layers only: spare cells connected and the changed nets routed again. Its
-# reference netlist is the RTL with both ECOs, synthesized as the release's was.
-ECO2 := $(BUILD)/pie_top_eco2
-
-.PHONY: synth-eco2 eco2 gds-eco2
-synth-eco2: $(ECO2)/synth/pie_top.v
-eco2: $(ECO2)/final.odb
-gds-eco2: $(ECO2)/final.gds
-
-$(ECO2)/synth.sum: $(ECO2_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
-
-$(ECO2)/synth/pie_top.v: $(ECO2)/synth.sum
-	$(call synthesize,pie_top,$(@D),$(ECO2_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
-
-$(ECO2)/eco2.sum: $(ECO)/final.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/eco2.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO2)/eco.odb: $(ECO2)/eco2.sum
-	$(call eco_layout,$(ECO2),eco2,,constraints/pie_top_func.sdc,FLOW_RELEASE=$(ECO))
-
-$(ECO2)/final.sum: $(ECO2)/eco.odb $(TILE_VIEWS) constraints/pie_top_func.sdc $(ECO_FLOW) flow/pie_top/final.tcl FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO2)/final.odb $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/final.spef &: $(ECO2)/final.sum
-	$(call eco_layout,$(ECO2),final,,constraints/pie_top_func.sdc)
-
-$(ECO2)/gds.sum: $(ECO2)/final.def $(TILE)/final.gds $(TILE)/pie_tile.lef flow/gds.py FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO2)/final.gds: $(ECO2)/gds.sum
-	$(call stream,pie_top,$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/pie_tile.lef,$(TILE)/final.gds,fakeram_256x64,,$(ECO2))
-
-# The run record's pictures of the spare groups (runs/spares-tile.png and runs/spares-top.png, the top of ECO 2
-# with the spares that it used)
-.PHONY: spare-pictures
-spare-pictures: $(TILE)/final.def $(ECO2)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_tile \
-	  PICTURE_FILE=runs/spares-tile.png PICTURE_RESOLUTION=0.03 \
-	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(TILE)/spare_picture.log 2>&1 \
-	  || { tail -5 $(TILE)/spare_picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_top_eco2 \
-	  PICTURE_FILE=runs/spares-top.png PICTURE_RESOLUTION=0.15 \
-	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(ECO2)/spare_picture.log 2>&1 \
-	  || { tail -5 $(ECO2)/spare_picture.log; exit 1; }
-
-ECO_VIEWS := $(ECO)/pie_top.lef $(ECO)/pie_top_slow.lib $(ECO)/pie_top_fast.lib $(ECO)/pie_top_typical.lib
-
-$(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO_VIEWS) &: $(ECO)/views.sum
-	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
-	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
-	$(call eco_layout,$(ECO),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
-
-# The 1.25 GHz grade: the release's tile and the top with both ECOs' RTL, synthesized afresh and laid out with
-# clk at 800 ps in the release's floorplan. Its levels build in pie_tile_1250 and pie_top_1250 beside the
-# release's, each stage from the level's script unless the grade has one of its own (flow/LEVEL_1250/).
+# The 1.25 GHz grade: the same RTL, synthesized and laid out with clk at 800 ps in the same floorplan. Its levels
+# build in pie_tile_1250 and pie_top_1250 beside the 1.125 GHz levels, each stage from the level's script unless
+# the grade has one of its own (flow/LEVEL_1250/).
 GRADE := 1250
 G_TILE := $(BUILD)/pie_tile_$(GRADE)
 G_TOP := $(BUILD)/pie_top_$(GRADE)
@@ -390,8 +235,7 @@ G_TILE_SDC := constraints/pie_tile_$(GRADE)_func.sdc
 G_TOP_SDC := constraints/pie_top_$(GRADE)_func.sdc
 G_TILE_FLOW := $(G_TILE_SDC) $(FLOW_COMMON) flow/pie_tile/setup.tcl flow/pie_tile_$(GRADE)/setup.tcl \
                tools/tools.mk tools/grade.mk
-G_TOP_FLOW := $(G_TOP_SDC) $(FLOW_COMMON) flow/pie_top/setup.tcl flow/pie_top_$(GRADE)/setup.tcl \
-              flow/pie_top_$(GRADE)/extraction.tcl flow/pie_top_$(GRADE)/openrcx.tcl tools/tools.mk tools/grade.mk
+G_TOP_FLOW := $(G_TOP_SDC) $(FLOW_COMMON) $(TOP_SETUP) flow/pie_top_$(GRADE)/setup.tcl tools/tools.mk tools/grade.mk
 G_TILE_VIEWS := $(G_TILE)/pie_tile.lef $(G_TILE)/pie_tile_slow.lib $(G_TILE)/pie_tile_fast.lib \
                 $(G_TILE)/pie_tile_typical.lib
 G_TILE_LATENCY := $(foreach corner,slow fast typical,$(G_TILE)/pie_tile_$(corner).latency)
@@ -457,33 +301,12 @@ $(G_TILE_VIEWS) $(G_TILE_LATENCY) &: $(G_TILE)/views.sum
 	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
 	$(call grade_layout,pie_tile,views,,$(G_TILE_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
-# The grade top's sources: ECO 2's copy with the grade's own patch on top, which builds the read selects as a
-# tree over the halves of the bank stack
-G_TOP_SRC := build/grade/src
-G_TOP_PATCHES := $(ECO2_PATCHES) rtl/pie_top_$(GRADE).patch
-G_TOP_RTL := $(addprefix $(G_TOP_SRC)/,$(TOP_RTL))
-
-.PHONY: grade-src
-grade-src: $(G_TOP_SRC)/applied
-
-$(G_TOP_SRC).sum: $(G_TOP_PATCHES) $(ECO_SOURCES) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(G_TOP_SRC)/applied: $(G_TOP_SRC).sum
-	rm -rf $(G_TOP_SRC)
-	mkdir -p $(G_TOP_SRC)
-	cp --parents $(ECO_SOURCES) $(G_TOP_SRC)/
-	for patch in $(G_TOP_PATCHES); do patch -p1 -s -d $(G_TOP_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(G_TOP_RTL): $(G_TOP_SRC)/applied ;
-
 # grade top
-$(G_TOP)/synth.sum: $(G_TOP_RTL) $(G_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(G_TOP)/synth.sum: $(TOP_RTL) $(G_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
 
 $(G_TOP)/synth/pie_top.v: $(G_TOP)/synth.sum
-	$(call synthesize,pie_top,$(@D),$(G_TOP_RTL),pie_tile,$(BANK_LIB),$(G_TOP_SDC))
+	$(call synthesize,pie_top,$(@D),$(TOP_RTL),pie_tile,$(BANK_LIB),$(G_TOP_SDC))
 
 $(eval $(call grade_stage,pie_top,floorplan,$(G_TOP)/synth/pie_top.v $(G_TILE_VIEWS) flow/pie_top/pdn.tcl,\
   $(G_TOP)/floorplan.odb,$(G_TOP)/synth/pie_top.v))
@@ -503,111 +326,122 @@ $(G_TOP)/final.gds: $(G_TOP)/gds.sum
 
 # Routing demand at the shuffle's centre (plan, section Routing margin at the shuffle's centre): the route stage's
 # first global route again from the tree's database, and what the route and ECO stages' last global routes left
-# in theirs, each read by scripts/strip_demand.py into FOLDER/strip.json and a text report.
-# $(call strip_measure,BUILD_FOLDER,SDC,GRADE_SETTINGS[,ECO])
-strip_from = $(3) FLOW_STRIP_FROM=$(2) FLOW_STRIP_ROUTE=$(if $(filter cts,$(2)),fresh,stored) FLOW_STRIP_OUT=$(1)/strip/$(4)
+# in theirs, each read by scripts/strip_demand.py into FOLDER/strip.json and a text report. LAYOUT_CALL is layout
+# for the 1.125 GHz top and grade_layout for the grade's.
+# $(call strip_measure,BUILD_FOLDER,SDC,LAYOUT_CALL[,ECO])
+strip_from = FLOW_STRIP_FROM=$(2) FLOW_STRIP_ROUTE=$(if $(filter cts,$(2)),fresh,stored) FLOW_STRIP_OUT=$(1)/strip/$(3)
 define strip_measure
 rm -rf $(1)/strip
-$(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),cts,$(3),first),_first,$(1))
+$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),cts,first),_first,$(1))
 python3 scripts/strip_demand.py $(1)/strip/first --log $(1)/strip_first.log > $(1)/strip/first.txt
-$(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),grt,$(3),grt),_grt,$(1))
+$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),grt,grt),_grt,$(1))
 python3 scripts/strip_demand.py $(1)/strip/grt --log $(1)/grt.log > $(1)/strip/grt.txt
 $(if $(4),if grep -q "nothing to repair" $(1)/eco.changes.rpt; then \
   echo "ECO stage: nothing to repair and no incremental route; the database is the routed one" > $(1)/strip/eco.txt; \
 else \
-  $(call grade_layout,pie_top,strip,,$(2),$(call strip_from,$(1),eco,$(3),eco),_eco,$(1)) && \
+  $(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),eco,eco),_eco,$(1)) && \
   python3 scripts/strip_demand.py $(1)/strip/eco --log $(1)/eco.log > $(1)/strip/eco.txt; \
 fi)
 python3 scripts/strip_picture.py $(1)/strip/first $(1)/strip/first.png
 head -1 $(1)/strip/first.txt $(1)/strip/grt.txt $(if $(4),$(1)/strip/eco.txt)
 endef
 
-.PHONY: strip-$(GRADE) seeds-$(GRADE) strip-tree
-strip-$(GRADE): $(G_TOP)/cts.odb $(G_TOP)/grt.odb $(G_TOP)/eco.odb
-	$(call strip_measure,$(G_TOP),$(G_TOP_SDC),,eco)
+.PHONY: strip strip-$(GRADE) seeds seeds-grt seeds-$(GRADE)
+strip: $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/eco.odb
+	$(call strip_measure,$(TOP),constraints/pie_top_func.sdc,layout,eco)
 
-# The grade top at placement seeds 2 and 3, through the ECO stage, each in a folder of its own beside the kept
-# seed's (1), measured as above. The stages run in order from the kept seed's floorplan.
+strip-$(GRADE): $(G_TOP)/cts.odb $(G_TOP)/grt.odb $(G_TOP)/eco.odb
+	$(call strip_measure,$(G_TOP),$(G_TOP_SDC),grade_layout,eco)
+
+# Each top at placement seeds 2 and 3, each in a folder of its own beside the kept seed's (1), measured as above.
+# The stages run in order from the kept seed's floorplan, through global route (seeds-grt, the 1.125 GHz top only)
+# or through the ECO stage.
 SEEDS := 2 3
+SEED_STAGES := place cts grt route eco
+
+$(foreach seed,$(SEEDS),$(BUILD)/pie_top_seed$(seed)/grt.odb): $(BUILD)/pie_top_seed%/grt.odb: \
+    $(TOP)/floorplan.odb constraints/pie_top_func.sdc $(FLOW_COMMON) $(TOP_SETUP) $(TILE_VIEWS) $(TILE_LATENCY) \
+    $(wildcard flow/pie_top/*.tcl)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TOP)/floorplan.odb $(@D)/
+	for stage in place cts grt; do \
+	  $(call layout,pie_top,$$stage,,constraints/pie_top_func.sdc,FLOW_PLACEMENT_SEED=$*,,$(@D)) || exit 1; \
+	done
+
+$(foreach seed,$(SEEDS),$(BUILD)/pie_top_seed$(seed)/eco.odb): $(BUILD)/pie_top_seed%/eco.odb: \
+    $(BUILD)/pie_top_seed%/grt.odb
+	for stage in route eco; do \
+	  $(call layout,pie_top,$$stage,,constraints/pie_top_func.sdc,FLOW_PLACEMENT_SEED=$*,,$(@D)) || exit 1; \
+	done
+
+seeds-grt: $(TOP)/cts.odb $(TOP)/grt.odb $(foreach seed,$(SEEDS),$(BUILD)/pie_top_seed$(seed)/grt.odb)
+	$(call strip_measure,$(TOP),constraints/pie_top_func.sdc,layout)
+	$(call strip_measure,$(BUILD)/pie_top_seed2,constraints/pie_top_func.sdc,layout)
+	$(call strip_measure,$(BUILD)/pie_top_seed3,constraints/pie_top_func.sdc,layout)
+
+seeds: $(foreach seed,$(SEEDS),$(BUILD)/pie_top_seed$(seed)/eco.odb)
+	$(call strip_measure,$(BUILD)/pie_top_seed2,constraints/pie_top_func.sdc,layout,eco)
+	$(call strip_measure,$(BUILD)/pie_top_seed3,constraints/pie_top_func.sdc,layout,eco)
+
 $(foreach seed,$(SEEDS),$(BUILD)/pie_top_$(GRADE)_seed$(seed)/eco.odb): $(BUILD)/pie_top_$(GRADE)_seed%/eco.odb: \
     $(G_TOP)/floorplan.odb $(G_TOP_FLOW) $(G_TILE_VIEWS) $(G_TILE_LATENCY) \
     $(wildcard flow/pie_top/*.tcl flow/pie_top_$(GRADE)/*.tcl)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(G_TOP)/floorplan.odb $(@D)/
-	for stage in place cts grt route eco; do \
+	for stage in $(SEED_STAGES); do \
 	  $(call grade_layout,pie_top,$$stage,,$(G_TOP_SDC),FLOW_PLACEMENT_SEED=$*,,$(@D)) || exit 1; \
 	done
 
 seeds-$(GRADE): $(foreach seed,$(SEEDS),$(BUILD)/pie_top_$(GRADE)_seed$(seed)/eco.odb)
-	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed2,$(G_TOP_SDC),,eco)
-	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed3,$(G_TOP_SDC),,eco)
+	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed2,$(G_TOP_SDC),grade_layout,eco)
+	$(call strip_measure,$(BUILD)/pie_top_$(GRADE)_seed3,$(G_TOP_SDC),grade_layout,eco)
 
-# Equivalence of the grade top's synthesized netlist to the grade's sources, and to release 1.4's grade sources
-# without the read-select tree, which shows that the tree changes no function. The synthesis stages trace the
-# patched sources, so the second proof goes without them.
-.PHONY: equiv-top-$(GRADE) equiv-top-$(GRADE)-tree
-equiv-top-$(GRADE): $(G_TOP)/synth/pie_top.v $(G_TOP_RTL)
-	$(call top_equivalence,$(G_TOP)/equiv/grade_rtl,$(G_TOP_RTL),$(G_TOP)/synth/pie_top.v,$(G_TOP)/synth/stages)
+# Equivalence of each top's synthesized netlist to the RTL
+.PHONY: equiv-top equiv-top-$(GRADE) equiv-fold
+equiv-top: $(TOP)/synth/pie_top.v $(TOP_RTL)
+	$(call top_equivalence,$(TOP)/equiv,$(TOP_RTL),$(TOP)/synth/pie_top.v,$(TOP)/synth/stages)
 
-equiv-top-$(GRADE)-tree: $(G_TOP)/synth/pie_top.v $(ECO2_RTL)
-	$(call top_equivalence,$(G_TOP)/equiv/eco2_rtl,$(ECO2_RTL),$(G_TOP)/synth/pie_top.v)
+equiv-top-$(GRADE): $(G_TOP)/synth/pie_top.v $(TOP_RTL)
+	$(call top_equivalence,$(G_TOP)/equiv/grade_rtl,$(TOP_RTL),$(G_TOP)/synth/pie_top.v,$(G_TOP)/synth/stages)
 
-# The flow's hold at FF against sign-off's on the grade top's final layout (the grade's sign-off run must have
-# been made on that layout): the worst gap over endpoints within 15 ps, the gap at the banks' data inputs, and the
-# routed repairs' margin that follows
-.PHONY: hold-agreement-$(GRADE)
+# Both tops' synthesized netlists against release 1.5's 1.25 GHz top sources: release 1.3's RTL with ECO 1's and
+# ECO 2's patches and the read-select tree, all taken from release 1.5's commit. This shows that the RTL of release
+# 2.0 holds both ECOs and the tree exactly, with no other change. It needs the repository's history.
+FOLD_RELEASE := 41f658d
+FOLD_SRC := build/fold/src
+FOLD_RTL := $(addprefix $(FOLD_SRC)/,$(TOP_RTL))
+
+$(FOLD_SRC)/applied:
+	rm -rf $(FOLD_SRC)
+	mkdir -p $(FOLD_SRC)
+	git archive $(FOLD_RELEASE) rtl eco | tar -x -C $(FOLD_SRC)
+	for patch in eco/eco1-rtl.patch eco/eco2-rtl.patch rtl/pie_top_$(GRADE).patch; do \
+	  patch -p1 -s -d $(FOLD_SRC) < $(FOLD_SRC)/$$patch || exit 1; \
+	done
+	touch $@
+
+$(FOLD_RTL): $(FOLD_SRC)/applied ;
+
+equiv-fold: $(TOP)/synth/pie_top.v $(G_TOP)/synth/pie_top.v $(FOLD_RTL)
+	for file in $(TOP_RTL); do cmp $$file $(FOLD_SRC)/$$file || exit 1; done
+	@echo "release 1.5's 1.25 GHz top sources and rtl/ are equal, file by file"
+	$(call top_equivalence,$(TOP)/equiv/fold,$(FOLD_RTL),$(TOP)/synth/pie_top.v)
+	$(call top_equivalence,$(G_TOP)/equiv/fold,$(FOLD_RTL),$(G_TOP)/synth/pie_top.v)
+
+# The flow's hold at FF against sign-off's on each top's final layout (the level's sign-off run must have been made
+# on that layout): the worst gap over endpoints within 15 ps, the gap at the banks' data inputs, and the routed
+# repairs' margin that follows
+.PHONY: hold-agreement hold-agreement-$(GRADE)
+hold-agreement: $(TOP)/final.odb $(TOP)/final.spef
+	$(call layout,pie_top,holdlist,,constraints/pie_top_func.sdc)
+	python3 scripts/hold_agreement.py $(TOP)/holdlist.txt build/signoff/pie_top/timing/func/FF/sta.tsv --tolerance 1
+
 hold-agreement-$(GRADE): $(G_TOP)/final.odb $(G_TOP)/final.spef
 	$(call grade_layout,pie_top,holdlist,,$(G_TOP_SDC))
 	python3 scripts/hold_agreement.py $(G_TOP)/holdlist.txt build/signoff/pie_top_$(GRADE)/timing/func/FF/sta.tsv \
 	  --tolerance 1
-
-# Release 1.3's top with the grade's two routing fixes (the read-select tree and bank row 1 upside down), built
-# to its global route only, as a record for the 1.125 GHz line's next base-layer change. It is not released.
-TREE := $(BUILD)/pie_top_tree
-TREE_SRC := build/tree/src
-TREE_RTL := $(addprefix $(TREE_SRC)/,$(TOP_RTL))
-TREE_FLOW := constraints/pie_top_func.sdc $(FLOW_COMMON) flow/pie_top/setup.tcl flow/pie_top_tree/setup.tcl \
-             tools/tools.mk tools/grade.mk
-
-$(TREE_SRC).sum: rtl/pie_top_$(GRADE).patch $(ECO_SOURCES) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(TREE_SRC)/applied: $(TREE_SRC).sum
-	rm -rf $(TREE_SRC)
-	mkdir -p $(TREE_SRC)
-	cp --parents $(ECO_SOURCES) $(TREE_SRC)/
-	patch -p1 -s -d $(TREE_SRC) < rtl/pie_top_$(GRADE).patch
-	touch $@
-
-$(TREE_RTL): $(TREE_SRC)/applied ;
-
-$(TREE)/synth.sum: $(TREE_RTL) constraints/pie_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call sums,$(filter-out FORCE,$^),$(SLVT_PCT))
-
-$(TREE)/synth/pie_top.v: $(TREE)/synth.sum
-	$(call synthesize,pie_top,$(@D),$(TREE_RTL),pie_tile,$(BANK_LIB),constraints/pie_top_func.sdc)
-
-# $(call tree_stage,STAGE,INPUTS,OUTPUTS[,NETLIST]), with the trial's settings (flow/pie_top_tree/)
-define tree_stage
-$(TREE)/$(1).sum: $(2) $$(TREE_FLOW) $$(wildcard flow/pie_top/$(1).tcl) FORCE
-	$$(call sums,$$(filter-out FORCE,$$^))
-
-$(3) &: $(TREE)/$(1).sum
-	$$(call grade_layout,pie_top,$(1),$(strip $(4)),constraints/pie_top_func.sdc,FLOW_GRADE=tree,,$(TREE))
-endef
-
-$(eval $(call tree_stage,floorplan,$(TREE)/synth/pie_top.v $(TILE_VIEWS) flow/pie_top/pdn.tcl,$(TREE)/floorplan.odb,\
-  $(TREE)/synth/pie_top.v))
-$(eval $(call tree_stage,place,$(TREE)/floorplan.odb $(TILE_VIEWS),$(TREE)/place.odb))
-$(eval $(call tree_stage,cts,$(TREE)/place.odb $(TILE_VIEWS) $(TILE_LATENCY),$(TREE)/cts.odb))
-$(eval $(call tree_stage,grt,$(TREE)/cts.odb $(TILE_VIEWS),$(TREE)/grt.odb))
-
-# The trial beside release 1.3's own top, both measured alike (the strip stage only routes, so the trial's settings
-# don't bear on the release's database)
-strip-tree: $(TREE)/grt.odb $(TOP)/grt.odb
-	$(call strip_measure,$(TREE),constraints/pie_top_func.sdc,FLOW_GRADE=tree)
-	$(call strip_measure,$(TOP),constraints/pie_top_func.sdc,FLOW_GRADE=tree)
 
 G_TOP_VIEWS := $(G_TOP)/pie_top.lef $(G_TOP)/pie_top_slow.lib $(G_TOP)/pie_top_fast.lib $(G_TOP)/pie_top_typical.lib
 
@@ -620,69 +454,54 @@ $(G_TOP_VIEWS) &: $(G_TOP)/views.sum
 	$(call grade_layout,pie_top,views,,$(G_TOP_SDC),FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
 
 # hand-off: layout, views, netlist, parasitics, stand-alone constraints and pin order of both levels, with the
-# constraints read back and a manifest, a set for each grade. Release 1.4's 1.125 GHz set is release 1.3's: the
-# top of ECO 2 (metal only) on the top of ECO 1, both on the top with spare cells, with the tile with spare cells.
-# The 1.25 GHz set is the grade's tile and top, whose tile keeps the release's shift constraints. Earlier releases
-# are built from their own commits.
+# constraints read back and a manifest, a set for each grade, both built from the same RTL. The 1.25 GHz set's tile
+# keeps the 1.125 GHz tile's shift constraints. Earlier releases are built from their own commits.
 HANDOFF := build/handoff
 G_HANDOFF := build/handoff-$(GRADE)
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=1.5
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=2.0
 
-ECO2_VIEWS := $(ECO2)/pie_top.lef $(ECO2)/pie_top_slow.lib $(ECO2)/pie_top_fast.lib $(ECO2)/pie_top_typical.lib
-
-$(ECO2)/views.sum: $(ECO2)/final.odb $(ECO2)/final.spef $(TILE_VIEWS) flow/pie_top/views.tcl $(ECO_FLOW) FORCE
-	$(call sums,$(filter-out FORCE,$^))
-
-$(ECO2_VIEWS) &: $(ECO2)/views.sum
-	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=slow FLOW_VIEW_STAGE=final,_slow)
-	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=fast FLOW_VIEW_STAGE=final,_fast)
-	$(call eco_layout,$(ECO2),views,,constraints/pie_top_func.sdc,FLOW_CORNER=typical FLOW_VIEW_STAGE=final,_typical)
-
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(ECO2)/final.gds $(ECO2_VIEWS) \
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS) \
          $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds $(G_TOP_VIEWS)
 	$(HANDOFF_SET) HANDOFF_GRADE="1.125 GHz, clk 888.89 ps" \
-	  HANDOFF_TOP=$(ECO2) HANDOFF_TOP_REPORT=build/signoff/pie_top_eco2/report.json \
-	  HANDOFF_TOP_ORIGIN="the top of ECO 2, a metal-only change on the top of ECO 1 with spare cells" \
+	  HANDOFF_TOP=$(TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top/report.json \
+	  HANDOFF_TOP_ORIGIN="the 1.125 GHz top with the read-select tree, bank stack opened at its middle" \
 	  HANDOFF_TILE_REPORT=build/signoff/pie_tile/report.json \
-	  HANDOFF_TILE_ORIGIN="release 1.3's tile with spare cells" \
+	  HANDOFF_TILE_ORIGIN="the 1.125 GHz tile with spare cells" \
 	  scripts/handoff.sh $(BUILD) $(HANDOFF)
 	$(HANDOFF_SET) HANDOFF_GRADE="1.25 GHz, clk 800 ps" \
 	  HANDOFF_TOP=$(G_TOP) HANDOFF_TOP_REPORT=build/signoff/pie_top_$(GRADE)/report.json \
-	  HANDOFF_TOP_ORIGIN="the 1.25 GHz grade's top, synthesized afresh from the RTL with both ECOs and the read-select tree, bank stack opened at its middle" \
+	  HANDOFF_TOP_ORIGIN="the 1.25 GHz top with the read-select tree, bank stack opened at its middle" \
 	  HANDOFF_TILE=$(G_TILE) HANDOFF_TILE_REPORT=build/signoff/pie_tile_$(GRADE)/report.json \
 	  HANDOFF_TILE_ORIGIN="the 1.25 GHz grade's tile" \
 	  HANDOFF_SDC_pie_tile_func=$(G_TILE_SDC) HANDOFF_SDC_pie_top_func=$(G_TOP_SDC) \
 	  HANDOFF_SDC_pie_top_shift=constraints/pie_top_$(GRADE)_shift.sdc \
 	  scripts/handoff.sh $(BUILD) $(G_HANDOFF)
 
-# Sign-off of every level of both grades. Each tile goes first, since its tops take its verdict: release 1.3's tile
-# and then its top and the ECO 1 and ECO 2 tops side by side, and beside them the grade's tile and then its top.
-# Tiles take SIGNOFF_TILE_THREADS and tops SIGNOFF_TOP_THREADS each, with output kept in build/signoff/LEVEL.log
-# and shown when all have ended. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv. A failure of any
-# fails the target after all have run. The project's own checks read the sign-off reports and parasitics, so they
-# run after the command.
-SIGNOFF_TOPS := pie_top pie_top_eco1 pie_top_eco2
-SIGNOFF_TILE_THREADS ?= 6
-SIGNOFF_TOP_THREADS ?= 4
-SIGNOFF_LEVELS := pie_tile $(SIGNOFF_TOPS) pie_tile_$(GRADE) pie_top_$(GRADE)
+# Sign-off of every level of both grades, in two lines side by side: each grade's tile first, since its top takes
+# the tile's verdict, and then its top. Tiles take SIGNOFF_TILE_THREADS and tops SIGNOFF_TOP_THREADS each, with
+# output kept in build/signoff/LEVEL.log and shown when all have ended. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv. A failure of any fails the target after all have run. The project's own checks read the
+# sign-off reports and parasitics, so they run after the command.
+SIGNOFF_TILE_THREADS ?= 7
+SIGNOFF_TOP_THREADS ?= 7
+SIGNOFF_LEVELS := pie_tile pie_top pie_tile_$(GRADE) pie_top_$(GRADE)
 
-# $(call signoff_level,LEVEL,THREADS) in the background, its process added to pids
-signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) \
-  > build/signoff/$(1).log 2>&1 & pids="$$pids $$!"
+# $(call signoff_line,TILE,TOP) in the background, its process kept in the variable TOP
+define signoff_line
+( failed=0; signoff run signoff/$(1).toml -j $(SIGNOFF_TILE_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1) \
+    > build/signoff/$(1).log 2>&1 || failed=1; \
+  signoff run signoff/$(2).toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(2) \
+    > build/signoff/$(2).log 2>&1 || failed=1; \
+  exit $$failed ) & $(2)=$$!;
+endef
 
-signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(ECO)/final.gds $(ECO_SRC)/applied $(ECO2)/final.gds \
-         $(ECO2)/synth/pie_top.v $(ECO2_SRC)/applied $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds \
-         $(G_TOP_SRC)/applied
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	( failed=0; pids=""; $(call signoff_level,pie_tile,$(SIGNOFF_TILE_THREADS)); wait $$pids || failed=1; pids=""; \
-	  $(foreach level,$(SIGNOFF_TOPS),$(call signoff_level,$(level),$(SIGNOFF_TOP_THREADS));) \
-	  for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed ) & release=$$!; \
-	( failed=0; pids=""; $(call signoff_level,pie_tile_$(GRADE),$(SIGNOFF_TILE_THREADS)); wait $$pids || failed=1; \
-	  pids=""; $(call signoff_level,pie_top_$(GRADE),$(SIGNOFF_TOP_THREADS)); wait $$pids || failed=1; \
-	  exit $$failed ) & grade=$$!; \
-	wait $$release || status=1; \
-	wait $$grade || status=1; \
+	$(call signoff_line,pie_tile,pie_top) \
+	$(call signoff_line,pie_tile_$(GRADE),pie_top_$(GRADE)) \
+	wait $$pie_top || status=1; \
+	wait $$pie_top_$(GRADE) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; cat build/signoff/$$level.log 2>/dev/null; done; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
@@ -728,6 +547,18 @@ doc-picture: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PICTURE_LEVEL=pie_top PICTURE_STAGE=final \
 	  PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/pie_top.png \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/pie_top/doc_picture.log 2>&1
+
+# The run record's pictures of the spare groups (runs/spares-tile.png and runs/spares-top.png)
+.PHONY: spare-pictures
+spare-pictures: $(TILE)/final.def $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_tile \
+	  PICTURE_FILE=runs/spares-tile.png PICTURE_RESOLUTION=0.03 \
+	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(TILE)/spare_picture.log 2>&1 \
+	  || { tail -5 $(TILE)/spare_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LAYOUTS=$(BUILD) PICTURE_LEVEL=pie_top \
+	  PICTURE_FILE=runs/spares-top.png PICTURE_RESOLUTION=0.15 \
+	  openroad -exit -no_splash -no_init scripts/spare_picture.tcl > $(TOP)/spare_picture.log 2>&1 \
+	  || { tail -5 $(TOP)/spare_picture.log; exit 1; }
 
 # The grade's routed top for its run record (runs/pie_top_1250.png is written by this target)
 .PHONY: grade-picture

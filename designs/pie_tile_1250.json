@@ -22,31 +22,32 @@
   "bench": {
     "top": "pie_tb",
     "files": [
-      "build/eco2/src/rtl/pie_sync.sv",
-      "build/eco2/src/rtl/pie_reset_sync.sv",
-      "build/eco2/src/rtl/pie_async_fifo.sv",
-      "build/eco2/src/rtl/pie_packet.sv",
-      "build/eco2/src/rtl/pie_coef_port.sv",
-      "build/eco2/src/rtl/pie_loader.sv",
-      "build/eco2/src/rtl/pie_schedule.sv",
-      "build/eco2/src/rtl/pie_sequencer.sv",
-      "build/eco2/src/rtl/pie_shuffle.sv",
-      "build/eco2/src/rtl/pie_bank.sv",
-      "build/eco2/src/rtl/pie_top.sv",
-      "build/eco2/src/tb/pie_coef_store.sv",
-      "build/eco2/src/tb/pie_tb.sv"
+      "rtl/pie_sync.sv",
+      "rtl/pie_reset_sync.sv",
+      "rtl/pie_async_fifo.sv",
+      "rtl/pie_packet.sv",
+      "rtl/pie_coef_port.sv",
+      "rtl/pie_loader.sv",
+      "rtl/pie_schedule.sv",
+      "rtl/pie_sequencer.sv",
+      "rtl/pie_shuffle.sv",
+      "rtl/pie_bank.sv",
+      "rtl/pie_top.sv",
+      "tb/pie_coef_store.sv",
+      "tb/pie_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases/model_stream.hex",
-      "build/eco2/src/tests/cases/model_commits.hex",
-      "build/eco2/src/tests/cases/model_status.hex"
+      "tests/cases/model_stream.hex",
+      "tests/cases/model_commits.hex",
+      "tests/cases/model_status.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=model +cases=build/eco2/src/tests/cases",
+      "+test=model",
       "+test=warm",
       "+test=stall +seed=1",
       "+test=config_words",
@@ -57,11 +58,10 @@
       "+test=reset_sweep",
       "+test=random +seed=2",
       "+test=random +seed=3 +resets"
-    ],
-    "instance": "dut.u_tile0"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/pie_model.py",
+  "model": "model/pie_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -60,9 +60,9 @@
       "+test=workload",
       "+test=model",
       "+test=warm",
-      "+test=xh",
       "+test=stall +seed=1",
-      "+test=iterations",
+      "+test=config_words",
+      "+test=config_change",
       "+test=framing",
       "+test=core_reset",
       "+test=fab_reset",

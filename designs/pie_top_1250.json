@@ -1,21 +1,21 @@
 {
   "top": "pie_top",
   "files": [
-    "build/grade/src/rtl/pie_pkg.sv",
-    "build/grade/src/rtl/pie_clock_gate.sv",
-    "build/grade/src/rtl/pie_element.sv",
-    "build/grade/src/rtl/pie_tile.sv",
-    "build/grade/src/rtl/pie_sync.sv",
-    "build/grade/src/rtl/pie_reset_sync.sv",
-    "build/grade/src/rtl/pie_async_fifo.sv",
-    "build/grade/src/rtl/pie_packet.sv",
-    "build/grade/src/rtl/pie_coef_port.sv",
-    "build/grade/src/rtl/pie_loader.sv",
-    "build/grade/src/rtl/pie_schedule.sv",
-    "build/grade/src/rtl/pie_sequencer.sv",
-    "build/grade/src/rtl/pie_shuffle.sv",
-    "build/grade/src/rtl/pie_bank.sv",
-    "build/grade/src/rtl/pie_top.sv"
+    "rtl/pie_pkg.sv",
+    "rtl/pie_clock_gate.sv",
+    "rtl/pie_element.sv",
+    "rtl/pie_tile.sv",
+    "rtl/pie_sync.sv",
+    "rtl/pie_reset_sync.sv",
+    "rtl/pie_async_fifo.sv",
+    "rtl/pie_packet.sv",
+    "rtl/pie_coef_port.sv",
+    "rtl/pie_loader.sv",
+    "rtl/pie_schedule.sv",
+    "rtl/pie_sequencer.sv",
+    "rtl/pie_shuffle.sv",
+    "rtl/pie_bank.sv",
+    "rtl/pie_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,20 +45,20 @@
   "bench": {
     "top": "pie_tb",
     "files": [
-      "build/grade/src/tb/pie_coef_store.sv",
-      "build/grade/src/tb/pie_tb.sv"
+      "tb/pie_coef_store.sv",
+      "tb/pie_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/grade/src/tests/cases/model_stream.hex",
-      "build/grade/src/tests/cases/model_commits.hex",
-      "build/grade/src/tests/cases/model_status.hex"
+      "tests/cases/model_stream.hex",
+      "tests/cases/model_commits.hex",
+      "tests/cases/model_status.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=model +cases=build/grade/src/tests/cases",
+      "+test=model",
       "+test=warm",
       "+test=stall +seed=1",
       "+test=config_words",
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/grade/src/model/pie_model.py",
+  "model": "model/pie_model.py",
   "macros": [
     "fakeram_256x64",
     "pie_tile"

@@ -118,11 +118,6 @@ proc layout_settings {} {
 proc snap_tracks {} {
 }
 
-# A functional ECO's netlist change on a placed database needs the layout tool's own command.
-proc apply_target_netlist {netlist} {
-  fail "no netlist update for $netlist without the layout tool's hooks"
-}
-
 # Ends a session of incremental global routing with the congestion table in the log. The router keeps the
 # gcell edges over capacity as markers of the category "Global route", and a report file may still hold those of
 # an earlier route, so the category is cleared first and any marker of this route stops the stage.

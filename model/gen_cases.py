@@ -46,6 +46,14 @@ def build_stream(rng):
     beats += model.matrix_packet(12, saturating_g())
     beats += model.config_packet(2, True, True, 12, 12)
     beats += model.matrix_packet(12, random_g(rng))
+    # back-to-back configurations, of which only the last good one applies
+    beats += model.config_packet(15, True, False, 0, 4095)
+    beats += model.config_packet(1, False, False, 10, 20)
+    beats += model.matrix_packet(11, random_g(rng))
+    beats += model.config_packet(0, True, True, 0, 15)
+    beats += model.matrix_packet(11, random_g(rng))
+    beats += model.config_packet(15, True, False, 11, 11)
+    beats += model.matrix_packet(11, random_g(rng))
     beats += model.config_packet(2, False, False, 0, 15, reserved=1 << 50)
     beats += model.preamble()
     return beats
@@ -64,8 +72,8 @@ def main():
     beats = build_stream(rng)
     statuses, commits = model.run_stream(beats)
     commit_words = []
-    for tone, matrix in commits:
-        commit_words.append(tone)
+    for _, matrix, word in commits:
+        commit_words.append(word)
         commit_words += model.coef_beats(matrix)
     os.makedirs(CASES, exist_ok=True)
     write_hex("model_stream.hex", 16, beats)

@@ -166,6 +166,18 @@ def status(code, value=0):
     return (code << 28) | (value & 0xFFF)
 
 
+def commit_status(tone, config):
+    """Commit word of a tone, with the configuration that its matrix header was accepted with."""
+    return (status(STS_COMMIT, tone) | (int(config.store_xh) << 17) | (int(config.warm_start) << 16)
+            | (config.iterations << 12))
+
+
+def config_status(config):
+    """Configuration-good word, with the fields of the configuration that it accepts."""
+    return (status(STS_CONFIG_OK) | (int(config.store_xh) << 5) | (int(config.warm_start) << 4)
+            | config.iterations)
+
+
 # configuration
 
 class Config:
@@ -215,7 +227,7 @@ class Parser:
             config = Config(beat)
             if config.valid:
                 self.config = config
-                self.statuses.append(status(STS_CONFIG_OK))
+                self.statuses.append(config_status(config))
             else:
                 self.statuses.append(status(STS_CONFIG_BAD))
             self.state = "hunt"
@@ -269,7 +281,7 @@ def process_tone(g, config, stored):
 
 
 def run_stream(beats, store=None):
-    """Statuses of the parser and commits, (tone, matrix as stored), for a stream without resets."""
+    """Statuses of the parser and commits, (tone, matrix as stored, commit word), for a stream without resets."""
     parser = Parser()
     for beat in beats:
         parser.feed(beat)
@@ -279,5 +291,5 @@ def run_stream(beats, store=None):
         stored = store.get(tone, store_initial(tone))
         result = process_tone(g, config, stored)
         store[tone] = result
-        commits.append((tone, result))
+        commits.append((tone, result, commit_status(tone, config)))
     return parser.statuses, commits

@@ -81,8 +81,8 @@ class Framing(unittest.TestCase):
         beats = model.matrix_packet(4, self.g) + model.config_packet(2, False, False, 0, 7)
         beats += model.matrix_packet(4, self.g)
         statuses, commits = model.run_stream(beats)
-        self.assertEqual(statuses, [model.status(model.STS_UNCONFIGURED, 4), model.status(model.STS_CONFIG_OK)])
-        self.assertEqual([tone for tone, _ in commits], [4])
+        self.assertEqual(statuses, [model.status(model.STS_UNCONFIGURED, 4), 0x70000002])
+        self.assertEqual([tone for tone, _, _ in commits], [4])
 
     def test_configuration_rejects(self):
         beats = model.config_packet(0, False, False, 0, 7) + model.config_packet(1, False, False, 8, 7)
@@ -97,7 +97,7 @@ class Framing(unittest.TestCase):
         beats += model.matrix_packet(9, self.g)
         statuses, commits = model.run_stream(beats)
         # 1 header and 128 payload beats, then 2 after the rejected header
-        self.assertEqual(statuses, [model.status(model.STS_CONFIG_OK), model.status(model.STS_DISCARD, 129),
+        self.assertEqual(statuses, [0x70000001, model.status(model.STS_DISCARD, 129),
                                     model.status(model.STS_HEADER), model.status(model.STS_DISCARD, 2),
                                     model.status(model.STS_RANGE, 9)])
         self.assertEqual(commits, [])
@@ -121,8 +121,9 @@ class WarmStart(unittest.TestCase):
         config = model.Config(model.config_beat(2, True, True, 5, 6))
         first = model.process_tone(g[0], config, model.store_initial(5))
         second = model.process_tone(g[1], config, first)
-        self.assertEqual(commits[0], (5, first))
-        self.assertEqual(commits[1], (5, second))
+        word = model.commit_status(5, config)
+        self.assertEqual(commits[0], (5, first, word))
+        self.assertEqual(commits[1], (5, second, word))
         x = model.newton_schulz(g[1], model.conjugate_transpose(first), 2)
         self.assertEqual(second, model.conjugate_transpose(x))
 
@@ -135,6 +136,52 @@ class WarmStart(unittest.TestCase):
         config = model.Config(model.config_beat(1, False, True, 0, 15))
         stored = model.process_tone(g, config, None)
         self.assertEqual(stored[1][0][1], 32767)
+
+
+class CommitStatus(unittest.TestCase):
+    def test_fields(self):
+        config = model.Config(model.config_beat(15, False, True, 0, 4095))
+        self.assertEqual(model.commit_status(0xABC, config), 0x1002FABC)
+        config = model.Config(model.config_beat(1, True, False, 0, 4095))
+        self.assertEqual(model.commit_status(7, config), 0x10011007)
+
+    def test_configuration_of_the_header(self):
+        g = model.identity()
+        beats = model.config_packet(15, True, False, 0, 7) + model.config_packet(2, False, True, 0, 7)
+        beats += model.matrix_packet(3, g)
+        # rejected, so the tone after it keeps the one in force
+        beats += model.config_packet(0, True, True, 0, 7)
+        beats += model.matrix_packet(4, g)
+        beats += model.config_packet(1, True, True, 0, 7)
+        beats += model.matrix_packet(5, g)
+        _, commits = model.run_stream(beats)
+        self.assertEqual([word for _, _, word in commits], [0x10022003, 0x10022004, 0x10031005])
+
+
+class ConfigStatus(unittest.TestCase):
+    def test_fields(self):
+        config = model.Config(model.config_beat(15, False, True, 0, 4095))
+        self.assertEqual(model.config_status(config), 0x7000002F)
+        config = model.Config(model.config_beat(1, True, False, 7, 7))
+        self.assertEqual(model.config_status(config), 0x70000011)
+
+    def test_every_configuration(self):
+        beats = []
+        expected = []
+        for iterations in range(1, 16):
+            for warm_start in (False, True):
+                for store_xh in (False, True):
+                    beats += model.config_packet(iterations, warm_start, store_xh, 0, 7)
+                    expected.append(0x70000000 | (store_xh << 5) | (warm_start << 4) | iterations)
+        statuses, _ = model.run_stream(beats)
+        self.assertEqual(statuses, expected)
+
+    def test_rejects_stay_zero(self):
+        beats = model.config_packet(0, True, True, 0, 7) + model.config_packet(9, True, True, 8, 7)
+        beats += model.config_packet(9, True, True, 0, 7, reserved=1 << 6)
+        beats += model.config_packet(9, True, True, 0, 7, reserved=1 << 63)
+        statuses, _ = model.run_stream(beats)
+        self.assertEqual(statuses, [model.status(model.STS_CONFIG_BAD)] * 4)
 
 
 if __name__ == "__main__":

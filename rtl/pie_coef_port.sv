@@ -10,6 +10,7 @@ module pie_coef_port
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   output logic                   coef_req_valid,
   input  logic                   coef_req_ready,
   output logic [1:0]             coef_req_op,
@@ -25,6 +26,8 @@ module pie_coef_port
   input  logic                   cmd_write,
   input  logic [TONE_W-1:0]      cmd_tone,
   input  logic                   cmd_xh,
+  input  logic [ITERATION_W-1:0] cmd_iterations,
+  input  logic                   cmd_warm,
   output logic                   rd_word_valid,
   output logic [6:0]             rd_word_index,
   output logic [WORD_W-1:0]      rd_word_data,
@@ -79,6 +82,23 @@ module pie_coef_port
       tone_q <= cmd_tone;
       xh_q <= cmd_xh;
     end
+  end
+
+  // configuration of a drained tone, for its commit status
+  logic [ITERATION_W-1:0] iterations_q;
+  logic                   warm_q;
+  logic                   config_clk;
+
+  pie_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(command_accept),
+    .scan_en(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    iterations_q <= cmd_iterations;
+    warm_q <= cmd_warm;
   end
 
   // request pins
@@ -330,7 +350,7 @@ module pie_coef_port
   end
 
   assign post_valid = post_valid_q;
-  assign post_data = {STS_COMMIT, 16'h0, tone_q};
+  assign post_data = {STS_COMMIT, 10'h0, xh_q, warm_q, iterations_q, tone_q};
   assign drain_done = (state_q == COMMIT_WAIT) && request_accepted_q;
 
   // transfer sequence

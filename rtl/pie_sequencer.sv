@@ -11,6 +11,7 @@ module pie_sequencer
   input  logic clk,
   input  logic rst_n,
   input  logic stream_rst_n,
+  input  logic scan_en,
 
   // matrices from the stream
   input  logic                   mat_valid,
@@ -28,6 +29,8 @@ module pie_sequencer
   output logic              cmd_write,
   output logic [TONE_W-1:0] cmd_tone,
   output logic              cmd_xh,
+  output logic [ITERATION_W-1:0] cmd_iterations,
+  output logic              cmd_warm,
   input  logic              rd_word_valid,
   input  logic [6:0]        rd_word_index,
   input  logic [WORD_W-1:0] rd_word_data,
@@ -86,6 +89,8 @@ module pie_sequencer
   logic              result_pending [2];
   logic [TONE_W-1:0] result_tone [2];
   logic              result_xh [2];
+  logic [ITERATION_W-1:0] result_iterations [2];
+  logic              result_warm [2];
   logic [1:0]        result_role_bank [2];
 
   // stream order pointers
@@ -233,6 +238,8 @@ module pie_sequencer
   assign cmd_write = drain_due;
   assign cmd_tone = drain_due ? result_tone[drain_set] : tone_index[read_set];
   assign cmd_xh = drain_due ? result_xh[drain_set] : tone_xh[read_set];
+  assign cmd_iterations = result_iterations[drain_set];
+  assign cmd_warm = result_warm[drain_set];
   assign command_accept = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -339,6 +346,27 @@ module pie_sequencer
         result_xh[set] <= tone_xh[set];
       end
     end
+
+    // configuration of the result, for its commit status
+    logic result_clk;
+
+    pie_clock_gate u_result_gate (
+      .clk(clk),
+      .enable(tone_finished && (finished_set == 1'(set))),
+      .scan_en(scan_en),
+      .gated_clk(result_clk)
+    );
+
+    logic [ITERATION_W-1:0] iterations_q;
+    logic                   warm_q;
+
+    always_ff @(posedge result_clk) begin
+      iterations_q <= tone_iterations[set];
+      warm_q <= tone_warm[set];
+    end
+
+    assign result_iterations[set] = iterations_q;
+    assign result_warm[set] = warm_q;
   end
 
   // bank requests

@@ -25,9 +25,25 @@ module pie_shuffle
 
   localparam int ENTRY_BITS = 2 * ENTRY_W;
 
-  assign bc_data = bank_data[broadcast_select];
-  assign col_data = bank_data[column_select];
-  assign drain_data = bank_data[drain_select];
+  // Each read select is a tree that follows the bank stack: a four-way select over each half (banks 0, 1, 4 and 5
+  // in the north, 2, 3, 6 and 7 in the south, told apart by bit 1 of the bank number), then a two-way select of
+  // the halves. The halves' words are kept, so that synthesis keeps the tree and the placer can put each first
+  // level beside its banks' read pins rather than at the centre of the stack.
+  (* keep *) logic [WORD_W-1:0] bc_north, bc_south;
+  (* keep *) logic [WORD_W-1:0] col_north, col_south;
+  (* keep *) logic [WORD_W-1:0] drain_north, drain_south;
+
+  assign bc_north = bank_data[{broadcast_select[2], 1'b0, broadcast_select[0]}];
+  assign bc_south = bank_data[{broadcast_select[2], 1'b1, broadcast_select[0]}];
+  assign bc_data = broadcast_select[1] ? bc_south : bc_north;
+
+  assign col_north = bank_data[{column_select[2], 1'b0, column_select[0]}];
+  assign col_south = bank_data[{column_select[2], 1'b1, column_select[0]}];
+  assign col_data = column_select[1] ? col_south : col_north;
+
+  assign drain_north = bank_data[{drain_select[2], 1'b0, drain_select[0]}];
+  assign drain_south = bank_data[{drain_select[2], 1'b1, drain_select[0]}];
+  assign drain_data = drain_select[1] ? drain_south : drain_north;
 
   // word {row, pair p} = {C[row][2p + 1], C[row][2p]}, column j from tile j mod 8, element j div 8
   logic [2:0] low_tile;

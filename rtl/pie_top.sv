@@ -121,6 +121,8 @@ module pie_top
   logic              cmd_write;
   logic [TONE_W-1:0] cmd_tone;
   logic              cmd_xh;
+  logic [ITERATION_W-1:0] cmd_iterations;
+  logic              cmd_warm;
   logic              rd_word_valid;
   logic [6:0]        rd_word_index;
   logic [WORD_W-1:0] rd_word_data;
@@ -133,6 +135,7 @@ module pie_top
   pie_coef_port u_coef_port (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .coef_req_valid(coef_req_valid),
     .coef_req_ready(coef_req_ready),
     .coef_req_op(coef_req_op),
@@ -148,6 +151,8 @@ module pie_top
     .cmd_write(cmd_write),
     .cmd_tone(cmd_tone),
     .cmd_xh(cmd_xh),
+    .cmd_iterations(cmd_iterations),
+    .cmd_warm(cmd_warm),
     .rd_word_valid(rd_word_valid),
     .rd_word_index(rd_word_index),
     .rd_word_data(rd_word_data),
@@ -190,6 +195,7 @@ module pie_top
     .clk(clk),
     .rst_n(core_rst_n),
     .stream_rst_n(stream_rst_n),
+    .scan_en(scan_en),
     .mat_valid(mat_valid),
     .mat_ready(mat_ready),
     .mat_data(mat_data),
@@ -203,6 +209,8 @@ module pie_top
     .cmd_write(cmd_write),
     .cmd_tone(cmd_tone),
     .cmd_xh(cmd_xh),
+    .cmd_iterations(cmd_iterations),
+    .cmd_warm(cmd_warm),
     .rd_word_valid(rd_word_valid),
     .rd_word_index(rd_word_index),
     .rd_word_data(rd_word_data),

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Release 1.2's buffer targets against the census of each level's final layout, spare cells left out.
 
-python3 scripts/census_targets.py CENSUS_FOLDER, where the folder holds census_LEVEL.tsv of pie_tile, pie_top,
-pie_top_eco1 and pie_top_eco2 and the levels' buffer tables, as scripts/buffer_census.tcl writes them. With
+python3 scripts/census_targets.py CENSUS_FOLDER, where the folder holds census_LEVEL.tsv of pie_tile and pie_top
+and the levels' buffer tables, as scripts/buffer_census.tcl writes them. With
 --grade GRADE the folder holds those of pie_tile_GRADE and pie_top_GRADE, which are held to the grade's targets.
 """
 import argparse
@@ -17,11 +17,8 @@ TILE_HOLD_1_1 = 1192
 SPARE = re.compile(r"^spare_g[0-9]+_")
 
 TARGETS = [
-    ("pie_top_eco1", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
-    ("pie_top_eco2", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
+    ("pie_top", "flow-added buffers and inverters", ("group_cause", "total", "all"), 6000),
     ("pie_top", "hold buffers", ("group_cause_total", "hold"), 600),
-    ("pie_top_eco1", "hold buffers", ("group_cause_total", "hold"), 600),
-    ("pie_top_eco2", "hold buffers", ("group_cause_total", "hold"), 600),
     ("pie_tile", "hold buffers on scan paths", ("scan_hold", "all", "hold"), TILE_SCAN_HOLD_1_1 // 2),
     ("pie_tile", "hold buffers", ("group_cause_total", "hold"), TILE_HOLD_1_1 - 1),
 ]

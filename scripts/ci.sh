@@ -28,18 +28,11 @@ signoff_level() {
   signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j 4 --out "build/signoff/ci_$1"
 }
 
-# The function checks of both levels and of the ECO 1 and ECO 2 tops run beside the flow. An ECO's bench and RTL
-# are a patched copy, which is made first.
-step eco-src make eco-src
-step eco2-src make eco2-src
+# The function checks of both levels run beside the flow. Both grades build from the same RTL and bench.
 signoff_level pie_tile > "$log/signoff-tile.log" 2>&1 &
 tile_job=$!
 signoff_level pie_top > "$log/signoff-top.log" 2>&1 &
 top_job=$!
-signoff_level pie_top_eco1 > "$log/signoff-eco1.log" 2>&1 &
-eco1_job=$!
-signoff_level pie_top_eco2 > "$log/signoff-eco2.log" 2>&1 &
-eco2_job=$!
 
 step model python3 -m unittest discover -s model -q
 step unit-tile tests/unit/tile/run.sh
@@ -51,19 +44,15 @@ step place-tile make place-tile
 step place-top make place-top
 step floorplan make check-floorplan
 step equiv-tile make equiv-tile
+step scan-top make check-scan-top
 step early make early
 # The 1.25 GHz grade through placement, on its own routed tile, with its early sign-off and floorplan check
 step place-tile-1250 make place-tile-1250
 step place-top-1250 make place-top-1250
 step floorplan-1250 make check-floorplan-1250
 step early-1250 make early-1250
-# The ECO stages on the routed tops, which need both levels routed
-step eco1 make eco1
-step scan-eco1 make check-scan-top-eco1
-step eco2 make eco2
-step scan-eco2 make check-scan-top-eco2
 
-for level in tile top eco1 eco2; do
+for level in tile top; do
   job_var=${level}_job
   start=$SECONDS
   if wait "${!job_var}"; then

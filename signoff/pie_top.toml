@@ -106,8 +106,8 @@ scheme = "qualified"
 from = ["u_packet.u_est_fifo.memory", "u_packet.u_status_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
 
-# Release 1.3 targets: release 1.2's slack bars, and release 1.2's 112.208 mW with the tiles plus 3% for the
-# spare cells and the wider hold margin of the routed repairs
+# The project's slack bars, and release 1.2's 112.208 mW with the tiles plus 3% for the spare cells and the wider
+# hold margin of the routed repairs
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
@@ -119,3 +119,13 @@ min = 0.005
 [[goal]]
 figure = "power_mw"
 max = 115.57
+
+# The bench checks the configuration bits of every commit word that it causes, and matches every configuration
+# word, 60 accepted and 12 rejected.
+[[goal]]
+figure = "bench_config_commits"
+min = 38
+
+[[goal]]
+figure = "bench_config_words"
+min = 72

@@ -119,12 +119,12 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.005
 
-# ECO 1's bench run still checks the commit word of every tone that it sends.
+# The bench checks the configuration bits of every commit word that it causes, and matches every configuration
+# word, 60 accepted and 12 rejected.
 [[goal]]
 figure = "bench_config_commits"
 min = 38
 
-# ECO 2's bench run matches every configuration word that it causes, 60 accepted and 12 rejected.
 [[goal]]
 figure = "bench_config_words"
 min = 72

@@ -437,7 +437,7 @@ module pie_tb;
           config_xh = beat[5];
           config_first = int'(beat[27:16]);
           config_last = int'(beat[43:32]);
-          expect_status(STS_CONFIG_OK, 0, uncertain);
+          expect_status(STS_CONFIG_OK, int'(beat[5:0]), uncertain);
         end else begin
           expect_status(STS_CONFIG_BAD, 0, uncertain);
         end
@@ -652,13 +652,33 @@ module pie_tb;
   logic [31:0] status_held;
   int          statuses_seen = 0;
 
+  // configurations seen in matched commit words
+  bit          seen_warm [16];
+  bit          seen_xh [16];
+  bit          seen_iterations [16];
+  int          commit_words_matched = 0;
+  int          config_words_matched = 0;
+
+  function automatic string values_seen(input bit seen [16], input int count);
+    string text;
+    text = "";
+    for (int n = 0; n < count; n++) begin
+      if (seen[n]) begin
+        text = {text, $sformatf(" %0d", n)};
+      end
+    end
+    return text;
+  endfunction
+
   task automatic take_status(input logic [31:0] word);
     bit found;
     found = 1'b0;
     if ($isunknown(word)) begin
       fail("sts_data unknown while valid");
     end
-    if (word[27:12] != 0) begin
+    if (word[31:28] == STS_COMMIT && word[27:18] != 0) begin
+      fail($sformatf("commit status %h has nonzero bits 27:18", word));
+    end else if (word[31:28] != STS_COMMIT && word[27:12] != 0) begin
       fail($sformatf("status %h has nonzero bits 27:12", word));
     end
     if (word[31:28] == STS_COMMIT) begin
@@ -668,6 +688,10 @@ module pie_tb;
       if (commit_expect.size() > 0 && commit_expect[0].word == word) begin
         void'(commit_expect.pop_front());
         found = 1'b1;
+        seen_xh[word[17]] = 1'b1;
+        seen_warm[word[16]] = 1'b1;
+        seen_iterations[word[15:12]] = 1'b1;
+        commit_words_matched++;
       end
     end else begin
       while (parser_expect.size() > 0 && parser_expect[0].word != word && parser_expect[0].optional) begin
@@ -676,6 +700,7 @@ module pie_tb;
       if (parser_expect.size() > 0 && parser_expect[0].word == word) begin
         void'(parser_expect.pop_front());
         found = 1'b1;
+        config_words_matched += (word[31:28] == STS_CONFIG_OK || word[31:28] == STS_CONFIG_BAD) ? 1 : 0;
       end
       if (test == "model") begin
         if (case_status_next > int'(case_status[0]) || case_status[case_status_next] != word) begin
@@ -707,10 +732,16 @@ module pie_tb;
   // commits
   longint commit_cycles [$];
 
+  // the commit word carries the configuration that the tone's header was accepted with
+  function automatic logic [31:0] commit_word(input tone_entry_t entry);
+    return {STS_COMMIT, 10'h0, entry.store_xh, entry.warm_start, entry.iterations[3:0], entry.tone[11:0]};
+  endfunction
+
   task automatic take_commit(input int tone, input matrix_t stored, input matrix_t committed);
     tone_entry_t   entry;
     matrix_t       expected;
     status_entry_t status;
+    status.word = {STS_COMMIT, 16'h0, tone[11:0]};
     while (tone_q.size() > 0 && tone_q[0].tone != tone && tone_q[0].optional) begin
       void'(tone_q.pop_front());
     end
@@ -719,6 +750,7 @@ module pie_tb;
                      (tone_q.size() > 0) ? tone_q[0].tone : -1));
     end else begin
       entry = tone_q.pop_front();
+      status.word = commit_word(entry);
       expected = expected_result(entry, stored);
       if (committed != expected) begin
         for (int n = 0; n < entries; n++) begin
@@ -732,9 +764,13 @@ module pie_tb;
       end
     end
     if (test == "model") begin
-      if (case_commit_next >= int'(case_commits[0]) || int'(case_commits[case_commit_next]) != tone) begin
+      if (case_commit_next >= int'(case_commits[0]) || case_commits[case_commit_next][11:0] != tone[11:0]) begin
         fail($sformatf("commit of tone %0d differs from model case commit %0d", tone, case_commit_total));
       end else begin
+        if (case_commits[case_commit_next] != 128'(status.word)) begin
+          fail($sformatf("commit word %h of tone %0d differs from the Python model's %h", status.word, tone,
+                         case_commits[case_commit_next][31:0]));
+        end
         for (int b = 0; b < beats; b++) begin
           if (committed[128 * b +: 128] != case_commits[case_commit_next + 1 + b]) begin
             fail($sformatf("tone %0d beat %0d differs from the Python model", tone, b));
@@ -745,7 +781,6 @@ module pie_tb;
       case_commit_next += 1 + COEF_BEATS;
       case_commit_total++;
     end
-    status.word = {STS_COMMIT, 16'h0, tone[11:0]};
     // A commit taken in the first three core cycles of a fabric reset is in flight and its status may be lost
     // with the FIFO. A later one is posted after the reset.
     status.optional = !rst_n || (!fab_rst_n && fab_rst_n_before) || (fab_fall_edges <= 3);
@@ -847,12 +882,16 @@ module pie_tb;
   endtask
 
   task automatic run_model();
-    $readmemh("tests/cases/model_stream.hex", case_stream);
-    $readmemh("tests/cases/model_status.hex", case_status);
-    $readmemh("tests/cases/model_commits.hex", case_commits);
+    string cases;
+    // +cases names another folder, for a copy of the sources that is run from elsewhere
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh({cases, "/model_stream.hex"}, case_stream);
+    $readmemh({cases, "/model_status.hex"}, case_status);
+    $readmemh({cases, "/model_commits.hex"}, case_commits);
     if ($isunknown(case_stream[0]) || case_stream[0] == 0 || $isunknown(case_commits[0])
         || $isunknown(case_status[0])) begin
-      fail("model cases could not be read from tests/cases");
+      fail($sformatf("model cases could not be read from %s", cases));
       return;
     end
     for (int n = 1; n <= int'(case_stream[0]); n++) begin
@@ -1070,6 +1109,218 @@ module pie_tb;
     send_beat(header(PKT_MATRIX, 20));
     send_matrix(21, random_g(400));
     wait_idle();
+  endtask
+
+  task automatic run_config_change();
+    // back to back between tones that compute, with a reject that leaves the one in force
+    send_config(2, 1'b0, 1'b0, 0, 63);
+    send_matrix(1, random_g(400));
+    send_config(15, 1'b1, 1'b1, 0, 63);
+    send_config(1, 1'b0, 1'b1, 0, 63);
+    send_matrix(2, random_g(400));
+    send_config(0, 1'b1, 1'b0, 0, 63);
+    send_matrix(3, random_g(400));
+    send_config(2, 1'b1, 1'b0, 0, 63);
+    send_config(15, 1'b0, 1'b0, 0, 63);
+    send_matrix(1, random_g(400));
+    send_config(1, 1'b1, 1'b1, 0, 63);
+    send_matrix(2, random_g(400));
+    send_config(2, 1'b1, 1'b0, 2, 3);
+    send_matrix(3, random_g(400));
+    send_matrix(2, random_g(400));
+    wait_idle();
+
+    // The first drain is held, so the next tone computes and the two after it load into the sets whose results
+    // wait. Each of them has its own configuration, which differs from its set's previous one in every field.
+    send_config(3, 1'b0, 1'b1, 0, 63);
+    send_matrix(10, random_g(400));
+    send_config(1, 1'b0, 1'b0, 0, 63);
+    send_matrix(11, random_g(400));
+    send_config(4, 1'b1, 1'b1, 0, 63);
+    send_config(2, 1'b1, 1'b0, 0, 63);
+    send_matrix(12, random_g(400));
+    send_config(0, 1'b0, 1'b1, 0, 63);
+    send_config(15, 1'b1, 1'b1, 0, 63);
+    send_matrix(13, random_g(400));
+    send_config(1, 1'b1, 1'b0, 0, 63);
+    send_matrix(10, random_g(400));
+    wait (store_write_open);
+    wr_stop = 1'b1;
+    wait_cycles(3000);
+    if (tone_q.size() < 4 || stream_q.size() == 0) begin
+      fail($sformatf("the held drain left %0d tones waiting and the stream running", tone_q.size()));
+    end
+    wr_stop = 1'b0;
+    wait_idle();
+
+    // the first commit request held, one index throughout, warm tones waiting for the results before them
+    send_config(2, 1'b0, 1'b0, 20, 20);
+    send_matrix(20, random_g(400));
+    send_config(1, 1'b0, 1'b1, 20, 20);
+    send_matrix(20, random_g(400));
+    send_config(2, 1'b1, 1'b0, 20, 20);
+    send_matrix(20, random_g(400));
+    send_config(1, 1'b1, 1'b1, 20, 20);
+    send_matrix(20, random_g(400));
+    wait (store_write_open);
+    req_stop = 1'b1;
+    wait (store_write_count == COEF_BEATS);
+    wait_cycles(3000);
+    req_stop = 1'b0;
+    wait_idle();
+
+    // The status FIFO is filled by configuration statuses, so the port waits to post each commit word while the
+    // other set's result, with another configuration, is computed.
+    sts_stop = 1'b1;
+    for (int n = 0; n < 5; n++) begin
+      send_config(n + 4, n[0], n[1], 0, 63);
+    end
+    send_config(1, 1'b0, 1'b1, 0, 63);
+    send_matrix(30, random_g(400));
+    send_config(2, 1'b1, 1'b0, 0, 63);
+    send_matrix(31, random_g(400));
+    send_config(15, 1'b0, 1'b0, 0, 63);
+    send_matrix(32, random_g(400));
+    wait_cycles(4000);
+    sts_stop = 1'b0;
+    wait_idle();
+
+    // one to three configurations before every tone, under random stalls
+    req_stall_percent = 20;
+    rd_stall_percent = 25;
+    wr_stall_percent = 30;
+    est_gap_percent = 20;
+    sts_stall_percent = 30;
+    for (int n = 0; n < 10; n++) begin
+      repeat ($urandom_range(1, 3)) begin
+        send_config($urandom_range(3), 1'($urandom_range(1)), 1'($urandom_range(1)), 0, 7);
+      end
+      send_matrix($urandom_range(7), random_g(400));
+    end
+    wait_idle();
+    stalls_off();
+
+    // A commit word waits in the port behind a full status FIFO while the other set's tone finishes and then a
+    // tone of its own set, with another configuration.
+    sts_stop = 1'b1;
+    for (int n = 0; n < 5; n++) begin
+      send_config(n + 4, n[0], n[1], 0, 63);
+    end
+    send_config(2, 1'b0, 1'b0, 0, 63);
+    send_matrix(40, random_g(400));
+    send_config(1, 1'b1, 1'b1, 0, 63);
+    send_matrix(41, random_g(400));
+    send_config(3, 1'b0, 1'b0, 0, 63);
+    send_matrix(42, random_g(400));
+    send_matrix(43, random_g(400));
+    wait_cycles(9000);
+    sts_stop = 1'b0;
+    wait_idle();
+
+    // A result waits undrained behind a commit word held first by the commit request and then by a full status
+    // FIFO, while the other set's tone finishes and a tone with another configuration loads into its set.
+    sts_stop = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      send_config(n + 4, n[0], n[1], 0, 63);
+    end
+    send_config(2, 1'b0, 1'b0, 0, 63);
+    send_matrix(50, random_g(400));
+    send_config(1, 1'b1, 1'b1, 0, 63);
+    send_matrix(51, random_g(400));
+    send_config(3, 1'b0, 1'b0, 0, 63);
+    send_matrix(52, random_g(400));
+    send_matrix(53, random_g(400));
+    send_config(1, 1'b0, 1'b1, 0, 63);
+    send_matrix(54, random_g(400));
+    wait (store_write_open);
+    wait (!store_write_open);
+    req_stop = 1'b1;
+    wait_cycles(2500);
+    req_stop = 1'b0;
+    wait_cycles(9000);
+    sts_stop = 1'b0;
+    wait_idle();
+
+    if (!(seen_warm[0] && seen_warm[1] && seen_xh[0] && seen_xh[1] && seen_iterations[1] && seen_iterations[2]
+          && seen_iterations[15])) begin
+      fail("the commit words did not cover both values of warm_start and store_xh and 1, 2 and 15 iterations");
+    end
+    $display("FIGURE config_commits %0d", commit_words_matched);
+  endtask
+
+  task automatic run_config_words();
+    int          words_before;
+    int          words_sent;
+    int          iterations;
+    bit          warm_start;
+    bit          store_xh;
+    int          first_tone;
+    int          last_tone;
+    logic [63:0] reject;
+
+    // Every iteration count with every pair of flags, a reject after every fifth and two tones after every fourth,
+    // one just out of range and one in it. A reject has another iteration count and both flags inverted, so one
+    // that took effect would show in the commit word and result of the tones after it.
+    words_before = config_words_matched;
+    words_sent = 0;
+    sts_stall_percent = 30;
+    for (int n = 0; n < 60; n++) begin
+      iterations = n % 15 + 1;
+      warm_start = 1'((n / 15) % 2);
+      store_xh = 1'(n / 30);
+      first_tone = 67 * n;
+      last_tone = first_tone + n % 8;
+      send_config(iterations, warm_start, store_xh, first_tone, last_tone);
+      words_sent++;
+
+      if (n % 5 == 4) begin
+        reject = config_beat(iterations % 15 + 1, !warm_start, !store_xh, first_tone, last_tone);
+        case (n / 5)
+          0: reject[3:0] = 4'h0;
+          1: reject[43:32] = 12'(first_tone - 1);
+          2: reject[6] = 1'b1;
+          3: reject[15] = 1'b1;
+          4: reject[28] = 1'b1;
+          5: reject[31] = 1'b1;
+          6: reject[44] = 1'b1;
+          7: reject[63] = 1'b1;
+          8: begin
+            reject[3:0] = 4'h0;
+            reject[43:32] = 12'(first_tone - 1);
+          end
+          9: begin
+            reject[27:16] = 12'hfff;
+            reject[43:32] = 12'h0;
+          end
+          10: reject[15:6] = '1;
+          default: reject[63:44] = '1;
+        endcase
+        send_preamble(PREAMBLE_BEATS);
+        send_beat(header(PKT_CONFIG, 0));
+        send_beat(reject);
+        words_sent++;
+      end
+
+      if (n % 4 == 3) begin
+        send_matrix(last_tone + 1, random_g(400));
+        send_matrix(last_tone, random_g(400));
+      end
+    end
+    wait_idle();
+    stalls_off();
+
+    if (config_words_matched - words_before != words_sent) begin
+      fail($sformatf("%0d of %0d configuration words matched", config_words_matched - words_before, words_sent));
+    end
+    for (int n = 1; n < 16; n++) begin
+      if (!seen_iterations[n]) begin
+        fail($sformatf("no commit word with %0d iterations", n));
+      end
+    end
+    if (!(seen_warm[0] && seen_warm[1] && seen_xh[0] && seen_xh[1])) begin
+      fail("the commit words did not cover both values of warm_start and store_xh");
+    end
+    $display("FIGURE config_words %0d", config_words_matched - words_before);
   endtask
 
   task automatic run_framing();
@@ -1510,10 +1761,16 @@ module pie_tb;
     case (test)
       "workload": run_workload();
       "model": run_model();
-      "warm": run_warm();
-      "xh": run_xh();
+      "warm": begin
+        run_warm();
+        run_xh();
+      end
       "stall": run_stall();
-      "iterations": run_iterations();
+      "config_change": run_config_change();
+      "config_words": begin
+        run_iterations();
+        run_config_words();
+      end
       "framing": run_framing();
       "core_reset": run_core_reset();
       "fab_reset": run_fab_reset();
@@ -1523,6 +1780,8 @@ module pie_tb;
     endcase
     $display("%0d tones committed, %0d statuses, %0d store requests, %0d cycles", commit_cycles.size(),
              statuses_seen, store_requests, cycle);
+    $display("commit words: warm_start%s, store_xh%s, iterations%s", values_seen(seen_warm, 2),
+             values_seen(seen_xh, 2), values_seen(seen_iterations, 16));
     finish_run();
   end
 

@@ -9,15 +9,21 @@ set bank_spacing 2.16
 set aspect 1.5
 set tap_distance 25
 
-# Spare groups on a grid over the center column and the channels
+# Spare groups on a grid over the center column and the channels. A metal-only fix in the fabric domain needs a
+# flop there, so the groups nearest its registers clock their flop on fab_clk.
 set spare_pitch 35.0
-set spare_fabric_clock ""
+set spare_fabric_clock fab_clk
 
 # placement: the bins' target density, and the routing estimate that routability-driven placement holds crowded
-# gcells to
-set placement_density 0.60
-set routability_target 0.85
+# gcells to. With the read-select tree and the opened bank stack, these keep the router's tightest area in the
+# strip between the bank columns under what detailed routing can fill at every seed tried (the plan, section
+# Routing margin at the shuffle's centre).
+set placement_density 0.45
+set routability_target 0.75
 set placement_seed 1
+if {[info exists ::env(FLOW_PLACEMENT_SEED)]} {
+  set placement_seed $::env(FLOW_PLACEMENT_SEED)
+}
 set core_chains {32 33 34 35}
 set fabric_chain 36
 
@@ -35,23 +41,26 @@ set clock_slew_limit 45
 set setup_margin 10
 set hold_margin 5
 
-# Sign-off's extraction read hold up to 3.24 ps below the flow's at endpoints within 15 ps of slack, over the
-# final layouts of releases 1.1 and 1.2 (tile and ECO top). The repairs on routed wires keep 9 ps, so that an
-# endpoint at the margin keeps sign-off's 5 ps with that gap.
+# Hold repair after global routing keeps 9 ps, release 1.3's margin on routed wires.
 set routed_hold_margin 9
+
+# The ECO stage times the routed wires on OpenROAD's extraction, as sign-off does. It keeps sign-off's 5 ps plus
+# the worst flow-to-sign-off gap over endpoints within 15 ps of slack on this top's layout, rounded up
+# (runs/29-hold-agreement.rst).
+set eco_hold_margin 7
 
 # routing
 set route_adjustment 0.25
-
-# ECO 2 routes its nets on M2 to M5, so that the layers from V5 up stay as taped out.
-set eco2_layers M2-M5
 
 # Result words pair tile 2p with tile 2p + 1, so each pair shares a height across the center column: even
 # tiles on the west, odd tiles mirrored on the east, tile 0 at the north.
 # Columns list tile and bank numbers from the north down.
 set tile_columns {west {0 2 4 6} east {1 3 5 7}}
 set bank_columns {west {0 1 2 3} east {4 5 6 7}}
-set bank_middle_gap 0
+
+# The stack opens by 40.5 um between its halves, so the traffic that crosses the middle of the strip between the
+# bank columns has the whole centre column's width there.
+set bank_middle_gap 40.5
 
 # Pin order from west to east. North: the read beat, the request, the clock and reset, and the write beat. Bits
 # j and 64 + j of a beat share a word bit behind the beat registers, so they sit side by side. South: the west
@@ -176,3 +185,6 @@ proc flops_of_clock {clock} {
 proc is_first_stage {inst} {
   regexp {\.first_stage(\[[0-9]+\])?\$|_reset\w*\.stages\[0\]\$} [$inst getName]
 }
+
+# Routed parasitics by OpenROAD's extractor, as sign-off reads them
+source [file dirname [info script]]/extraction.tcl

@@ -218,6 +218,12 @@ module pie_core_tb;
   tone_t expected [$];
   int checked = 0;
 
+  // Commit words in commit order. A reset may lose any word until shortly after its release, and those queued
+  // by then, the first commit_words_lossy.
+  logic [31:0] commit_words [$];
+  int commit_words_lossy = 0;
+  bit reset_window = 0;
+
   task automatic check_commit(input int tone);
     tone_t entry;
     matrix_t x0;
@@ -235,6 +241,7 @@ module pie_core_tb;
       $error("commit of tone %0d, expected tone %0d", tone, entry.tone);
       errors++;
     end
+    commit_words.push_back({STS_COMMIT, 10'h0, entry.xh, entry.warm, 4'(entry.iterations), 12'(tone)});
     if (entry.warm) begin
       store_matrix(entry.tone, s);
       if (entry.xh) begin
@@ -361,6 +368,21 @@ module pie_core_tb;
     if (store_enabled && sts_valid && sts_ready) begin
       if (sts_data[31:28] == STS_COMMIT) begin
         commit_statuses++;
+        while ((commit_words_lossy > 0 || reset_window) && commit_words.size() != 0
+               && commit_words[0] != sts_data) begin
+          void'(commit_words.pop_front());
+          commit_words_lossy -= (commit_words_lossy > 0) ? 1 : 0;
+        end
+        if (commit_words.size() == 0 || commit_words[0] != sts_data) begin
+          $error("commit status %h, expected %h", sts_data, (commit_words.size() != 0) ? commit_words[0] : 32'h0);
+          errors++;
+        end else begin
+          void'(commit_words.pop_front());
+          commit_words_lossy -= (commit_words_lossy > 0) ? 1 : 0;
+        end
+      end else if (sts_data[27:12] != 0) begin
+        $error("status %h with nonzero bits 27:12", sts_data);
+        errors++;
       end
     end
   end
@@ -623,6 +645,7 @@ module pie_core_tb;
         @(posedge clk);
       end
       @(posedge fab_clk);
+      reset_window = 1;
       fab_rst_n = 1'b0;
       est_queue.delete();
       repeat (20) @(posedge fab_clk);
@@ -633,6 +656,8 @@ module pie_core_tb;
       resets_seen = 1;
       config_iterations = 0;
       repeat (20) @(posedge fab_clk);
+      commit_words_lossy = commit_words.size();
+      reset_window = 0;
       send_matrix(75, 600);
       send_config(1, 1, 0, 0, 4095);
       send_matrix(71, 600);
@@ -651,6 +676,7 @@ module pie_core_tb;
       while (!(commit_cycles.size() == first + 1 && coef_wr_valid && coef_wr_ready && store_write_beats == 30)) begin
         @(posedge clk);
       end
+      reset_window = 1;
       rst_n = 1'b0;
       est_queue.delete();
       repeat (40) @(posedge clk);
@@ -660,6 +686,8 @@ module pie_core_tb;
       resets_seen = 1;
       config_iterations = 0;
       repeat (20) @(posedge clk);
+      commit_words_lossy = commit_words.size();
+      reset_window = 0;
       send_config(2, 1, 1, 0, 4095);
       for (int tone = 80; tone < 84; tone++) begin
         send_matrix(tone, 600);
@@ -703,6 +731,10 @@ module pie_core_tb;
     repeat (2000) @(posedge clk);
     if (!resets_seen && commit_statuses != commit_cycles.size()) begin
       $error("%0d commit statuses for %0d commits", commit_statuses, commit_cycles.size());
+      errors++;
+    end
+    if (commit_words.size() > commit_words_lossy) begin
+      $error("%0d commit statuses missing", commit_words.size() - commit_words_lossy);
       errors++;
     end
     $display("%0d matrices checked, %0d errors", checked, errors);

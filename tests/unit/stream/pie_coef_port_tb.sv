@@ -11,6 +11,7 @@ module pie_coef_port_tb;
   always #0.444445 clk = ~clk;
 
   logic                   rst_n = 1'b0;
+  logic                   scan_en = 1'b0;
   logic                   coef_req_valid;
   logic                   coef_req_ready = 1'b0;
   logic [1:0]             coef_req_op;
@@ -26,6 +27,8 @@ module pie_coef_port_tb;
   logic                   cmd_write = 1'b0;
   logic [TONE_W-1:0]      cmd_tone = '0;
   logic                   cmd_xh = 1'b0;
+  logic [ITERATION_W-1:0] cmd_iterations = '0;
+  logic                   cmd_warm = 1'b0;
   logic                   rd_word_valid;
   logic [6:0]             rd_word_index;
   logic [WORD_W-1:0]      rd_word_data;
@@ -41,6 +44,7 @@ module pie_coef_port_tb;
   pie_coef_port dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .coef_req_valid(coef_req_valid),
     .coef_req_ready(coef_req_ready),
     .coef_req_op(coef_req_op),
@@ -56,6 +60,8 @@ module pie_coef_port_tb;
     .cmd_write(cmd_write),
     .cmd_tone(cmd_tone),
     .cmd_xh(cmd_xh),
+    .cmd_iterations(cmd_iterations),
+    .cmd_warm(cmd_warm),
     .rd_word_valid(rd_word_valid),
     .rd_word_index(rd_word_index),
     .rd_word_data(rd_word_data),
@@ -302,6 +308,9 @@ module pie_coef_port_tb;
   int  drain_dones = 0;
   int  posts = 0;
   int  active_tone = 0;
+  bit  active_xh = 1'b0;
+  bit  active_warm = 1'b0;
+  int  active_iterations = 0;
   logic [STATUS_W-1:0] expected_post;
 
   always @(posedge clk) begin
@@ -332,7 +341,7 @@ module pie_coef_port_tb;
       drain_dones++;
     end
     if (post_valid && post_ready) begin
-      expected_post = {STS_COMMIT, 16'h0, 12'(active_tone)};
+      expected_post = {STS_COMMIT, 10'h0, active_xh, active_warm, 4'(active_iterations), 12'(active_tone)};
       if (post_data !== expected_post || drain_dones != posts + 1) begin
         fail($sformatf("post %h, expected %h after drain_done", post_data, expected_post));
       end
@@ -349,6 +358,9 @@ module pie_coef_port_tb;
     int dones;
     cycles = 0;
     active_tone = tone;
+    active_xh = xh;
+    active_warm = 1'($urandom_range(1));
+    active_iterations = $urandom_range(1, 15);
     words_seen = 0;
     if (write) begin
       fill_bank();
@@ -362,12 +374,19 @@ module pie_coef_port_tb;
     cmd_write = write;
     cmd_tone = 12'(tone);
     cmd_xh = xh;
+    cmd_iterations = 4'(active_iterations);
+    cmd_warm = active_warm;
     @(posedge clk);
     while (!cmd_ready) begin
       @(posedge clk);
     end
+    // the command is taken at acceptance, so its fields may change during the transfer
     @(negedge clk);
     cmd_valid = 1'b0;
+    cmd_tone = 12'($urandom);
+    cmd_xh = 1'($urandom);
+    cmd_iterations = 4'($urandom);
+    cmd_warm = 1'($urandom);
     while ((write ? posts : read_dones) == dones && cycles < 20000) begin
       @(posedge clk);
       cycles++;

@@ -184,7 +184,7 @@ module pie_packet_tb;
         good = (beat[3:0] != 0) && (beat[15:6] == 0) && (beat[31:28] == 0) && (beat[63:44] == 0)
                && (beat[27:16] <= beat[43:32]);
         if (good) begin
-          expected_status.push_back({STS_CONFIG_OK, 28'h0});
+          expected_status.push_back({STS_CONFIG_OK, 22'h0, beat[5:0]});
           model_config_valid = 1'b1;
           model_iterations = beat[3:0];
           model_warm = beat[4];

@@ -17,9 +17,10 @@ benches=${*:-fifo packet coef}
 status=0
 mkdir -p "$build"
 
-# lint, every module at its own top
+# lint, every module at its own top, with the bench's model of the clock gate cell
 sources="$root/rtl/pie_pkg.sv $root/rtl/pie_sync.sv $root/rtl/pie_reset_sync.sv $root/rtl/pie_async_fifo.sv
-         $root/rtl/pie_packet.sv $root/rtl/pie_coef_port.sv"
+         $root/rtl/pie_packet.sv $root/rtl/pie_clock_gate.sv $root/rtl/pie_coef_port.sv
+         $root/tb/ICGx1_ASAP7_75t_R.sv"
 for module in pie_sync pie_reset_sync pie_async_fifo pie_packet pie_coef_port; do
   if verilator --lint-only -Wall "$root/tests/unit/stream/lint.vlt" $sources --top-module "$module" \
     > "$build/lint_$module.log" 2>&1; then
@@ -44,7 +45,8 @@ for bench in $benches; do
       ;;
     coef)
       top=pie_coef_port_tb
-      files="rtl/pie_pkg.sv rtl/pie_coef_port.sv tests/unit/stream/pie_coef_port_tb.sv"
+      files="rtl/pie_pkg.sv rtl/pie_clock_gate.sv rtl/pie_coef_port.sv tb/ICGx1_ASAP7_75t_R.sv
+             tests/unit/stream/pie_coef_port_tb.sv"
       ;;
     *)
       echo "FAIL: no testbench called $bench"

@@ -1,10 +1,11 @@
-# pie_top at 1.25 GHz: parasitics of the routed wires by OpenROAD's extractor
+# pie_top: parasitics of the routed wires by OpenROAD's extractor
 
 set rcx_script [file dirname [file normalize [info script]]]/openrcx.tcl
 
 # Sign-off extracts the routed wires with OpenROAD's extractor and the kit's via resistances. With the same rules,
-# the layout tool's extraction reads M7 about 7% lighter and M2 to M6 5 to 20% heavier. The grade's clock tree
-# runs long on M7 into the banks, so at FF the flow read hold at the banks' data inputs 3.8 ps above sign-off.
+# the layout tool's extraction reads M7 about 7% lighter and M2 to M6 5 to 20% heavier. The top's clock tree
+# runs long on M7 into the banks, so at FF the flow read hold at the banks' data inputs up to 3.8 ps above sign-off
+# (release 1.4's 1.25 GHz top).
 # The routed stages therefore time the wires from OpenROAD's extraction of the stage's DEF. The layout tool's own
 # extraction still runs first, because it checks the routed nets for opens and shorts.
 proc extract_wires {stage} {

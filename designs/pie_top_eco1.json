@@ -1,95 +1,0 @@
-{
-  "top": "pie_top",
-  "files": [
-    "build/eco/src/rtl/pie_pkg.sv",
-    "build/eco/src/rtl/pie_clock_gate.sv",
-    "build/eco/src/rtl/pie_element.sv",
-    "build/eco/src/rtl/pie_tile.sv",
-    "build/eco/src/rtl/pie_sync.sv",
-    "build/eco/src/rtl/pie_reset_sync.sv",
-    "build/eco/src/rtl/pie_async_fifo.sv",
-    "build/eco/src/rtl/pie_packet.sv",
-    "build/eco/src/rtl/pie_coef_port.sv",
-    "build/eco/src/rtl/pie_loader.sv",
-    "build/eco/src/rtl/pie_schedule.sv",
-    "build/eco/src/rtl/pie_sequencer.sv",
-    "build/eco/src/rtl/pie_shuffle.sv",
-    "build/eco/src/rtl/pie_bank.sv",
-    "build/eco/src/rtl/pie_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.88889,
-      "target_ns": 0.88889
-    },
-    {
-      "port": "fab_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "fab_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pie_tb",
-    "files": [
-      "build/eco/src/tb/pie_coef_store.sv",
-      "build/eco/src/tb/pie_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/src/tests/cases/model_stream.hex",
-      "build/eco/src/tests/cases/model_commits.hex",
-      "build/eco/src/tests/cases/model_status.hex"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=model +cases=build/eco/src/tests/cases",
-      "+test=warm",
-      "+test=stall +seed=1",
-      "+test=iterations",
-      "+test=config_change",
-      "+test=framing",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=reset_sweep",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +resets"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/pie_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "pie_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/pie_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tone_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
