@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off: scan shift, known control outputs, SLVT share, flat timing, IR drop sum,
-# the edge into the tiles, the buffer targets, the accumulate loop and the fetch latency, on the release's levels
-# and the 1.25 GHz grade's. CHECKS moves their outputs and CHECK_SIGNOFF the sign-off runs that they read.
+# the edge into the tiles, the buffer targets, the accumulate loop, the fetch latency and the flow's hold against
+# sign-off's, on the levels of both grades. CHECKS moves their outputs and CHECK_SIGNOFF the sign-off runs that they read.
 
 CHECKS ?= build/checks
 CHECK_BUILD ?= $(or $(BUILD),build/flow)
@@ -24,38 +24,8 @@ CHECK_edge = env EDGE_BUILD=$(CHECK_BUILD) EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top
   scripts/edge_check.sh
 CHECK_census = env CENSUS_LAYOUTS=$(CHECK_BUILD) CENSUS_OUT=$(CHECKS)/census scripts/census_check.sh
 
-# the same on the ECO 1 top
-ECO_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco1
-CHECK_scan-top-eco1 = tools/scan_shift.sh $(ECO_TOP_BUILD)/final.v $(CHECKS)/scan_top_eco1
-CHECK_control-rtl-eco1 = env CONTROL_OUT=$(CHECKS)/control_rtl_eco1 tools/control_known.sh rtl \
-  build/eco/src/rtl eco1
-CHECK_control-netlist-eco1 = env CONTROL_OUT=$(CHECKS)/control_netlist_eco1 tools/control_known.sh netlist \
-  $(ECO_TOP_BUILD)/synth/pie_top.v eco1
-CHECK_slvt-top-eco1 = python3 scripts/slvt_share.py $(ECO_TOP_BUILD)/final.v
-CHECK_flat-timing-eco1 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco1 \
-  FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco1 \
-  FLAT_OUT=$(CHECKS)/flat_pie_top_eco1 scripts/flat_timing.sh
-CHECK_ir-drop-eco1 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) --top pie_top_eco1
-CHECK_edge-eco1 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco1 EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco1 \
-  EDGE_OUT=$(CHECKS)/edge_pie_top_eco1 scripts/edge_check.sh
-
-# the same on the ECO 2 top, whose RTL holds both ECOs
-ECO2_TOP_BUILD = $(CHECK_BUILD)/pie_top_eco2
-CHECK_scan-top-eco2 = tools/scan_shift.sh $(ECO2_TOP_BUILD)/final.v $(CHECKS)/scan_top_eco2
-CHECK_control-rtl-eco2 = env CONTROL_OUT=$(CHECKS)/control_rtl_eco2 tools/control_known.sh rtl \
-  build/eco2/src/rtl eco2
-CHECK_control-netlist-eco2 = env CONTROL_OUT=$(CHECKS)/control_netlist_eco2 tools/control_known.sh netlist \
-  $(ECO2_TOP_BUILD)/synth/pie_top.v eco2
-CHECK_slvt-top-eco2 = python3 scripts/slvt_share.py $(ECO2_TOP_BUILD)/final.v
-CHECK_flat-timing-eco2 = env FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP=pie_top_eco2 \
-  FLAT_TILE_SIGNOFF=$(CHECK_SIGNOFF)/pie_tile FLAT_TOP_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco2 \
-  FLAT_OUT=$(CHECKS)/flat_pie_top_eco2 scripts/flat_timing.sh
-CHECK_ir-drop-eco2 = python3 scripts/ir_drop_sum.py --reports $(CHECK_SIGNOFF) --top pie_top_eco2
-CHECK_edge-eco2 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_eco2 EDGE_SIGNOFF=$(CHECK_SIGNOFF)/pie_top_eco2 \
-  EDGE_OUT=$(CHECKS)/edge_pie_top_eco2 scripts/edge_check.sh
-
-# the same on the 1.25 GHz grade, whose top is synthesized from ECO 2's RTL and whose tile keeps the release's
-# shift-mode constraints
+# the same on the 1.25 GHz grade, whose tile keeps the 1.125 GHz tile's shift-mode constraints. Both grades build from
+# the same RTL, so the RTL's checks run once.
 GRADE_TILE_BUILD = $(CHECK_BUILD)/pie_tile_1250
 GRADE_TOP_BUILD = $(CHECK_BUILD)/pie_top_1250
 CHECK_scan-tile-1250 = tools/scan_shift.sh $(call latest_netlist,pie_tile_1250) $(CHECKS)/scan_tile_1250
@@ -76,30 +46,28 @@ CHECK_edge-1250 = env EDGE_BUILD=$(CHECK_BUILD) EDGE_TOP=pie_top_1250 EDGE_TILE=
 CHECK_census-1250 = env CENSUS_LAYOUTS=$(CHECK_BUILD) CENSUS_GRADE=1250 CENSUS_OUT=$(CHECKS)/census_1250 \
   scripts/census_check.sh
 
-# the elements' accumulate loop in each tile, and the fetch latency of the release's RTL and of the grade's
-# (ECO 2's with the read-select tree)
+# the elements' accumulate loop in each tile, and the fetch latency of the RTL
 CHECK_accumulate-tile = scripts/accumulate_loop.sh $(CHECK_BUILD)/pie_tile constraints/pie_tile_func.sdc \
   $(CHECKS)/accumulate_tile
 CHECK_accumulate-tile-1250 = scripts/accumulate_loop.sh $(GRADE_TILE_BUILD) constraints/pie_tile_1250_func.sdc \
   $(CHECKS)/accumulate_tile_1250
 CHECK_fetch-latency = env FETCH_OUT=$(CHECKS)/fetch tools/fetch_latency.sh rtl
-CHECK_fetch-latency-1250 = env FETCH_OUT=$(CHECKS)/fetch_1250 tools/fetch_latency.sh build/grade/src/rtl 1250
-CHECK_control-rtl-1250 = env CONTROL_OUT=$(CHECKS)/control_rtl_1250 tools/control_known.sh rtl build/grade/src/rtl 1250
 
-# The flow's hold at FF on the grade top's final layout against its sign-off run: the banks' data inputs within
-# 1 ps, and the routed repairs' margin (flow/pie_top_1250/eco.tcl) no less than the gap asks for
-HOLDLIST_1250 = $(call grade_layout,pie_top,holdlist,,constraints/pie_top_1250_func.sdc,,,$(GRADE_TOP_BUILD))
-CHECK_hold-agreement-1250 = $(HOLDLIST_1250) && python3 scripts/hold_agreement.py $(GRADE_TOP_BUILD)/holdlist.txt \
+# The flow's hold at FF on each top's final layout against its sign-off run: the banks' data inputs within 1 ps,
+# and the ECO stage's hold margin (eco_hold_margin, the grade's setting over the level's) no less than the gap asks
+eco_hold_margin = $$(sed -n 's/^set eco_hold_margin //p' $(1) | tail -1)
+CHECK_hold-agreement = $(call layout,pie_top,holdlist,,constraints/pie_top_func.sdc,,,$(CHECK_BUILD)/pie_top) && \
+  python3 scripts/hold_agreement.py $(CHECK_BUILD)/pie_top/holdlist.txt $(CHECK_SIGNOFF)/pie_top/timing/func/FF/sta.tsv \
+  --tolerance 1 --kept-margin $(call eco_hold_margin,flow/pie_top/setup.tcl)
+CHECK_hold-agreement-1250 = $(call grade_layout,pie_top,holdlist,,constraints/pie_top_1250_func.sdc,,,$(GRADE_TOP_BUILD)) && \
+  python3 scripts/hold_agreement.py $(GRADE_TOP_BUILD)/holdlist.txt \
   $(CHECK_SIGNOFF)/pie_top_1250/timing/func/FF/sta.tsv --tolerance 1 \
-  --kept-margin $$(sed -n 's/^set routed_hold_margin //p' flow/pie_top_1250/eco.tcl)
+  --kept-margin $(call eco_hold_margin,flow/pie_top/setup.tcl flow/pie_top_1250/setup.tcl)
 
-GRADE_CHECK_NAMES := scan-tile-1250 scan-top-1250 control-rtl-1250 control-netlist-1250 slvt-tile-1250 slvt-top-1250 \
-                     flat-timing-1250 ir-drop-1250 edge-1250 census-1250 accumulate-tile-1250 fetch-latency-1250 \
-                     hold-agreement-1250
-CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge \
-               scan-top-eco1 control-rtl-eco1 control-netlist-eco1 slvt-top-eco1 flat-timing-eco1 ir-drop-eco1 edge-eco1 \
-               scan-top-eco2 control-rtl-eco2 control-netlist-eco2 slvt-top-eco2 flat-timing-eco2 ir-drop-eco2 edge-eco2 \
-               census accumulate-tile fetch-latency $(GRADE_CHECK_NAMES)
+GRADE_CHECK_NAMES := scan-tile-1250 scan-top-1250 control-netlist-1250 slvt-tile-1250 slvt-top-1250 flat-timing-1250 \
+                     ir-drop-1250 edge-1250 census-1250 accumulate-tile-1250 hold-agreement-1250
+CHECK_NAMES := scan-tile scan-top control-rtl control-netlist slvt-tile slvt-top flat-timing ir-drop edge census \
+               accumulate-tile fetch-latency hold-agreement $(GRADE_CHECK_NAMES)
 
 .PHONY: signoff-scripts flat-timing-dry $(addprefix check-,$(CHECK_NAMES))
 

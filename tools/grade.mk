@@ -13,8 +13,8 @@ FLOW_HOOKS=tools/hooks.tcl $(5) \
   > /dev/null || { tail -30 $(or $(7),$(BUILD)/$(1)_$(GRADE))/$(2)$(6).log; exit 1; }
 endef
 
-# Equivalence of the grade top's synthesized netlist, against the grade's sources and against release 1.4's
-# sources, which read the banks without the tree (the Makefile's equiv-top-1250 and equiv-top-1250-tree).
+# Equivalence of a top's synthesized netlist against a set of sources: the RTL, or an earlier release's sources
+# (the Makefile's equiv-top, equiv-top-1250 and equiv-fold).
 # $(call top_equivalence,FOLDER,SOURCES,NETLIST[,HINTS])
 # The tiles are black boxes and the banks are macros of BANK_LIB, so both are compared at their pins. With two
 # clocks the control rule is off, which leaves glitches and the clock crossings unchecked.

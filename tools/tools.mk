@@ -31,14 +31,15 @@ endef
 LAYOUT_ALLOW_pie_tile := --allow DRT-9890 --allow ANT-9700
 LAYOUT_ALLOW_pie_top := --allow STA-3793 --allow DRT-9890 --allow ANT-9700 --allow LPN-0006
 
-# $(call layout,LEVEL,STAGE,NETLIST,SDC[,MORE_SETTINGS[,LOG_SUFFIX]])
-# --no-guess stops a stage at a constraint that matches nothing or a value that the tool had to guess.
+# $(call layout,LEVEL,STAGE,NETLIST,SDC[,MORE_SETTINGS[,LOG_SUFFIX[,FOLDER]]])
+# --no-guess stops a stage at a constraint that matches nothing or a value that the tool had to guess. FOLDER
+# replaces the level's build folder, for trials beside it.
 define layout
-FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) \
+FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(or $(7),$(BUILD)/$(1)) FLOW_NETLIST=$(3) \
 FLOW_SDC=$(4) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks.tcl $(5) \
   $(LAYOUT_TOOL) -exit -no_splash -no_init --no-guess $(LAYOUT_ALLOW_$(1)) -threads $(THREADS) \
-  --run-record $(BUILD)/$(1)/$(2)$(6).record.json -log $(BUILD)/$(1)/$(2)$(6).log flow/run.tcl > /dev/null \
-  || { tail -30 $(BUILD)/$(1)/$(2)$(6).log; exit 1; }
+  --run-record $(or $(7),$(BUILD)/$(1))/$(2)$(6).record.json -log $(or $(7),$(BUILD)/$(1))/$(2)$(6).log \
+  flow/run.tcl > /dev/null || { tail -30 $(or $(7),$(BUILD)/$(1))/$(2)$(6).log; exit 1; }
 endef
 
 # $(call equivalence,LEVEL,SOURCES,NETLIST)
