@@ -107,7 +107,8 @@ reported with the next valid header.
 
 A matrix packet is accepted when a valid configuration is in force and its tone lies within the range. Otherwise its
 128 payload beats are skipped and one status word says why. A configuration takes effect for matrix packets whose
-header comes after it. A rejected configuration leaves the one in force unchanged. Tones already accepted keep the configuration they were accepted with.
+header comes after it. A rejected configuration leaves the one in force unchanged. Tones already accepted keep the
+configuration they were accepted with.
 
 After either reset there is no valid configuration, and matrix packets are dropped with a status word until a
 configuration packet is accepted. This keeps a core reset from silently changing the store format or the iteration
@@ -116,28 +117,28 @@ count of a stream that goes on.
 Status words
 ~~~~~~~~~~~~
 
-=====  ==================  ==============================================================
-Code   Name                Meaning, and bits 11:0
-=====  ==================  ==============================================================
-0x1    commit              the tone's result was committed; tone
-0x2    out of range        a matrix packet outside the tone range was dropped; tone
-0x3    unconfigured        a matrix packet was dropped, no valid configuration; tone
-0x4    header              a header was rejected; 0
-0x5    discarded           beats were discarded while hunting; count, saturating at 4095
-0x6    configuration bad   a configuration packet was rejected; 0
-0x7    configuration good  a configuration packet was accepted; its ``iterations`` (bits
-                           3:0), ``warm_start`` (bit 4) and ``store_xh`` (bit 5), which
-                           release 1.3 (ECO 2) brings, and 0 in earlier releases
-=====  ==================  ==============================================================
+Every status word has its code in bits 31:28. The fields in bits 27:0 depend on the code, and every bit that no field
+names is zero.
 
-The code is in bits 31:28. A commit word also carries the tone's configuration, which is the one in force when the
-tone's matrix header was accepted, so a configuration that arrives while the tone is loaded, computing or waiting to
-be drained doesn't change it. Every other word has bits 27:12 at zero.
+=====  ==================  ===================================================  ======================================
+Code   Name                Event                                                Bits 27:0
+=====  ==================  ===================================================  ======================================
+0x1    commit              the tone's result was committed                      commit word fields, below
+0x2    out of range        a matrix packet outside the tone range was dropped   tone in bits 11:0
+0x3    unconfigured        a matrix packet was dropped, no valid configuration  tone in bits 11:0
+0x4    header              a header was rejected                                0
+0x5    discarded           beats were discarded while hunting                   count in bits 11:0, saturating at 4095
+0x6    configuration bad   a configuration packet was rejected                  0
+0x7    configuration good  a configuration packet was accepted                  configuration-good fields, below
+=====  ==================  ===================================================  ======================================
+
+A commit word carries the tone's configuration, which is the one in force when the tone's matrix header was
+accepted. A configuration that arrives while the tone is loaded, computing or waiting to be drained doesn't change
+it.
 
 =====  ==============  =============================================================
 Bits   Field           Value in a commit word
 =====  ==============  =============================================================
-31:28  code            0x1
 27:18  reserved        0
 17     store_xh        ``store_xh`` of the tone's configuration
 16     warm_start      ``warm_start`` of the tone's configuration
@@ -145,7 +146,20 @@ Bits   Field           Value in a commit word
 11:0   tone            tone index
 =====  ==============  =============================================================
 
-Bits 17:12 of the commit word come with release 1.1. Release 1.0 sends zeros there, as in every other word.
+A configuration-good word carries the fields of the configuration that it accepts, at their bit positions in the
+configuration beat.
+
+=====  ==============  =============================================================
+Bits   Field           Value in a configuration-good word
+=====  ==============  =============================================================
+27:6   reserved        0
+5      store_xh        ``store_xh`` of the accepted configuration
+4      warm_start      ``warm_start`` of the accepted configuration
+3:0    iterations      ``iterations`` of the accepted configuration, 1 to 15
+=====  ==============  =============================================================
+
+For example, a configuration with 15 iterations, ``warm_start`` at 0 and ``store_xh`` at 1 is acknowledged with
+0x7000_002F, and tone 0xABC computed under it commits with 0x1002_FABC.
 
 Status words leave in the order of their events. The status FIFO holds eight words. When it is full, the unit that
 wants to post waits, so a stalled ``sts_ready`` first stops the parser (and so ``est_ready``) and the coefficient port

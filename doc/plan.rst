@@ -85,6 +85,13 @@ feeds the next within a tone. The element multiplies in two stages, accumulates 
 saturates in one stage and applies the transform in another, so an entry with k = 15 at the tile input gives its row's
 results on ``res_data`` six cycles later.
 
+The read data registers feed the shuffle's three read selects, which pick the broadcast and column words for the
+tiles and the drain word for the coefficient port. Each select is a tree that follows the bank stack: a 4:1 select
+over each half (banks 0, 1, 4 and 5 in the north, 2, 3, 6 and 7 in the south, told apart by bit 1 of the bank
+number) and a 2:1 select of the two half words. The half words are kept nets, so synthesis keeps the tree and the
+placer can put each first level beside its banks' read pins rather than at the centre of the stack. Both speed grades
+build the selects this way.
+
 Banks
 ~~~~~
 
@@ -204,9 +211,10 @@ both          both             10 ns         shift
 The clocks are asynchronous. Words cross between them only through the two Gray-pointer FIFOs, whose pointers pass
 through two-stage synchronizers, and the resets through their own synchronizers. Uncertainty is 27 ps for setup and
 8 ps for hold, with 5% on-chip variation. Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1.
-Clock gates (``pie_clock_gate``, an ICG cell with SE on ``scan_en``) cover the column buffers, the accumulators and
-the bank registers, and in release 1.1 the registers that keep a result's configuration for its commit word. Scan is full, each level's chains stay inside that level, the fabric-clock flops have a chain of
-their own and no chain is longer than 1,000 flops.
+Clock gates (``pie_clock_gate``, an ICG cell with SE on ``scan_en``) cover the column buffers, the accumulators, the
+bank registers and the registers in the sequencer and the coefficient port that keep a result's configuration for its
+commit word. Scan is full, each level's chains stay inside that level, the fabric-clock flops have a chain of their
+own and no chain is longer than 1,000 flops.
 
 Resets are asynchronous at the pins and synchronized into each clock domain, and every other flop has a synchronous
 reset or none, because no ASAP7 scan flop has an asynchronous reset. The minimum reset lengths in the interface
