@@ -1,6 +1,8 @@
 # Layout tool hooks: the checks by which each stage ends under --run-record and --no-guess
 
-# The end checks time one scene, the first (slow), which STA-1556 reports; hold is judged after the tree.
+# The end checks time one scene, the first (slow), which STA-1556 reports; hold is judged after the tree. The strip
+# measurement only routes a saved database again, and a fresh global route from the tree's database times hold on
+# estimates that the next stage repairs, so it checks placement and the grid alone.
 proc stage_checks {stage} {
   switch -- $stage {
     floorplan {
@@ -11,6 +13,9 @@ proc stage_checks {stage} {
     }
     views {
       check_run
+    }
+    strip {
+      check_run -allow STA-1556 {placement power_grid}
     }
     route - eco - final {
       check_run -allow STA-1556 {placement power_grid routed route_violations antennas timed setup hold limits}
