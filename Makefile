@@ -430,6 +430,32 @@ equiv-fold: $(TOP)/synth/pie_top.v $(G_TOP)/synth/pie_top.v $(FOLD_RTL)
 	$(call top_equivalence,$(TOP)/equiv/fold,$(FOLD_RTL),$(TOP)/synth/pie_top.v)
 	$(call top_equivalence,$(G_TOP)/equiv/fold,$(FOLD_RTL),$(G_TOP)/synth/pie_top.v)
 
+# Worst slack of each top's paths by class (reads into the tiles and result writes by bank row, the drain from each
+# half of the stack, the coefficient and stream ports), setup at SS and hold at FF, on the final netlist and
+# parasitics with the level's constraints; the grade's top also with the coefficient port at 578 ps. Each corner
+# runs in a session of its own.
+CLASSES := build/checks/classes
+# $(call path_classes,TOP_FOLDER,TILE_FOLDER,SDC,NAME)
+define path_classes
+mkdir -p $(CLASSES)
+for corner in slow fast; do \
+  FLOW_HOME=$(FLOW_HOME) CLASS_CORNER=$$corner CLASS_BUILD=$(1) CLASS_TILE=$(2) CLASS_SDC=$(3) \
+    sta -threads 1 -no_splash -exit -no_init scripts/path_classes.tcl > $(CLASSES)/$(4)_$$corner.log 2>&1 \
+    || { tail -3 $(CLASSES)/$(4)_$$corner.log; exit 1; }; \
+  grep '^class' $(CLASSES)/$(4)_$$corner.log; \
+done
+endef
+
+.PHONY: path-classes path-classes-$(GRADE)
+path-classes: $(TOP)/final.v $(TOP)/final.spef $(TILE_VIEWS)
+	$(call path_classes,$(TOP),$(TILE),constraints/pie_top_func.sdc,pie_top)
+
+path-classes-$(GRADE): $(G_TOP)/final.v $(G_TOP)/final.spef $(G_TILE_VIEWS)
+	$(call path_classes,$(G_TOP),$(G_TILE),$(G_TOP_SDC),pie_top_$(GRADE))
+	sed 's/-max 520 \$$coefficient/-max 578 $$coefficient/' $(G_TOP_SDC) > $(CLASSES)/pie_top_$(GRADE)_at578.sdc
+	grep -q -- '-max 578 \$$coefficient_inputs' $(CLASSES)/pie_top_$(GRADE)_at578.sdc
+	$(call path_classes,$(G_TOP),$(G_TILE),$(CLASSES)/pie_top_$(GRADE)_at578.sdc,pie_top_$(GRADE)_at578)
+
 # The flow's hold at FF against sign-off's on each top's final layout (the level's sign-off run must have been made
 # on that layout): the worst gap over endpoints within 15 ps, the gap at the banks' data inputs, and the routed
 # repairs' margin that follows
