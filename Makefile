@@ -326,24 +326,29 @@ $(G_TOP)/final.gds: $(G_TOP)/gds.sum
 
 # Routing demand at the shuffle's centre (plan, section Routing margin at the shuffle's centre): the route stage's
 # first global route again from the tree's database, and what the route and ECO stages' last global routes left
-# in theirs, each read by scripts/strip_demand.py into FOLDER/strip.json and a text report. LAYOUT_CALL is layout
-# for the 1.125 GHz top and grade_layout for the grade's.
+# in theirs, each read by scripts/strip_demand.py into FOLDER/strip.json and a text report. The ECO stage's own
+# route covers only the nets that it routes again, so the whole layout after the ECO is also routed afresh from the
+# database that the stage saves (eco_fresh). LAYOUT_CALL is layout for the 1.125 GHz top and grade_layout for the
+# grade's.
 # $(call strip_measure,BUILD_FOLDER,SDC,LAYOUT_CALL[,ECO])
-strip_from = FLOW_STRIP_FROM=$(2) FLOW_STRIP_ROUTE=$(if $(filter cts,$(2)),fresh,stored) FLOW_STRIP_OUT=$(1)/strip/$(3)
+strip_from = FLOW_STRIP_FROM=$(2) FLOW_STRIP_ROUTE=$(4) FLOW_STRIP_OUT=$(1)/strip/$(3)
 define strip_measure
 rm -rf $(1)/strip
-$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),cts,first),_first,$(1))
+$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),cts,first,fresh),_first,$(1))
 python3 scripts/strip_demand.py $(1)/strip/first --log $(1)/strip_first.log > $(1)/strip/first.txt
-$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),grt,grt),_grt,$(1))
+$(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),grt,grt,stored),_grt,$(1))
 python3 scripts/strip_demand.py $(1)/strip/grt --log $(1)/grt.log > $(1)/strip/grt.txt
 $(if $(4),if grep -q "nothing to repair" $(1)/eco.changes.rpt; then \
   echo "ECO stage: nothing to repair and no incremental route; the database is the routed one" > $(1)/strip/eco.txt; \
+  cp $(1)/strip/grt.txt $(1)/strip/eco_fresh.txt; \
 else \
-  $(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),eco,eco),_eco,$(1)) && \
-  python3 scripts/strip_demand.py $(1)/strip/eco --log $(1)/eco.log > $(1)/strip/eco.txt; \
+  $(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),eco,eco,stored),_eco,$(1)) && \
+  python3 scripts/strip_demand.py $(1)/strip/eco --log $(1)/eco.log > $(1)/strip/eco.txt && \
+  $(call $(3),pie_top,strip,,$(2),$(call strip_from,$(1),eco,eco_fresh,fresh),_eco_fresh,$(1)) && \
+  python3 scripts/strip_demand.py $(1)/strip/eco_fresh --log $(1)/strip_eco_fresh.log > $(1)/strip/eco_fresh.txt; \
 fi)
 python3 scripts/strip_picture.py $(1)/strip/first $(1)/strip/first.png
-head -1 $(1)/strip/first.txt $(1)/strip/grt.txt $(if $(4),$(1)/strip/eco.txt)
+head -1 $(1)/strip/first.txt $(1)/strip/grt.txt $(if $(4),$(1)/strip/eco.txt $(1)/strip/eco_fresh.txt)
 endef
 
 .PHONY: strip strip-$(GRADE) seeds seeds-grt seeds-$(GRADE)

@@ -17,6 +17,16 @@ file mkdir $out
 load_stage $from
 
 if {$route eq "fresh"} {
+  # The router leaves nets with wires alone, so a fresh route of a routed database needs them taken off first. The
+  # session saves nothing.
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "strip: wires taken off $unwired nets for a fresh route"
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
   set_global_routing_layer_adjustment $signal_layers($level) $route_adjustment
