@@ -129,3 +129,61 @@ min = 38
 [[goal]]
 figure = "bench_config_words"
 min = 72
+
+# Planted bugs of the configuration fields in the commit word (the first seven) and in the configuration-good word
+# (the rest), each of which the bench must catch
+[[fault]]
+patch = "tests/faults/xh-stuck-low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/warm-xh-swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/iterations-bit0-high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config-from-tone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config-every-cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config-at-post.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result-gate-any-set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-warm-xh-swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-iterations-bit0-high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-on-bad-word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-from-last-tone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-at-bit-12.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-from-config-in-force.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fields-below-eight.patch"
+fails = "bench"
