@@ -13,7 +13,9 @@ with the grade's constraints) and before any other layout of the grade. The plan
 shuffle's centre was reviewed the same way: R18 to R22 on the section's first form, and M1 to M8 by one reviewer
 with only the requirements and the plan, on the section as the project wrote it from the measurement, before any
 trial of a fix. The section's second form, after the first trials (the stack opened at its middle, placement
-settings beside it), was reviewed again the same way (N1 to N6). The last column names the bench run
+settings beside it), was reviewed again the same way (N1 to N6). The plan's section Release 2.0, the next base-layer
+change that folds both ECOs into the RTL and opens the 1.125 GHz top's bank stack, was reviewed the same way before
+any of its layouts (R23 to R27). The last column names the bench run
 (``+test=NAME``) or flow run that covers each row, and its state.
 
 .. list-table::
@@ -396,3 +398,44 @@ settings beside it), was reviewed again the same way (N1 to N6). The last column
      - low
      - The floorplan check holds the rows bank_spacing apart, the opening and the stack's centring.
      - ``make check-floorplan-1250``, seen failing on the layout without the opening
+   * - R23
+     - The 1.125 GHz top's routing target rested on one trial at one seed (98% at global route, without ECO 1's cells
+       and no ECO stage), while the grade's seeds spread by 3 to 4 points, so a seed like the grade's seed 2 could put
+       this top at 101 to 102%, and no lever beyond the placer settings was named.
+     - high
+     - The folded top is built at seeds 1 to 3 through global route before anything else is decided, and a seed at
+       100% or more brings the north bank rows turned over with the stack open.
+     - ``make seeds-grt`` and ``make seeds`` (``runs/28-top-seeds.rst``): 96%, 95% and 97% in the first and
+       incremental routes, no edge over; the lever was not needed
+   * - R24
+     - A reset of the configuration registers hung on the core reset that follows either pin reset would clear them
+       when ``fab_rst_n`` alone is pulled during a drain, so the draining tone would commit with iterations 0
+       (0x10000005 for 0x10013005), and a proof with both resets held inactive would pass it.
+     - medium
+     - A reset there is ``rst_n`` alone, proved with ``rst_n`` inactive and ``fab_rst_n`` free, with a bench case that
+       pulls ``fab_rst_n`` during a drain.
+     - not built: release 2.0 gives the registers no reset, so the fold stays exact (``make equiv-fold``,
+       ``runs/27-fold.rst``); the registers stay unreset, as listed in the open items
+   * - R25
+     - The ECO stage's router line counts only the nets that it routes again (0 to 4% on the grade's seeds), so a
+       layout at 101% after the ECO would pass a target read from it.
+     - low
+     - After the ECO stage the whole layout is routed globally afresh from the stage's saved database, and that
+       figure stays under 100% with no edge over.
+     - the strip measure's ``eco_fresh`` route at each seed of the 1.125 GHz top (``runs/28-top-seeds.rst``)
+   * - R26
+     - The hazard named only the outer banks' reads and the port, but every bank moves 20.25 um, a middle row's read
+       word travels up to about 40 um more (about 36 ps at SS), and the south half's drain words travel further to
+       the port in the north.
+     - low
+     - Slack is read by path class on the first routed run at both grades: reads into the tiles and result writes
+       by bank row, the drain from each half, and the coefficient port at its budgets.
+     - ``make path-classes`` and ``make path-classes-1250`` (``runs/29-path-classes.rst``)
+   * - R27
+     - The tile's trigger for a change, a flow-to-sign-off hold gap over 1 ps, is already met by release 1.3's tile
+       (1.12 ps over 3,567 endpoints within 15 ps), which contradicts a byte-for-byte rebuild; the 1 ps figure is the
+       banks' agreement target, and the tile's 9 ps margin covers 4 ps.
+     - low
+     - A tile changes only where a figure misses a limit or margin, or where its gap exceeds what its routed-wire ECO
+       margin covers.
+     - byte comparison of both tiles' final DEFs with release 1.5's (equal, ``runs/27-fold.rst``)

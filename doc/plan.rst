@@ -273,15 +273,16 @@ them, and the census counts them as a group of their own, never as flow-added bu
 The groups stand on a grid over the area that the registers span, each grid point moved onto the nearest row, and
 a register that the grid leaves more than 25 um from a group gets a group on the row beside it. The tile's grid
 is 4 x 4 at a pitch of 16.5 um, and its farthest register is 11.4 um from a group. The top's pitch is 35 um,
-which gives 11 groups over the central column and the channels, and three more beside bank and reset registers,
-so that its farthest register is 24.3 um from one.
+which gives 11 groups over the central column and the channels, and more beside bank and reset registers, so that
+its farthest register is within 25 um of one (release 2.0: 7 more, farthest register 24.4 um).
 
 =====================  ==============  ==============  =============  ======================
 Level                  Groups          Spare cells     Share of       Farthest register
                                                        placed cells
 =====================  ==============  ==============  =============  ======================
 ``pie_tile``           16              256             1.5%           11.4 um
-``pie_top``            14              224             1.4%           24.3 um
+``pie_top``            18              288             1.8%           24.4 um
+``pie_top_1250``       15              240             1.5%           24.8 um
 =====================  ==============  ==============  =============  ======================
 
 A fix that takes a spare from the farthest group adds about 50 um of wire to the path (25 um there and back), and up
@@ -292,7 +293,8 @@ A spare flop's clock pin is on the level's core clock (``clk``) from placement o
 and a fix that uses it changes no clock net. Its D, SI and SE pins are tied low and it stays off the scan chains:
 it holds no function until a fix uses it, and a fix that does can leave the chains as they are or stitch the flop
 into its neighbour's chain in the same metal change. The scan check counts the spare flops off the chains and fails
-on any other flop that is. The top has no spare on ``fab_clk``, whose only logic is the status output register.
+on any other flop that is. In each top the five groups nearest the packet interface's registers clock their flop
+on ``fab_clk``, so that a metal fix in the fabric domain also finds a register.
 
 Inputs go to the group's low tie cell and outputs stay open, so a spare only leaks. Every spare but the flop is
 ``dont_touch``, since repair would take out a buffer that drives nothing, and a ``dont_touch`` flop stops the tree
@@ -496,7 +498,8 @@ serves both halves must. The scan enable (6 nets) and the select controls (31 ne
 Fixes
 ~~~~~
 
-1. The read selects as a tree (the grade's own RTL patch, ``rtl/pie_top_1250.patch``). Each select becomes a 4:1
+1. The read selects as a tree (release 1.5's patch of the grade's RTL, in ``rtl/pie_shuffle.sv`` since release
+   2.0). Each select becomes a 4:1
    select over each half of the stack (banks 0, 1, 4 and 5 in the north, 2, 3, 6 and 7 in the south, told apart by
    bit 1 of the bank number) and a 2:1 select of the halves. The selects are 3-bit binary codes, so the tree is the
    same Boolean function. The halves' words are kept nets, so synthesis keeps the tree. Across y = 153.5 um, the
@@ -506,7 +509,7 @@ Fixes
    the north, so the placer puts it by the north half. The crossings fall little. What the tree removes from the
    tightest gcells is the selects' own wiring: 49 read words, 32 select outputs, 16 select controls and 16 drain
    words pass through the router's tightest area, most of them to the 116 wide cells there.
-2. The bank stack opened at its middle (``bank_middle_gap`` of 40.5 um in the grade's setup). The peak at the
+2. The bank stack opened at its middle (``bank_middle_gap`` of 40.5 um, in both tops' setup since release 2.0). The peak at the
    middle is the selects' own wiring on top of the crossing traffic (about 800 nets), and both meet where only the
    23.48 um strip between the bank columns carries vertical routes on M3, while the centre column is 65.56 um wide
    and its ends above and below the stack (64 um each) hold little (the vertical layers at 48 to 58% at the
@@ -578,6 +581,79 @@ Sign-off read hold at the banks' data inputs 4.2 ps below the flow. The flow's a
 compared on the same layout, split into parasitics, library and clock, and the flow is corrected at the cause in the
 grade's own files. Release 1.3's final DEFs are compared byte for byte after the change (R20). The routed-wire ECO
 margin is then derived again as 5 ps plus the worst flow-to-sign-off gap over all endpoints within 15 ps of slack.
+
+Release 2.0: one RTL, the opened stack at 1.125 GHz
+---------------------------------------------------
+
+Release 1.5 carried the 1.125 GHz line as release 1.3's routed top with two metal changes on it, ECO 1 and ECO 2,
+while the 1.25 GHz top had moved on to the read-select tree and the opened bank stack. Those two fixes can reach the
+1.125 GHz line only with new base layers, so release 2.0 is the block's next full-mask version. It adds no function.
+
+Fold
+~~~~
+
+Both ECOs' RTL and bench changes and the read-select tree are in the base sources, so both grades build from one
+``rtl/``, and the specification states the status words' fields as the block's behaviour (the interface
+specification, section Status words). The locked testbench is release 1.5's ECO 2 bench. Every source file equals
+release 1.5's 1.25 GHz top sources, and ``make equiv-fold`` proves both tops' synthesized netlists equal to those
+sources taken from release 1.5's commit, which shows that the fold is exact before any layout
+(``runs/27-fold.rst``). The 1.25 GHz grade's layouts therefore rebuild byte for byte, and so do both tiles, whose RTL
+and flow do not change. The ECO levels and their patches retire; their planted bugs become faults of both tops.
+
+The configuration registers that ECO 1 added keep no reset. A reset there would have to be ``rst_n`` alone, since a
+draining tone goes on through a reset of the fabric domain alone and its commit word must still carry its
+configuration (R24). Leaving them as they are keeps the fold exact, and they are loaded before any word carries them.
+
+Floorplan and placement of the 1.125 GHz top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps its outline, pins, tile places and channels and takes the grade's floorplan change: the bank stack
+opens by 40.5 um at its middle, so the bank rows stand at y = 46.15 to 88.15, 90.35 to 132.35, 174.95 to 216.95 and
+219.15 to 261.15 um, and the coefficient port's and the packet interface's regions each lose 20.25 um of height.
+Both tops now share one setup: the opened stack, the placer's routing estimate of 0.75 and bins of 0.45, fresh spare
+groups with five flops on ``fab_clk``, and routed stages timed on OpenROAD's extraction. The grade's own setup only
+names its tile.
+
+The only evidence for this top had been one trial at one seed (98%), so it was built at placement seeds 1 to 3
+through global route before anything else was decided, with the north bank rows turned over as the next lever if a
+seed reached 100% (R23). No seed did, so the settings were kept as the grade's:
+
+=====  ================================  ==========================================
+Seed   First / incremental global route  Whole layout after the ECO stage, afresh
+=====  ================================  ==========================================
+1      96% / 96%, 0 edges over           96%, 0 edges over
+2      95% / 95%, 0 edges over           96%, 0 edges over
+3      97% / 97%, 0 edges over           97%, 0 edges over
+=====  ================================  ==========================================
+
+Release 1.5's 1.125 GHz top stood at 103%. The kept layout's margin is 4 points at its own seed and 3 points at the
+worst seed. The strip between the bank columns peaks at 80% (release 1.5: 89%), and the router's tightest area has
+moved to the east gap beside the tiles' pins (``runs/28-top-seeds.rst``). Because the ECO stage's own route counts
+only the nets that it routes again, the whole layout after the ECO is routed globally afresh from the stage's
+database for this figure (R25).
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Every bank moves 20.25 um from the middle, so slack is read by class on the first routed layout of each grade (R26,
+``runs/29-path-classes.rst``). At 1.125 GHz the reads into the tiles keep +157.7 ps or more at SS in every bank row,
+the result writes into the moved banks +164.4 ps or more, and the south half's drain +168.6 ps. The coefficient port
+is the tightest class at both grades: +61.5 ps on its inputs at 578 ps in the 1.125 GHz top (release 1.5: +79.2 ps),
+and in the 1.25 GHz top +58.1 ps at 520 ps and +0.1 ps at 578 ps, as in release 1.5. Sign-off gives the 1.125 GHz top
++59.4 ps of setup and +7.8 ps of hold.
+
+The worst edge on nets into or over the tiles is on ``res_data`` in both tops (194.9 ps at 1.125 GHz, 191.0 ps at
+1.25 GHz, against 200 ps). The outer tiles drive those results unbuffered for about 100 um down the gap beside the
+banks, since the repairs' inverters now sit at the write selects' end, and the edge follows the run's coupled
+capacitance.
+
+Hold and the ECO margin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With both tops timed on sign-off's extractor, the flow's hold at the banks' data inputs is within 0.6 ps of sign-off's
+on both (``runs/30-hold-agreement-2.0.rst``). The ECO margin is derived on each top's own layout as 5 ps plus the
+worst gap within 15 ps of slack: 6 ps on the 1.125 GHz top and 7 ps on the grade's, and the shared setting keeps
+7 ps. The tiles keep 9 ps, which covers their measured 1.12 ps gap (R27).
 
 Sizes from the layout
 ---------------------

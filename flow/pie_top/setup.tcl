@@ -45,8 +45,8 @@ set hold_margin 5
 set routed_hold_margin 9
 
 # The ECO stage times the routed wires on OpenROAD's extraction, as sign-off does. It keeps sign-off's 5 ps plus
-# the worst flow-to-sign-off gap over endpoints within 15 ps of slack on this top's layout, rounded up
-# (runs/29-hold-agreement.rst).
+# the worst flow-to-sign-off gap over endpoints within 15 ps of slack, rounded up: 7 ps on the 1.25 GHz top's layout
+# and 6 ps on the 1.125 GHz top's, so one setting of 7 ps serves both (runs/30-hold-agreement-2.0.rst).
 set eco_hold_margin 7
 
 # routing
