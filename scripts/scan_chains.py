@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict, deque
 from pathlib import Path
 
-PASSING = re.compile(r"^(BUF|INV|HB)")
+PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 SPARE = re.compile(r"^spare_g[0-9]+_")
 TILE_CHAINS = 4
@@ -94,7 +94,7 @@ class Netlist:
                         after = self.pin_net(inst, "Y")
                         if after and after not in seen:
                             seen.add(after)
-                            queue.append((after, inverted ^ cell.startswith("INV"), depth + 1))
+                            queue.append((after, inverted ^ cell.startswith(("INV", "CKINV")), depth + 1))
             if len(found) > 1:
                 return "fork", found
             if found:
@@ -129,9 +129,9 @@ def trace(netlist, chain, tile_copy, chained):
     flops, inversions, clocks, hops = 0, 0, set(), []
     while True:
         stop, inverted = netlist.follow(net, out_port)
-        inversions += inverted
         if stop == "fork":
             fail(f"chain {chain} forks after {flops} flops: {[hop[0] for hop in inverted]}")
+        inversions += inverted
         if stop is None:
             fail(f"chain {chain} breaks after {flops} flops")
         if stop[0] == "port":
