@@ -7,52 +7,54 @@ asynchronous clocks, the core clock ``clk`` and the fabric clock ``fab_clk`` at 
 protocols are those of the interface specification. These notes give what the chip needs to place, route, clock,
 power and time the block.
 
-Release 1.5 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
+Release 2.0 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
 of the coefficient port. Each grade has a hand-off set of its own.
 
 =========  =========  ====================  ============================================  ======================
 Grade      ``clk``    Coefficient port      Levels in the hand-off set                    Hand-off folder
 =========  =========  ====================  ============================================  ======================
-1.125 GHz  888.89 ps  578 ps outside        release 1.3's tile ``pie_tile`` and ECO 2     ``build/handoff``
-                                            top ``pie_top_eco2``
+1.125 GHz  888.89 ps  578 ps outside        the tile ``pie_tile`` and top ``pie_top``     ``build/handoff``
 1.25 GHz   800 ps     520 ps outside        the grade's tile ``pie_tile_1250`` and top    ``build/handoff-1250``
                                             ``pie_top_1250``
 =========  =========  ====================  ============================================  ======================
 
-The 1.125 GHz grade is release 1.3's layout. Its top is the layout of ECO 2, a metal-only change that puts the
-accepted configuration into the configuration-good status word, made on the top of ECO 1, which puts the tone's
-configuration into the commit status word (the interface specification, section Status words). Both ECOs stand on
-the top with spare cells, and the tile is release 1.3's tile with spare cells (the plan, section Spare cells).
-Release 1.5 builds both levels as release 1.3 did, and their final DEFs are identical to release 1.3's.
+Both grades are built from one RTL. It holds release 1.3's two ECOs, which put the tone's configuration into the
+commit status word (ECO 1) and the accepted configuration into the configuration-good status word (ECO 2) (the
+interface specification, section Status words), and it builds the banks' read selects as a tree, which changes the
+RTL's structure but not its function. The ECO tops ``pie_top_eco1`` and ``pie_top_eco2`` are retired, and release 1.5
+(commit 41f658d) is the last commit that builds them.
 
-The 1.25 GHz grade has the same function, both ECOs included, synthesized afresh and laid out with ``clk`` at
-800 ps (the plan, section Speed grade 1.25 GHz). Its top carries two changes for routing margin in the middle of the
-bank stack (the plan, section Routing margin at the shuffle's centre). The banks' read selects are built as a tree,
-which changes the RTL's structure but not its function, and the bank stack is opened by 40.5 um at its middle. The
-banks therefore stand at other heights than in the 1.125 GHz grade, whose stack runs from y = 66.4 to 240.9 um
-without a gap: the two southern rows from y = 46.2 to 132.3 um and the two northern rows from y = 175.0 to
-261.2 um. The grade's outline, pins, pin order and M9 supply straps are those of the 1.125 GHz grade. The DIEAREA
-and PINS sections of its top's final DEF and every M9 shape in it are identical to those of release 1.3's ECO 2
-top, while the rails and straps below M9 follow the banks to their new places. Its other figures depend on its own
-layouts, so the tables below give them in a column or rows for the grade.
+The 1.125 GHz top is laid out afresh from this RTL with the floorplan of the 1.25 GHz top, which opens the bank stack
+by 40.5 um at its middle for routing margin (the plan, section Routing margin at the shuffle's centre). In both
+grades the two southern bank rows stand from y = 46.2 to 132.3 um and the two northern rows from y = 175.0 to
+261.2 um, where release 1.5's 1.125 GHz top (``pie_top_eco2``) had its stack from y = 66.4 to 240.9 um without a
+gap. The tile is release 1.3's tile with spare cells (the plan, section Spare cells), whose final DEF release 2.0
+builds again byte for byte. The 1.25 GHz grade is synthesized and laid out with ``clk`` at 800 ps (the plan, section
+Speed grade 1.25 GHz), and its tile and top are release 1.5's layouts, whose final DEFs release 2.0 builds again
+byte for byte.
 
-Unless a section names another source, the 1.125 GHz figures were read from the build of release 1.3's release run
-(commit 94bfd8a, the run record "Release 1.3"): the outline, pins and grid from the final DEF and abstract of the
-ECO 2 top, the registers, clock tree, scan chains and port timing from the final netlists and parasitics of
-``pie_tile`` and ``pie_top_eco2``, and the sign-off timing, power and IR drop from that run's sign-off reports of the
-two levels. The 1.25 GHz figures were read from the grade's own layouts and sign-off in the same way: the registers,
-clock tree, scan chains and port timing from the final netlists and parasitics of ``pie_tile_1250`` and
+The two tops have the same outline, pins, pin order and supply grid. The DIEAREA, PINS and SPECIALNETS sections of
+their final DEFs are identical, and the DIEAREA and PINS sections and every M9 shape are also those of release 1.5's
+1.125 GHz top, so the chip sees no change at the block's boundary. The other figures depend on each grade's own
+layouts, so the tables below give them in a column or rows for each grade.
+
+Unless a section names another source, the 1.125 GHz figures were read from the build of release 2.0's record run:
+the outline, pins and grid from the top's final DEF, the registers, clock tree, scan chains and port timing from the
+final netlists and parasitics of ``pie_tile`` and ``pie_top``, and the sign-off timing, power and IR drop from that
+run's sign-offs of the top and of the tile, whose layout is release 1.5's. The 1.25 GHz figures were read from the grade's own layouts and sign-off in the same way: the
+registers, clock tree, scan chains and port timing from the final netlists and parasitics of ``pie_tile_1250`` and
 ``pie_top_1250``, and the sign-off timing, power and IR drop from the grade's sign-off runs of the two levels
 (``pie_tile_1250`` and ``pie_top_1250``): the top's record run on the layout of commit f4b7577, whose final DEF
 release 1.5's release run built again byte for byte (the run records "Hold agreement at the grade top's banks" and
-"Release 1.5"), and the tile's of release 1.4, whose layout is unchanged. The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
-TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+"Release 1.5"), and the tile's of release 1.4, whose layout is unchanged. The routed parasitics of both tops come
+from OpenROAD's extractor, which sign-off uses too. The corners are those of the ASAP7 libraries: SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
 ------------------
 
 ================  ==============================================================================================
-Item              Value (final DEF and abstract of release 1.3's ECO 2 top)
+Item              Value (final DEF of release 2.0's 1.125 GHz top, abstract of release 1.5's tops)
 ================  ==============================================================================================
 outline           204.66 x 306.99 um (62,829 um2), origin at the south-west corner (``FOREIGN pie_top 0 0``)
 orientation       built and timed in R0
@@ -64,13 +66,14 @@ supply pins       ``VDD`` and ``VSS`` on M9
 abstract          ``pie_top.lef`` obstructs M1 to M9 over the whole outline
 ================  ==============================================================================================
 
-The chip routes nothing over the block and reaches it only at the signal pins and the M9 supply straps. No cell or
-signal wire of the block lies within 2.1 um of the east and west edges, and the rails and straps up to M8 stop
-2.16 um inside them, so the block needs no halo there and the chip's rows may come up to it. Only the last ``VSS``
-strap on M9 comes closer, to 1.9 um of the east edge. On the north and south edges the chip must leave room to fan
-out 278 and 177 pins. They sit 0.18 to 0.28 um apart on the north edge and 0.31 to 0.41 um apart on the south edge,
-on alternating layers. An M5 pin is 0.024 um wide and 0.084 um deep, an M7 pin 0.032 um wide and 0.070 um deep, both
-on the outline.
+Release 1.5 wrote the same ``pie_top.lef`` for both of its tops, whose outline, pins and M9 shapes release 2.0's
+tops keep. The chip routes nothing over the block and reaches it only at the signal pins and the M9 supply straps.
+In either grade no cell or signal wire of the block lies within 2.1 um of the east and west edges, and the rails and
+straps up to M8 stop 2.16 um inside them, so the block needs no halo there and the chip's rows may come up to it.
+Only the last ``VSS`` strap on M9 comes closer, to 1.9 um of the east edge. On the north and south edges the chip
+must leave room to fan out 278 and 177 pins. They sit 0.18 to 0.28 um apart on the north edge and 0.31 to 0.41 um
+apart on the south edge, on alternating layers. An M5 pin is 0.024 um wide and 0.084 um deep, an M7 pin 0.032 um
+wide and 0.070 um deep, both on the outline.
 
 Mirroring about the vertical axis (MY) keeps every pin on its edge and reverses the order along it, and MX swaps the
 north and south edges. A rotation by 90 degrees would put the pins on the east and west edges and turn the M9 straps
@@ -81,7 +84,8 @@ Pin order
 
 The pins stand in the written order of the layout scripts, from west to east. The hand-off file ``pie_top.pins``
 lists every signal pin with its edge, layer and centre. The tables group them by bus, with x as the range of pin
-centres in um from the west edge (placed pins of release 1.3's final DEF, as its ``pie_top.pins`` lists them).
+centres in um from the west edge (placed pins of release 2.0's final DEFs, the same in both grades and in
+release 1.5, as ``pie_top.pins`` lists them).
 
 North edge, 278 pins:
 
@@ -143,8 +147,8 @@ sinks of the trees, but are on no scan chain.
 =============================================  ============  ============
 Registers                                      1.125 GHz     1.25 GHz
 =============================================  ============  ============
-top, on ``clk`` (spare flops among them)       2,532 (14)    2,528 (10)
-top, on ``fab_clk`` (spare flops among them)   595 (0)       600 (5)
+top, on ``clk`` (spare flops among them)       2,531 (13)    2,528 (10)
+top, on ``fab_clk`` (spare flops among them)   600 (5)       600 (5)
 one tile, on ``clk`` (spare flops among them)  3,292 (16)    3,292 (16)
 eight tiles                                    26,336 (128)  26,336 (128)
 =============================================  ============  ============
@@ -158,14 +162,14 @@ clock pins is given below for balancing at the chip level.
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,532)    287.7 ps  256.0 ps  308.7 ps
-``clk``      SS      tile clock pins (8)      143.6 ps  138.7 ps  148.6 ps
-``clk``      SS      bank clock pins (8)      192.7 ps  181.6 ps  202.4 ps
-``clk``      FF      top registers            172.9 ps  151.2 ps  187.6 ps
-``clk``      FF      tile clock pins          91.3 ps   85.9 ps   96.4 ps
-``clk``      FF      bank clock pins          118.0 ps  108.6 ps  126.0 ps
-``fab_clk``  SS      top registers (595)      106.0 ps  104.2 ps  107.5 ps
-``fab_clk``  FF      top registers            64.6 ps   62.3 ps   66.3 ps
+``clk``      SS      top registers (2,531)    290.6 ps  256.1 ps  302.3 ps
+``clk``      SS      tile clock pins (8)      137.0 ps  130.6 ps  143.8 ps
+``clk``      SS      bank clock pins (8)      226.9 ps  219.1 ps  233.8 ps
+``clk``      FF      top registers            179.2 ps  159.9 ps  187.0 ps
+``clk``      FF      tile clock pins          90.7 ps   84.2 ps   97.2 ps
+``clk``      FF      bank clock pins          141.4 ps  137.4 ps  145.5 ps
+``fab_clk``  SS      top registers (600)      112.5 ps  111.1 ps  113.9 ps
+``fab_clk``  FF      top registers            67.2 ps   66.0 ps   68.9 ps
 ===========  ======  =======================  ========  ========  ========
 
 1.25 GHz grade:
@@ -196,19 +200,21 @@ arrival from the block's ``clk`` pin.
 Tile registers                             1.125 GHz, SS  1.125 GHz, FF  1.25 GHz, SS  1.25 GHz, FF
 =========================================  =============  =============  ============  ============
 insertion delay from the tile's clock pin  146.1 ps       88.3 ps        145.5 ps      87.4 ps
-mean arrival from the block's clock pin    289.7 ps       179.6 ps       303.8 ps      191.6 ps
+mean arrival from the block's clock pin    283.1 ps       179.0 ps       303.8 ps      191.6 ps
 =========================================  =============  =============  ============  ============
 
 The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room, and the
 133 registers behind the coefficient port's inputs one tree stage ahead of the rest, which spares their hold
-buffers. In both grades the earliest top registers are those, at SS from 256.0 to 264.6 ps in the 1.125 GHz grade,
-where the others start at 271.7 ps, and from 259.5 to 284.5 ps (281.9 ps on average) in the 1.25 GHz grade, where
-the others start at 290.6 ps (297.5 ps on average). At FF, too, the 133 earliest top registers of the 1.25 GHz
-grade are theirs.
+buffers. In both grades the earliest top registers at SS are those, from 256.1 to 283.9 ps (281.7 ps on average)
+in the 1.125 GHz grade, where the others start at 284.7 ps (291.1 ps on average), and from 259.5 to 284.5 ps
+(281.9 ps on average) in the 1.25 GHz grade, where the others start at 290.6 ps (297.5 ps on average). At FF the 133
+earliest top registers of the 1.25 GHz grade are theirs, while in the 1.125 GHz grade the two groups overlap: the
+port's registers come from 159.9 to 175.6 ps and the others from 172.9 ps, and 60 of the 133 earliest are the
+port's.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 287.7 ps
-(SS) and 172.9 ps (FF) on ``clk``, and against 106.0 ps (SS) and 64.6 ps (FF) on ``fab_clk``. In the 1.25 GHz
+mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 290.6 ps
+(SS) and 179.2 ps (FF) on ``clk``, and against 112.5 ps (SS) and 67.2 ps (FF) on ``fab_clk``. In the 1.25 GHz
 grade the means are 296.7 ps (SS) and 185.3 ps (FF) on ``clk``, and 112.7 ps (SS) and 68.1 ps (FF) on ``fab_clk``.
 The Liberty views carry the spread of all sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on
 both clock pins, with the derates applied.
@@ -220,18 +226,19 @@ constraints' driving cell), with which the block was signed off:
 ===========  =========================  =========================  ========================  ========================
 Pin          1.125 GHz, SS rise / fall  1.125 GHz, FF rise / fall  1.25 GHz, SS rise / fall  1.25 GHz, FF rise / fall
 ===========  =========================  =========================  ========================  ========================
-``clk``      29.2 / 23.9 ps             14.4 / 13.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
-``fab_clk``  24.6 / 20.6 ps             12.2 / 11.1 ps             27.2 / 22.4 ps            13.5 / 12.2 ps
+``clk``      24.1 / 20.3 ps             12.1 / 11.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
+``fab_clk``  24.6 / 20.6 ps             12.3 / 11.1 ps             27.2 / 22.4 ps            13.5 / 12.2 ps
 ===========  =========================  =========================  ========================  ========================
 
 The rising edge, which clocks the registers, is slower on ``clk`` than the edge that the arrival script sets, so in
-the layout every ``clk`` sink of the 1.125 GHz grade comes 1.8 ps later at SS and 0.6 ps later at FF than the table
+the layout every ``clk`` sink of the 1.125 GHz grade comes 0.8 ps later at SS and 0.2 ps later at FF than the table
 gives, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
 rising edges above). In the 1.25 GHz grade the ``clk`` sinks come 0.8 ps later at SS and 0.2 ps later at FF, and the
-``fab_clk`` sinks 0.4 ps later at SS and 0.1 ps earlier at FF. A slower edge delays every sink alike, by about 7 ps
-at SS and 5 ps at FF for a 60 ps edge (from the clock tree tables of release 1.3's Liberty views). We suggest keeping
-the edge at both pins within 60 ps at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of
-319 ps on the clock pins of the Liberty views is only the range of their tables.
+``fab_clk`` sinks 0.4 ps later at SS and 0.1 ps earlier at FF. A slower edge delays every sink alike, by about 6 ps
+at SS and 5 ps at FF for a 60 ps edge on either clock (the script timed again on the 1.125 GHz top with 60 ps at
+both pins, against the rising edges above). We suggest keeping the edge at both pins within 60 ps at TT, the
+sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on the clock pins of the Liberty views
+is only the range of their tables.
 
 The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes and both
 grades, and an on-chip variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the
@@ -270,19 +277,19 @@ of 520 ps leaves the block 280 ps. A worked example for the coefficient port, wi
 =================================================  ========================  =============  ======================  ============
 Event                                              1.125 GHz, SS             1.125 GHz, FF  1.25 GHz, SS            1.25 GHz, FF
 =================================================  ========================  =============  ======================  ============
-the edge reaches the top's registers (mean)        287.7 ps                  172.9 ps       296.7 ps                185.3 ps
-``coef_rd_data`` for the next edge at the pin by   287.7 + 578 = 865.7 ps                   296.7 + 520 = 816.7 ps
-``coef_rd_data`` held at the pin until at least                              172.9 ps                               185.3 ps
-``coef_wr_data`` at the pin by                     287.7 + 310.9 = 598.6 ps                 296.7 + 280 = 576.7 ps
-the next edge reaches the top's registers          1,176.6 ps                1,061.8 ps     1,096.7 ps              985.3 ps
+the edge reaches the top's registers (mean)        290.6 ps                  179.2 ps       296.7 ps                185.3 ps
+``coef_rd_data`` for the next edge at the pin by   290.6 + 578 = 868.6 ps                   296.7 + 520 = 816.7 ps
+``coef_rd_data`` held at the pin until at least                              179.2 ps                               185.3 ps
+``coef_wr_data`` at the pin by                     290.6 + 310.9 = 601.5 ps                 296.7 + 280 = 576.7 ps
+the next edge reaches the top's registers          1,179.5 ps                1,068.1 ps     1,096.7 ps              985.3 ps
 =================================================  ========================  =============  ======================  ============
 
-A neighbour balanced to 287.7 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 290.6 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
-work alike on ``fab_clk``, with inputs at the pin by 106.0 + 900 = 1,006.0 ps and outputs by 106.0 + 1,100 =
-1,206.0 ps at SS, and no change before 64.6 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
+work alike on ``fab_clk``, with inputs at the pin by 112.5 + 900 = 1,012.5 ps and outputs by 112.5 + 1,100 =
+1,212.5 ps at SS, and no change before 67.2 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
 budgets give 112.7 + 900 = 1,012.7 ps and 112.7 + 1,100 = 1,212.7 ps at SS, and 68.1 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
@@ -298,36 +305,42 @@ back on the set's netlist and SPEF (``readback.txt`` of the set), are:
 Worst slack, functional mode                  1.125 GHz        1.25 GHz
 ============================================  ===============  ================
 tile, setup at SS / hold at FF, sign-off      +42.9 / +8.6 ps  +38.9 / +8.8 ps
-top, setup at SS / hold at FF, sign-off       +53.4 / +7.8 ps  +57.8 / +6.9 ps
+top, setup at SS / hold at FF, sign-off       +59.4 / +7.8 ps  +57.8 / +6.9 ps
 tile, setup at SS / hold at FF, read back     +35.6 / +9.2 ps  +32.6 / +9.5 ps
-top, setup at SS / hold at FF, read back      +45.3 / +9.2 ps  +57.6 / +6.8 ps
+top, setup at SS / hold at FF, read back      +59.5 / +7.8 ps  +57.6 / +6.8 ps
 ============================================  ===============  ================
 
-The 1.25 GHz sign-off rows come from the grade's sign-off runs ``pie_tile_1250`` and ``pie_top_1250``, and its
-read-back rows from the grade's stand-alone SDCs, written and read back on its final netlists and SPEF as the
-hand-off set does it. The worst setup path of the grade's top at sign-off runs from ``coef_rd_valid`` into the
-port's ``read_ready_q`` register, so the coefficient port's inputs set the top's margin in this grade.
+The 1.125 GHz sign-off rows come from the tile's and the top's sign-off runs in release 2.0's record run (the tile's
+layout is release 1.5's, and so are its figures). The 1.125 GHz read-back rows come from
+stand-alone SDCs that the hand-off set's own scripts wrote and read back on the final netlists and SPEF of release
+2.0's record run, and the tile's figures are those of release 1.5's hand-off set. The 1.25 GHz sign-off rows come
+from the grade's sign-off runs ``pie_tile_1250`` and ``pie_top_1250``, and its read-back rows from the grade's
+stand-alone SDCs, written and read back on its final netlists and SPEF as the hand-off set does it.
+
+In both grades the worst setup path of the top at sign-off runs from ``coef_rd_valid`` into the port's
+``read_ready_q`` register, so the coefficient port's inputs set the top's margin. The worst hold path of the
+1.125 GHz top runs from ``est_data[33]`` into the estimate FIFO.
 
 The coefficient port's paths are timed at each grade's own budget and, for the 1.25 GHz grade, at 578 ps as well,
 so that the chip can see how far the grade also meets the 1.125 GHz grade's budget. At 578 ps the block's side of
 each setup path is 58 ps shorter than at 520 ps, so its setup slack is 58 ps less, and the hold paths don't change
 because the minimum stays at 0 ps. The figures were timed on the top's final netlist and the flow's parasitics
-(for the 1.25 GHz top those of OpenROAD's extractor, which sign-off uses too) with the project's constraints, setup
-at SS and hold at FF.
+(those of OpenROAD's extractor, which sign-off uses too) with the project's constraints, setup at SS and hold at FF.
+The path classes of the 1.125 GHz top (``make path-classes``) give the same four figures for its coefficient port.
 
 =====================================  ==================  ==================  ==================
 Coefficient port paths, worst slack    1.125 GHz, 578 ps   1.25 GHz, 520 ps    1.25 GHz, 578 ps
 =====================================  ==================  ==================  ==================
-inputs to the port registers, setup    +79.2 ps            +58.1 ps            +0.1 ps
-inputs to the port registers, hold     +18.4 ps            +9.5 ps             as at 520 ps
-port registers to outputs, setup       +126.3 ps           +100.2 ps           +42.2 ps
-port registers to outputs, hold        +28.3 ps            +37.1 ps            as at 520 ps
+inputs to the port registers, setup    +61.5 ps            +58.1 ps            +0.1 ps
+inputs to the port registers, hold     +11.3 ps            +9.5 ps             as at 520 ps
+port registers to outputs, setup       +116.8 ps           +100.2 ps           +42.2 ps
+port registers to outputs, hold        +34.2 ps            +37.1 ps            as at 520 ps
 =====================================  ==================  ==================  ==================
 
-The 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it gives the slack at
-520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's outputs and, by
-only 0.1 ps, on its inputs (``coef_rd_valid`` into the port's ``read_ready_q`` register). Its inputs take a budget of
-at most 578.1 ps.
+The 1.25 GHz grade's 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it
+gives the slack at 520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's
+outputs and, by only 0.1 ps, on its inputs (``coef_rd_valid`` into the port's ``read_ready_q`` register). Its inputs
+take a budget of at most 578.1 ps.
 
 Resets
 ------
@@ -371,13 +384,12 @@ final netlists of the tile and the top.
 Chains (ports)         Clock        Flops, 1.125 GHz    Flops, 1.25 GHz     Contents
 =====================  ===========  ==================  ==================  ==========================================
 0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  816, 820, 824, 816  chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      548, 657, 765, 548  563, 652, 755, 548  the top's core-clock flops
+32, 33, 34, 35         ``clk``      630, 629, 641, 618  563, 652, 755, 548  the top's core-clock flops
 36                     ``fab_clk``  595                 595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==================  ==========================================
 
-Each level's chains hold whole clock-gate domains where their sizes allow. In the 1.125 GHz grade ECO 1's fifteen
-flops are in chains 33 (five) and 34 (ten), and the block holds 29,321 scan flops in 37 chains, the longest of 832.
-The 1.25 GHz grade holds the same 29,321 scan flops in 37 chains, with 824 in the longest. The spare flops are on no
+Each level's chains hold whole clock-gate domains where their sizes allow. Both grades hold 29,321 scan flops in 37
+chains, with 832 in the longest in the 1.125 GHz grade and 824 in the 1.25 GHz grade. The spare flops are on no
 chain. ``scan_en`` is 1 while the chains shift and 0 otherwise, and it also enables the clock gates. The shift mode
 (``pie_top_shift.sdc``) runs both clocks at 10 ns in both grades and gives the tester 40% of the period on the scan
 ports. No chain crosses between the clocks, so the tester may shift both at that rate in any phase. Because
@@ -387,7 +399,7 @@ Power
 -----
 
 The supply pins are vertical M9 straps over the full height of the core, from y = 2.151 to 304.839 um. Each ``VDD``
-strap lies 1.0 um east of a ``VSS`` strap (the final DEF and abstract of release 1.3's ECO 2 top).
+strap lies 1.0 um east of a ``VSS`` strap (the final DEFs of both grades' tops).
 
 =======  =====  ======  ======  =======  =========================  =========================
 Net      Layer  Straps  Width   Pitch    First strap (x, um)        Last strap (x, um)
@@ -396,17 +408,25 @@ Net      Layer  Straps  Width   Pitch    First strap (x, um)        Last strap (
 ``VDD``  M9     9       1.6 um  21.6 um  9.36 to 10.96              182.16 to 183.76
 =======  =====  ======  ======  =======  =========================  =========================
 
-The power is that of the sign-off workload in the functional mode at TT. The top counts each tile with the power of
-the tile's own run and each bank with its view and a set 3 mW (3.34 mW in the 1.25 GHz grade).
+The power is that of the sign-off workload in the functional mode at TT. The top counts each bank with its view and
+a set 3 mW (3.34 mW in the 1.25 GHz grade), and each tile with the power of the tile's own sign-off run, where it
+finds a run made on the tile's GDS.
 
-===========================================  =========  =========
-Power at TT                                  1.125 GHz  1.25 GHz
-===========================================  =========  =========
-whole block                                  113.35 mW  125.63 mW
-counted in the eight tiles                   57.6 mW    63.2 mW
-counted in the eight banks (estimate)        49.6 mW    55.2 mW
-one tile in its own run                      7.21 mW    7.91 mW
-===========================================  =========  =========
+===========================================  ===============  =========
+Power at TT                                  1.125 GHz        1.25 GHz
+===========================================  ===============  =========
+whole block                                  113.98 mW        125.63 mW
+counted in the eight tiles                   57.6 mW          63.2 mW
+counted in the eight banks (estimate)        49.8 mW          55.2 mW
+the top's own cells                          6.6 mW           7.2 mW
+one tile in its own run                      7.21 mW          7.91 mW
+===========================================  ===============  =========
+
+The 1.125 GHz figures come from the top's sign-off in release 2.0's record run, which counts each tile with the
+7.21 mW of the tile's own sign-off run. Against release 1.5's 1.125 GHz top (113.35 mW) the block draws 0.63 mW
+more: the top's own cells 0.44 mW (765 more placed cells, among them four more spare groups, the read-select tree and
+the repairs of the longer bank wires) and the banks 0.2 mW (the same workload, other wire loads at their pins). The
+leakage is 1.06 mW of the 113.98 mW.
 
 The static IR drop was measured with every M9 strap held at the supply along its whole length. The chip should feed
 every strap, best from above along its length, because a feed at the strap ends alone adds the drop along 300 um of
@@ -415,16 +435,15 @@ M9. The chip's own grid adds its drop to the block's.
 ==========================  ================  ================  ================  =================  =====
 Static IR drop (of 0.70 V)  VDD, 1.125 GHz    VSS, 1.125 GHz    VDD, 1.25 GHz     VSS, 1.25 GHz      Limit
 ==========================  ================  ================  ================  =================  =====
-top level                   1.229% (8.60 mV)  1.316% (9.21 mV)  1.364% (9.54 mV)  1.467% (10.27 mV)  2%
+top level                   1.229% (8.60 mV)  1.321% (9.25 mV)  1.364% (9.54 mV)  1.467% (10.27 mV)  2%
 inside a tile               0.315% (2.20 mV)  0.290% (2.03 mV)  0.255% (1.78 mV)  0.308% (2.15 mV)   1%
-whole block, worst sum      1.63%                               1.77%                                3%
+whole block, worst sum      1.64%                               1.77%                                3%
 ==========================  ================  ================  ================  =================  =====
 
-The 1.125 GHz figures come from the sign-off reports of release 1.3's release run (``pie_top_eco2`` and
-``pie_tile``, their power and ir checks), with the rails' drops from that run's voltage files of the ir check. The
-worst sum adds the worse rail of the top to that of a tile, as the project's IR drop sum check does. The 1.25 GHz
-figures come in the same way from the grade's sign-off runs (``pie_top_1250`` and ``pie_tile_1250``), whose top
-counts each tile with the power of the grade's tile run.
+The 1.125 GHz top-level figures come from the ir check of the top's sign-off in release 2.0's record run, and the
+tile's from the tile's sign-off run of the same build. The worst sum adds the worse rail of the top to that of a
+tile, as the project's IR drop sum check does. The 1.25 GHz figures come from the grade's sign-off
+runs (``pie_top_1250`` and ``pie_tile_1250``), whose top counts each tile with the power of the grade's tile run.
 
 Banks
 -----
@@ -432,26 +451,25 @@ Banks
 The eight banks are ``fakeram_256x64`` macros, which have a typical timing view only and no layout. The constraints
 read that view at every corner and derate it by 10% instead of 5%, to cover the slow and fast corners. Every figure
 that rests on the banks is therefore an estimate: their paths in the SS and FF views, their power (the view's and
-the set power of each macro, see Power) and their share of the IR drop, whose worst points lie at banks 0 and 3 in
-the 1.125 GHz grade and at bank 2 in the 1.25 GHz grade. In
-``pie_top.gds`` the cell ``fakeram_256x64`` is empty, and the chip must merge the memory's own layout under that
-name.
+the set power of each macro, see Power) and their share of the IR drop, whose worst points lie at bank 3 in the
+1.125 GHz grade and at bank 2 in the 1.25 GHz grade. In ``pie_top.gds`` the cell ``fakeram_256x64`` is empty, and
+the chip must merge the memory's own layout under that name.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes both sets, one folder a level in each. The set of the 1.125 GHz grade, in ``build/handoff``,
-is release 1.3's: the top of ECO 2, which the metal-only ECO stage made on the top of ECO 1, and the tile with spare
-cells. The set of the 1.25 GHz grade, in ``build/handoff-1250``, holds the grade's top and tile with the same files.
-The sets of earlier releases are built at their own commits.
+holds the top ``pie_top`` and the tile ``pie_tile``, and the set of the 1.25 GHz grade, in ``build/handoff-1250``,
+holds the grade's top and tile with the same files. The sets of earlier releases are built at their own commits.
 
 Both levels carry groups of 16 spare cells (``spare_gNN_*``) for later metal-only fixes. The tile of each grade has
-16 groups (256 cells) and release 1.3's top has 14 (224 cells). The 1.25 GHz top has 15 groups (240 cells), placed
-by release 1.3's rule on the grade's own placement. Their inputs are tied low through the group's tie cell and their
-outputs are open, so the chip sees them only as leakage and, for each group's flop, a clock pin on ``clk``. In the
-1.25 GHz top the five groups nearest the packet interface's registers (``spare_g00``, ``spare_g01``, ``spare_g02``,
-``spare_g11`` and ``spare_g13``) clock their flop on ``fab_clk`` instead. ECO 2 uses three of the 1.125 GHz top's
-spares, while the 1.25 GHz top has both ECOs in its netlist and uses none.
+16 groups (256 cells), the 1.125 GHz top 18 (288 cells) and the 1.25 GHz top 15 (240 cells), each top's groups placed
+by the same rule on its own placement. Their inputs are tied low through the group's tie cell and their outputs are
+open, so the chip sees them only as leakage and, for each group's flop, a clock pin on ``clk``. In each top the five
+groups nearest the packet interface's registers clock their flop on ``fab_clk`` instead: ``spare_g00``,
+``spare_g01``, ``spare_g13``, ``spare_g15`` and ``spare_g16`` in the 1.125 GHz top, and ``spare_g00``,
+``spare_g01``, ``spare_g02``, ``spare_g11`` and ``spare_g13`` in the 1.25 GHz top. Both tops have both ECOs in their
+netlists and use no spare.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -512,10 +530,11 @@ Known limits and open items
   model the grid above the block.
 - The P = 1 build is simulated at the top only by the core integration bench, not by the sign-off bench, which runs
   at the built size P = 2.
-- Six mutants of the top's draws survive in release 1.3's sign-off of the ECO 2 top: 19 and 25 of the draw over all
-  modules, and 91, 99, 100 and 108 of the control draw, and seven of the tile's (1, 6, 18, 93, 95, 96 and 98). None
-  of them can change the ports. The run records "Top mutants: three survivors answered by the bench" and "Clean
-  sign-off and the worst paths" (section Mutant survivors) give the reasons.
+- Six mutants of the top's draws survive in the sign-off of both tops (the 1.125 GHz top's in release 2.0's record
+  run): 19 and 25 of the draw over all modules, and 91, 99, 100 and 108 of the control draw. Seven of the tile's
+  survive in release 1.5's sign-off of ``pie_tile`` (1, 6, 18, 93, 95, 96 and 98). None of them can change the
+  ports. The run records "Top mutants: three survivors answered by the bench" and "Clean sign-off and the worst
+  paths" (section Mutant survivors) give the reasons.
 - The edge of the nets into and over the tiles is held to 200 ps by the tile's views and checked by the project's
   edge check, against crosstalk from the tiles' wires that no timing run models. The bound rests on a random sum of
   the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis.
