@@ -2,7 +2,7 @@
 # the spare cells apart and sign-off's power by group
 #
 # openroad -exit -no_splash -no_init scripts/buffer_census.tcl, from the repository, with FLOW_HOME set.
-# CENSUS_LEVEL (pie_top, pie_tile, an ECO of the top such as pie_top_eco1, or a level of a speed grade such as
+# CENSUS_LEVEL (pie_top, pie_tile, an ECO of the top in a folder of its own, or a level of a speed grade such as
 # pie_tile_1250; default pie_top) names the layout folder in CENSUS_LAYOUTS (default build/flow), which holds the stage
 # DEFs and SPEF. A grade's level reads the grade's settings and constraints, and the grade's other level. An ECO
 # folder without the early stages takes the origin of the release's cells from CENSUS_RELEASE (default: the folder
@@ -36,7 +36,7 @@ set layouts [file normalize [setting CENSUS_LAYOUTS $repository/build/flow]]
 set out [file normalize [setting CENSUS_OUT $repository/build/census]]
 set census_level [setting CENSUS_LEVEL pie_top]
 if {![regexp {^(pie_tile|pie_top)(?:_(eco[0-9]+)|_([0-9]+))?$} $census_level -> design eco_name grade]} {
-  stop "CENSUS_LEVEL is pie_tile, pie_top, an ECO such as pie_top_eco1 or a grade's level such as pie_tile_1250,\
+  stop "CENSUS_LEVEL is pie_tile, pie_top, an ECO folder or a grade's level such as pie_tile_1250,\
     not $census_level"
 }
 set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
@@ -111,7 +111,7 @@ proc stage_defs {folder} {
   set found {}
   foreach def [glob -nocomplain -directory $folder *.def] {
     set stage [file rootname [file tail $def]]
-    # an ECO's own intermediate layout, such as eco2_routed
+    # an ECO's own intermediate layout
     if {[regexp {^eco[0-9]+_} $stage]} {
       continue
     }

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Edges of the top nets into and over the tiles on a top's final layout: both modes at the slow, typical and fast corners.
-# EDGE_TOP names the top's build folder (pie_top, or an ECO top such as pie_top_eco2), and EDGE_TILE the tile's
+# EDGE_TOP names the top's build folder (pie_top, or a speed grade's such as pie_top_1250), and EDGE_TILE the tile's
 # (pie_tile, or a speed grade's such as pie_tile_1250). EDGE_BUILD (build/flow), EDGE_SIGNOFF (the sign-off run beside
 # the build root), EDGE_CONSTRAINTS (constraints) and EDGE_OUT (build/checks/edge*) move the folders, and
 # EDGE_SDC_<FUNC|SHIFT> and EDGE_TILE_SDC_<FUNC|SHIFT> name the top's and the tile's constraints of each mode

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Flat timing of both levels in OpenSTA: setup and hold at the slow and fast corners in both modes, and the shuffle paths.
 # scripts/flat_timing.sh [--dry]; --dry times the placed netlists without parasitics and is never signed off.
-# FLAT_TOP names the top's build folder and sign-off run: pie_top, or an ECO top such as pie_top_eco1 or pie_top_eco2.
+# FLAT_TOP names the top's build folder and sign-off run: pie_top, or a speed grade's such as pie_top_1250.
 # FLAT_TILE names the tile's build folder (pie_tile, or a speed grade's such as pie_tile_1250), and FLAT_SDC_FUNC and
 # FLAT_SDC_SHIFT the top's constraints of each mode (constraints/pie_top_func.sdc and ..._shift.sdc).
 # FLAT_BUILD (build/flow), FLAT_TILE_SIGNOFF and FLAT_TOP_SIGNOFF (the levels' runs in build/signoff) and FLAT_OUT
