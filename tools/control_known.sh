@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state run of pie_top in poppy after both resets: fails when a control output is X or Z at a clock edge.
-# tools/control_known.sh rtl [RTL_FOLDER [NAME]] | netlist [NETLIST [NAME]]; NAME (an ECO such as eco1 or eco2) keeps
+# tools/control_known.sh rtl [RTL_FOLDER [NAME]] | netlist [NETLIST [NAME]]; NAME (a speed grade such as 1250) keeps
 # the run's folder apart, and CONTROL_OUT moves it.
 set -u
 view=$1
