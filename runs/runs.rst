@@ -529,3 +529,43 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,835, 44,481, 44,493, 44,493, 2,832, 44,591
      - 26-release-1.5
+   * - fold: equivalence to release 1.5's 1.25 GHz top sources, bench and mutants on the folded RTL
+     - top (both grades)
+     - synthesis, equivalence; sign-off lock, design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27-fold
+   * - seed 1 (kept), opened stack, routed and ECO stage
+     - top (1.125 GHz)
+     - final
+     - +63.3
+     - 0
+     - +7.3
+     - 0 / 0 / 0 (96% / 96% / 96%)
+     - 0
+     - 44,413
+     - 28-top-seeds
+   * - seeds 2 and 3, opened stack
+     - top (1.125 GHz)
+     - ECO stage
+     - +85.4, +64.0 (routed)
+     - 0
+     - +2.0, +5.9 (routed, before the ECO)
+     - 0 / 0 / 0 (95% / 95% / 96%, 97% / 97% / 97%)
+     - n/a
+     - n/a
+     - 28-top-seeds
+   * - record runs of the kept layouts
+     - tile, top (1.125 GHz)
+     - sign-off PASS (27, 30 passed)
+     - +42.9, +59.4
+     - 0
+     - +8.6, +7.8
+     - 0
+     - 0
+     - 2,835, 44,413
+     - 28-top-seeds, 29-path-classes, 30-hold-agreement-2.0
