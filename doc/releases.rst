@@ -6,6 +6,76 @@ SIGNOFF PASS at every level under the sign-off command's release bars (``--relea
 checks. A release is rebuilt by checking out its commit and running the make targets given in its section. The newest
 release comes first.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``6aa0ba0``. It is the block's next base-layer version after release 1.3's metal ECOs, with
+four levels: ``pie_tile`` and ``pie_top`` at 1.125 GHz and ``pie_tile_1250`` and ``pie_top_1250`` at 1.25 GHz.
+ECO 1 and ECO 2 are in the base RTL, model, bench and vectors, and the read selects are built as a tree, so both
+grades build from one ``rtl/``; ``make equiv-fold`` proves both tops' synthesized netlists equal to release 1.5's
+1.25 GHz top sources (``runs/27-fold.rst``). The 1.125 GHz top is laid out afresh with the bank stack opened by
+40.5 um at its middle and the placer's settings of the 1.25 GHz top: its tightest routing area is 96% of what
+detailed routing can fill in the first and incremental routes and over the whole layout after the ECO stage, and
+95% and 97% at placement seeds 2 and 3, where release 1.5's 1.125 GHz top stood at 103% (``runs/28-top-seeds.rst``).
+It gets 18 fresh spare groups, five with their flop on ``fab_clk``, and, as the 1.25 GHz top since release 1.5, is
+timed in the flow on the extractor that sign-off uses; the flow's hold at the banks is within 0.6 ps of sign-off's on
+both tops (``runs/30-hold-agreement-2.0.rst``). Slack by path class is in ``runs/29-path-classes.rst``. Both tiles and
+the 1.25 GHz top rebuild byte for byte from release 1.5. The ECO levels' planted bugs are faults of both tops.
+
+The levels ``pie_top_eco1`` and ``pie_top_eco2`` and their patches, configurations and make targets are retired.
+Release 1.5 (``41f658d``) is the last commit that builds them: check it out and run ``make signoff`` and
+``make handoff`` as its section says.
+
+A run from a fresh clone with an empty ``build/``, beside the locked copy, gave SIGNOFF PASS for ``pie_tile``
+(28 passed), ``pie_top`` (31), ``pie_tile_1250`` (28) and ``pie_top_1250`` (31) under the release
+bars, with the lock and every recorded figure compared. The project's checks passed on both grades (24 passed, 0 failed), and
+``make handoff`` built both hand-off sets (``runs/31-release-2.0.rst``). The figures below come from that run of commit
+``6aa0ba0``; the commits after it add records and documents only.
+
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Figure                            | 1.125 GHz grade           | 1.25 GHz grade            | Target            |
++===================================+===========================+===========================+===================+
+| Setup WNS at SS: tile / top / flat| +42.9 / +59.4 / +43.0 ps  | +38.9 / +57.8 / +38.9 ps  | at least +30 ps   |
+|                                   | (release 1.5: +53.4 top)  |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Hold WNS at FF: tile / top / flat | +8.6 / +7.8 / +7.4 ps     | +8.8 / +6.9 / +8.5 ps     | at least +5 ps    |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Coefficient port, worst input /   | at 578 ps: +61.5 /        | at 520 ps: +58.1 /        | met               |
+| output (flow parasitics)          | +116.8 ps                 | +100.2 ps                 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Shuffle, flat: read / write at SS | +158.6 / +169.8 ps        | +125.4 / +100.5 ps        | one cycle, no     |
+|                                   |                           |                           | exception         |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| SLVT share, tile / top            | 6.6% / 4.7%               | 6.9% / 2.8%               | 28%               |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Placed cells: tile / top / all    | 17,455 / 16,290 / 155,930 | 17,484 / 16,213 / 156,085 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Spare groups: tile / top          | 16 / 18 (5 flops on       | 16 / 15 (5 flops on       | 1 to 2% of placed |
+|                                   | ``fab_clk``)              | ``fab_clk``)              | cells             |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Global-route overflow, first /    | 0 / 0 / 0; tightest area  | 0 / 0 / 0; tightest area  | 0, under 100%     |
+| incremental / after the ECO       | 96% / 96% / 96%           | 96% / 95%                 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Buffers at the top, flow-added /  | 4,079 / 311               | 3,944 flow-added          | 6,000 / 600       |
+| hold                              |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| IR drop, top + tile               | 1.321% + 0.315% = 1.636%  | 1.467% + 0.308% = 1.774%  | 2% + 1%, 3%       |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Edge into or over a tile          | 194.9 ps                  | 191.0 ps                  | at most 200 ps    |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Accumulate loop, worst slack at   | +83.3 ps                  | +53.1 ps                  | one cycle         |
+| SS                                |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Power at TT: tile / top with      | 7.2055 / 113.98 mW        | 7.9056 / 125.63 mW        | stated            |
+| tiles (estimate)                  |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+
+The 1.125 GHz block draws 0.63 mW more than release 1.5's (113.35 mW): 0.44 mW in the top's own cells (765 more
+placed cells, among them four more spare groups, the read-select tree and the repairs of the longer bank wires) and
+0.2 mW in the banks. The 1.25 GHz figures are release 1.5's, since its layouts are the same.
+
+To rebuild release 2.0, check out ``6aa0ba0`` and run ``make signoff`` and then ``make handoff``.
+
 Release 1.5
 -----------
 

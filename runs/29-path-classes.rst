@@ -13,28 +13,27 @@ Bank row r holds bank r of the west column and bank r + 4 of the east, from the 
 row's read data registers to the tiles' ``bc_data`` and ``col_data`` pins, "result writes" from the tiles'
 ``res_data`` pins to a row's write data registers, "bank writes" from those registers to the macros' ``wd_in``.
 
-======================  ===================  ===================  ===================  ===================  ==========
-Class, setup SS /       1.125 GHz,           1.125 GHz,           1.25 GHz,            1.25 GHz,            1.25 GHz
-hold FF (ps)            release 1.5          release 2.0          release 1.4          release 1.5 and      at 578 ps,
-                                                                                       2.0                  setup
-======================  ===================  ===================  ===================  ===================  ==========
-reads into tiles, row 0 +168.8 / +109.5      +157.7 / +118.5      +170.6 / +108.7      +144.5 / +107.6      +144.5
-reads into tiles, row 1 +196.3 / +99.7       +213.3 / +109.5      +210.8 / +89.8       +183.5 / +94.1       +183.5
-reads into tiles, row 2 +192.9 / +104.8      +173.3 / +101.5      +151.6 / +107.4      +130.6 / +95.4       +130.6
-reads into tiles, row 3 +202.4 / +87.5       +167.3 / +100.7      +139.8 / +104.3      +125.8 / +89.2       +125.8
-result writes, row 0    +185.3 / +62.6       +205.8 / +75.3       +110.2 / +83.9       +106.0 / +84.0       +106.0
-result writes, row 1    +210.8 / +51.8       +221.3 / +66.1       +135.5 / +84.2       +119.1 / +84.1       +119.1
-result writes, row 2    +152.9 / +70.8       +173.2 / +74.3       +131.6 / +68.9       +105.4 / +89.3       +105.4
-result writes, row 3    +158.4 / +77.9       +164.4 / +82.3       +131.2 / +65.9       +98.0 / +86.3        +98.0
-bank writes, rows 0-3   +511.2 / +28.2       +512.7 / +16.5       +395.4 / +10.7       +421.5 / +26.4       +421.5
-drain, north half       +150.7 / +99.7       +177.8 / +78.2       +148.2 / +65.4       +168.1 / +82.3       +168.1
-drain, south half       +164.1 / +104.9      +168.6 / +71.1       +113.9 / +96.6       +155.7 / +89.3       +155.7
-coefficient inputs      +79.2 / +18.4        +61.5 / +11.3        +45.0 / +11.8        +58.1 / +9.5         +0.1
-coefficient outputs     +126.3 / +28.3       +116.8 / +34.2       +77.8 / +40.3        +100.2 / +37.1       +42.2
-stream inputs           +652.6 / +10.9       +706.7 / +7.8        +734.4 / +11.2       +708.2 / +12.2       +708.2
-stream outputs          +793.8 / +54.0       +759.4 / +71.2       +751.1 / +56.3       +755.6 / +51.5       +755.6
-whole top               +45.3 / +9.2         +61.5 / +7.8         +45.0 / +10.7        +58.1 / +5.9         +0.1
-======================  ===================  ===================  ===================  ===================  ==========
+=======================  ===============  ===============  ===============  ===================  =============
+Class (setup SS /        1.125 GHz,       1.125 GHz,       1.25 GHz,        1.25 GHz,            1.25 GHz at
+hold FF, in ps)          release 1.5      release 2.0      release 1.4      release 1.5 and 2.0  578 ps, setup
+=======================  ===============  ===============  ===============  ===================  =============
+reads into tiles, row 0  +168.8 / +109.5  +157.7 / +118.5  +170.6 / +108.7  +144.5 / +107.6      +144.5
+reads into tiles, row 1  +196.3 / +99.7   +213.3 / +109.5  +210.8 / +89.8   +183.5 / +94.1       +183.5
+reads into tiles, row 2  +192.9 / +104.8  +173.3 / +101.5  +151.6 / +107.4  +130.6 / +95.4       +130.6
+reads into tiles, row 3  +202.4 / +87.5   +167.3 / +100.7  +139.8 / +104.3  +125.8 / +89.2       +125.8
+result writes, row 0     +185.3 / +62.6   +205.8 / +75.3   +110.2 / +83.9   +106.0 / +84.0       +106.0
+result writes, row 1     +210.8 / +51.8   +221.3 / +66.1   +135.5 / +84.2   +119.1 / +84.1       +119.1
+result writes, row 2     +152.9 / +70.8   +173.2 / +74.3   +131.6 / +68.9   +105.4 / +89.3       +105.4
+result writes, row 3     +158.4 / +77.9   +164.4 / +82.3   +131.2 / +65.9   +98.0 / +86.3        +98.0
+bank writes, rows 0-3    +511.2 / +28.2   +512.7 / +16.5   +395.4 / +10.7   +421.5 / +26.4       +421.5
+drain, north half        +150.7 / +99.7   +177.8 / +78.2   +148.2 / +65.4   +168.1 / +82.3       +168.1
+drain, south half        +164.1 / +104.9  +168.6 / +71.1   +113.9 / +96.6   +155.7 / +89.3       +155.7
+coefficient inputs       +79.2 / +18.4    +61.5 / +11.3    +45.0 / +11.8    +58.1 / +9.5         +0.1
+coefficient outputs      +126.3 / +28.3   +116.8 / +34.2   +77.8 / +40.3    +100.2 / +37.1       +42.2
+stream inputs            +652.6 / +10.9   +706.7 / +7.8    +734.4 / +11.2   +708.2 / +12.2       +708.2
+stream outputs           +793.8 / +54.0   +759.4 / +71.2   +751.1 / +56.3   +755.6 / +51.5       +755.6
+whole top                +45.3 / +9.2     +61.5 / +7.8     +45.0 / +10.7    +58.1 / +5.9         +0.1
+=======================  ===============  ===============  ===============  ===================  =============
 
 The coefficient port's budget is 578 ps at 1.125 GHz and 520 ps at 1.25 GHz; the last column moves the grade's to
 578 ps in a copy of its constraints (setup only; hold does not change, since the minimum stays at 0 ps).
@@ -63,17 +62,17 @@ The edge check's worst net into or over the tiles was 179.5 ps on release 1.4's 
 nets at SS in the functional mode, under the 200 ps limit. The trace was run on the three layouts with the edge
 check's inputs, the DEF's routed wires and sign-off's parasitics.
 
-=====================================  ======================  ======================  ======================
-Worst res_data net                     1.25 GHz, release 1.4   1.25 GHz, release 1.5   1.125 GHz, release 2.0
-=====================================  ======================  ======================  ======================
-driver                                 ``u_tile1/res_data[51]``  ``u_tile1/res_data[32]``  ``u_tile7/res_data[31]``
-routed length                          111.1 um (M7 66.2)      109.6 um (M7 72.7)      103.6 um (M7 68.9)
-load, of it coupling                   23.6 fF, 17.8 fF        24.5 fF, 18.4 fF        24.5 fF, 19.0 fF
-wire Elmore delay                      24.5 ps                 30.2 ps                 32.9 ps
-edge at the tile pin / at the sink     163.4 / 179.5 ps        170.0 / 191.0 ps        170.6 / 194.9 ps
-first buffer                           none before the select  INVx1 pair at the       INVx1 pair at the
-                                                               select end              select end
-=====================================  ======================  ======================  ======================
+==================================  ========================  ========================  ========================
+Worst res_data net                  1.25 GHz, release 1.4     1.25 GHz, release 1.5     1.125 GHz, release 2.0
+==================================  ========================  ========================  ========================
+driver                              ``u_tile1/res_data[51]``  ``u_tile1/res_data[32]``  ``u_tile7/res_data[31]``
+routed length                       111.1 um (M7 66.2)        109.6 um (M7 72.7)        103.6 um (M7 68.9)
+load, of it coupling                23.6 fF, 17.8 fF          24.5 fF, 18.4 fF          24.5 fF, 19.0 fF
+wire Elmore delay                   24.5 ps                   30.2 ps                   32.9 ps
+edge at the tile pin / at the sink  163.4 / 179.5 ps          170.0 / 191.0 ps          170.6 / 194.9 ps
+first buffer                        none before the select    INVx1 pair at the         INVx1 pair at the
+                                                              select end                select end
+==================================  ========================  ========================  ========================
 
 The cause is the same at both tops. The outer tiles drive their ``res_data`` straight down the 4.3 um gap between
 the bank column and the tiles, about 100 to 110 um mostly on M7, where three quarters of the load is coupling to the

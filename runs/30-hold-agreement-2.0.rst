@@ -13,16 +13,15 @@ sign-off run on the same layout (``scripts/hold_agreement.py``). A check fails w
 sign-off by more than 1 ps, or where 5 ps plus the worst gap over endpoints within 15 ps, rounded up, is more than
 the ECO stage keeps.
 
-================================  ======================  ======================  ======================  =======
-Top                               Endpoints within 15 ps  Worst gap within 15 ps  Bank data inputs        Margin
-                                                                                  (flow - sign-off)       derived
-                                                                                                          / kept
-================================  ======================  ======================  ======================  =======
-``pie_top`` (1.125 GHz, 2.0)      700 of 3,982            -0.04 ps (a port         245, -0.59 to +0.03 ps  6 / 7
-                                                          buffer's scan input)
-``pie_top_1250`` (release 1.5's   486 of 3,800            -1.10 ps (bank 3's       98, -0.05 to +0.03 ps   7 / 7
-layout)                                                   ``data_q[46]`` scan in)
-================================  ======================  ======================  ======================  =======
+======================================  ================  =========================  ======================  ==============
+Top                                     Endpoints within  Worst gap within 15 ps     Bank data inputs        Margin derived
+                                        15 ps                                        (flow - sign-off)       / kept
+======================================  ================  =========================  ======================  ==============
+``pie_top``, 1.125 GHz, release 2.0     700 of 3,982      -0.04 ps (a port buffer's  245, -0.59 to +0.03 ps  6 / 7 ps
+                                                          scan input)
+``pie_top_1250``, release 1.5's layout  486 of 3,800      -1.10 ps (bank 3's         98, -0.05 to +0.03 ps   7 / 7 ps
+                                                          ``data_q[46]``, scan in)
+======================================  ================  =========================  ======================  ==============
 
 Both checks pass. On the 1.125 GHz top the widest gap at a bank input is bank 6's (-0.57 to -0.59 ps over its
 inputs): the layout tool's timing of the bank's clock buffer into the macro's clock pin, the residual that release

@@ -569,3 +569,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,835, 44,413
      - 28-top-seeds, 29-path-classes, 30-hold-agreement-2.0
+   * - release run of 6aa0ba0 (--release)
+     - tile, top, grade tile, grade top
+     - sign-off PASS, all four; project checks 24 passed
+     - +42.9, +59.4, +38.9, +57.8
+     - 0
+     - +8.6, +7.8, +8.8, +6.9
+     - 0
+     - 0
+     - 2,835, 44,413, 2,832, 44,591
+     - 31-release-2.0
