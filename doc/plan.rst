@@ -661,8 +661,8 @@ Sizes from the layout
 ==============================  =========================  ===============================
 Item                            pie_tile                   pie_top
 ==============================  =========================  ===============================
-synthesized cells               15,465 (3,276 flip-flops)  11,416 besides tiles and banks
-placed cells, routed            17,455 (256 spares)        15,468 (15,525 with ECO 1 and 2)
+synthesized cells               15,465 (3,276 flip-flops)  11,942 besides tiles and banks
+placed cells, routed            17,455 (256 spares)        16,290 (288 spares, release 2.0)
 die                             67.39 x 67.50 um           204.66 x 306.99 um
 die area                        4,549 um2                  62,829 um2
 utilization                     59.8% at the start         74% with the tiles and banks
@@ -672,9 +672,11 @@ scan chains                     4 of 800 to 832 flops      32 through the tiles,
 The first synthesis came well under the plan's 25,000 cells a tile, because the multipliers map to adders more
 densely than the estimate assumed, so the planned size is now about 15,500 cells a tile and 21,400 placed cells in
 the top, about 165,000 in all (release 1.2's recovered layouts place 17,115 a tile and 15,379 in the top, 152,299 in
-all, and release 1.3's, with the spares, 17,455 a tile and 15,525 in the top, 155,165 in all). P stays at 2, since P = 1 would double the tone time. The tile's outline follows from
-its synthesized area (counting each flip-flop as its scan twin) at 60%, and the top's from four tiles, three
-channels of 10.79 um and a central column of 65.4 um for two columns of banks and the logic between them.
+all, release 1.3's, with the spares, 17,455 a tile and 15,525 in the top, 155,165 in all, and release 2.0's 17,455 a
+tile and 16,290 in the top, 155,930 in all). P stays at 2, since P = 1 would double the tone time. The tile's
+outline follows from its synthesized area (counting each flip-flop as its scan twin) at 60%, and the top's from four
+tiles, three channels of 10.79 um and a central column of 65.4 um for two columns of banks and the logic between
+them.
 
 RTL freeze
 ----------
