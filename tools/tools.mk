@@ -42,20 +42,21 @@ FLOW_SDC=$(4) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks.tcl $(5) \
   flow/run.tcl > /dev/null || { tail -30 $(or $(7),$(BUILD)/$(1))/$(2)$(6).log; exit 1; }
 endef
 
-# $(call equivalence,LEVEL,SOURCES,NETLIST)
+# $(call equivalence,LEVEL,SOURCES,NETLIST[,TOP])
+# TOP is the design's module where the level's folder has another name, as a speed grade's has.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder with the
 # inputs one below. The scan outputs leave the reference by --remove-port and the netlist's copy as a wire.
 EQUIV_LIBS := $(SYNTH_LIBS)
 define equivalence
 rm -rf $(BUILD)/$(1)/equiv
 mkdir -p $(BUILD)/$(1)/equiv/in
-$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+$(SYNTH_TOOL) ref --top $(or $(4),$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
   --findings $(BUILD)/$(1)/equiv/findings.txt -o $(BUILD)/$(1)/equiv/in/ref.v $(2) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
 perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/output (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' $(3) \
   > $(BUILD)/$(1)/equiv/in/net.v
 cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
-sed -e "s/@TOP@/$(1)/" -e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|" tools/equiv.yaml \
+sed -e "s/@TOP@/$(or $(4),$(1))/" -e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|" tools/equiv.yaml \
   > $(BUILD)/$(1)/equiv/job.yaml
 cd $$(realpath $(BUILD)/$(1)/equiv) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
   || { tail -20 eqcheck.log; exit 1; }
