@@ -291,7 +291,7 @@ $(G_TILE)/final.gds: $(G_TILE)/gds.sum
 	$(call stream,pie_tile,,,,1,$(G_TILE))
 
 equiv-tile-$(GRADE): $(G_TILE)/place.odb
-	$(call equivalence,pie_tile_$(GRADE),$(TILE_RTL),$(G_TILE)/place.v)
+	$(call equivalence,pie_tile_$(GRADE),$(TILE_RTL),$(G_TILE)/place.v,pie_tile)
 
 $(G_TILE)/views.sum: $(G_TILE)/final.odb $(G_TILE)/final.spef flow/pie_tile/views.tcl $(G_TILE_FLOW) FORCE
 	$(call sums,$(filter-out FORCE,$^))
