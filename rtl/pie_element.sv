@@ -149,13 +149,26 @@ module pie_element
   always_ff @(posedge clk) begin
     operand_first <= (entry_k == 4'd0);
     operand_last <= (entry_k == 4'(ORDER - 1));
+    operand_a <= entry_data;
+    operand_b <= column_read;
+  end
+
+  // A row's tag is read only with its last entry, so each stage's tag register is clocked only for that entry.
+  logic operand_tag_clk;
+
+  pie_clock_gate u_operand_tag_gate (
+    .clk(clk),
+    .enable(entry_valid && (entry_k == 4'(ORDER - 1))),
+    .scan_en(scan_en),
+    .gated_clk(operand_tag_clk)
+  );
+
+  always_ff @(posedge operand_tag_clk) begin
     operand_tag.row <= entry_row;
     operand_tag.column <= entry_column;
     operand_tag.capture <= entry_capture;
     operand_tag.transform <= entry_transform;
     operand_tag.buffer <= !current_buffer;
-    operand_a <= entry_data;
-    operand_b <= column_read;
   end
 
   // multiply stage 1: a times each 8-bit half of b
@@ -190,10 +203,22 @@ module pie_element
     end
   end
 
+  logic partial_tag_clk;
+
+  pie_clock_gate u_partial_tag_gate (
+    .clk(clk),
+    .enable(operand_valid && operand_last),
+    .scan_en(scan_en),
+    .gated_clk(partial_tag_clk)
+  );
+
+  always_ff @(posedge partial_tag_clk) begin
+    partial_tag <= operand_tag;
+  end
+
   always_ff @(posedge clk) begin
     partial_first <= operand_first;
     partial_last <= operand_last;
-    partial_tag <= operand_tag;
     real_real_high <= a_real * signed'(b_real[ENTRY_W-1:8]);
     real_real_low <= a_real * signed'({1'b0, b_real[7:0]});
     imag_imag_high <= a_imag * signed'(b_imag[ENTRY_W-1:8]);
@@ -220,10 +245,22 @@ module pie_element
     end
   end
 
+  logic product_tag_clk;
+
+  pie_clock_gate u_product_tag_gate (
+    .clk(clk),
+    .enable(partial_valid && partial_last),
+    .scan_en(scan_en),
+    .gated_clk(product_tag_clk)
+  );
+
+  always_ff @(posedge product_tag_clk) begin
+    product_tag <= partial_tag;
+  end
+
   always_ff @(posedge clk) begin
     product_first <= partial_first;
     product_last <= partial_last;
-    product_tag <= partial_tag;
     product_real <= (PART_W'(real_real_high) <<< 8) + PART_W'(real_real_low)
                   - (PART_W'(imag_imag_high) <<< 8) - PART_W'(imag_imag_low);
     product_imag <= (PART_W'(real_imag_high) <<< 8) + PART_W'(real_imag_low)
@@ -257,7 +294,16 @@ module pie_element
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_tag_clk;
+
+  pie_clock_gate u_sum_tag_gate (
+    .clk(clk),
+    .enable(product_valid && product_last),
+    .scan_en(scan_en),
+    .gated_clk(sum_tag_clk)
+  );
+
+  always_ff @(posedge sum_tag_clk) begin
     sum_tag <= product_tag;
   end
 
@@ -274,12 +320,20 @@ module pie_element
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_ready) begin
-      rounded_real <= round_saturate(sum_real);
-      rounded_imag <= round_saturate(sum_imag);
-      rounded_tag <= sum_tag;
-    end
+  // The rounded row and the result are written once a row, so their registers are clocked only then.
+  logic rounded_clk;
+
+  pie_clock_gate u_rounded_gate (
+    .clk(clk),
+    .enable(sum_ready),
+    .scan_en(scan_en),
+    .gated_clk(rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    rounded_real <= round_saturate(sum_real);
+    rounded_imag <= round_saturate(sum_imag);
+    rounded_tag <= sum_tag;
   end
 
   // transform and capture select
@@ -294,10 +348,17 @@ module pie_element
   assign capture_data = rounded_tag.transform ? {transformed_real, transformed_imag} : {rounded_real, rounded_imag};
 
   // result register, held until the next row
-  always_ff @(posedge clk) begin
-    if (rounded_ready) begin
-      result <= {rounded_real, rounded_imag};
-    end
+  logic result_clk;
+
+  pie_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(rounded_ready),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= {rounded_real, rounded_imag};
   end
 
 endmodule

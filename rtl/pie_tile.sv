@@ -73,6 +73,19 @@ module pie_tile
     ctl_capture_q <= ctl_capture;
     ctl_transform_q <= ctl_transform;
     ctl_pass_q <= ctl_pass;
+  end
+
+  // A column load is read only while col_valid_q is set, so its registers are clocked only for a valid load.
+  logic column_clk;
+
+  pie_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(col_valid),
+    .scan_en(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     col_data_q <= col_data;
     col_row_q <= col_row;
     col_pair_q <= col_pair;
