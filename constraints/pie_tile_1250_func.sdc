@@ -21,6 +21,12 @@ set outputs [get_ports {res_data* scan_out*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $outputs
 
+# The top carries the outer tiles' results up to about 110 um beside the banks. Each result pin is loaded with the
+# worst routed result net of the last release's tops and keeps its edge at 185 ps less that wire's own
+# degradation (the plan, section Power recovery of the tile).
+set_load 26.4 [get_ports res_data*]
+set_max_transition 149.7 [get_ports res_data*]
+
 # The top's nets into the tile keep an edge of 200 ps (the plan, section Edges over the tiles), which the views
 # carry to the top as each input pin's limit.
 set_max_transition 200 [all_inputs -no_clocks]

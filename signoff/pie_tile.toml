@@ -32,6 +32,24 @@ output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The result pins carry the load that the constraints give them, the worst routed result net of the last
+# release's tops.
+[[timing.port]]
+name = "res_data*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.4889]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 26.4
+
+[[timing.port]]
+name = "res_data*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 26.4
+
 [[allow]]
 what = "unread_input"
 names = ["ctl_pass"]
