@@ -12,7 +12,16 @@ set spare_pitch 16.5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 20
-set clock_slew_limit 45
+
+# Most of the tile's clock power is in the part of the tree that toggles on every cycle. Leaves of at most 24
+# sinks within 30 um, aimed at a 60 ps edge at the slow corner (about 45 ps at typical), take that part from 135
+# buffers to 63, because the gated entries' branches are then balanced with fewer delay buffers.
+set clock_slew_limit 60
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+
+# The top's tree reaches the tile's clock pin with this edge.
+set clock_pin_slew 45
 set setup_margin 10
 set hold_margin 5
 

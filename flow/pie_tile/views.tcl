@@ -64,8 +64,8 @@ close $copy
 puts "views: $limited signal pins limited to $edge_limit ps, $added given that limit"
 
 # The registers' mean clock latency behind the clock pin, which the top's tree allows for, at the edge that the
-# tile's own tree is built for
-set_input_transition $clock_slew_limit [get_ports clk]
+# top's tree gives the pin
+set_input_transition $clock_pin_slew [get_ports clk]
 set latency [open $build/${level}_$corner.latency w]
 puts $latency [format "%s %.1f" $corner [mean_clock_arrival clk]]
 close $latency
