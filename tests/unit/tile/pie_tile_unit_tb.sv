@@ -214,6 +214,7 @@ module pie_tile_unit_tb;
   int          checks = 0;
   int          errors = 0;
   int          windows = 0;
+  int          window_edges = 0;
   logic [63:0] expected_res [MAX_EDGES][TILES];
   bit          expected_on [MAX_EDGES];
 
@@ -259,8 +260,9 @@ module pie_tile_unit_tb;
     end
   endtask
 
-  // one product: swap, broadcast 16 rows (per pass), expectations RES_LATENCY after each k = 15 entry
-  task automatic run_product(int id, bit conjugated, bit capture, bit transform_on);
+  // one product: swap, broadcast 16 rows (per pass) with an optional idle gap after each, expectations
+  // RES_LATENCY after each k = 15 entry
+  task automatic run_product(int id, bit conjugated, bit capture, bit transform_on, int gap = 0);
     logic [31:0] low;
     logic [31:0] high;
     int          result_edge;
@@ -294,7 +296,8 @@ module pie_tile_unit_tb;
           end
           if (k == ORDER - 1) begin
             windows++;
-            for (int hold = 0; hold < ORDER; hold++) begin
+            window_edges += ORDER + gap;
+            for (int hold = 0; hold < ORDER + gap; hold++) begin
               result_edge = edge_number + 1 + RES_LATENCY + hold;
               if (expected_on[result_edge]) begin
                 $display("bench error: overlapping result windows at edge %0d", result_edge);
@@ -307,6 +310,16 @@ module pie_tile_unit_tb;
                 expected_res[result_edge][tile] = {high, low};
               end
             end
+          end
+          drive_column();
+          tick();
+        end
+
+        // idle gap after the row
+        for (int cycle = 0; cycle < gap; cycle++) begin
+          idle_broadcast();
+          if (cycle % 2 == 0) begin
+            ctl_k = 4'(ORDER - 1);
           end
           drive_column();
           tick();
@@ -356,9 +369,14 @@ module pie_tile_unit_tb;
     run_product(5, 1'b0, 1'b1, 1'b1);
     run_product(6, 1'b1, 1'b1, 1'b0);
     run_product(7, 1'b0, 1'b0, 1'b0);
+
+    // Rows of a capturing product are followed by idle cycles whose ctl_k is often 15 and whose other control
+    // inputs are random. The tile must ignore them, so results and captures must not change until the next row.
+    run_product(2, 1'b0, 1'b1, 1'b1, 5);
+    run_product(3, 1'b1, 1'b0, 1'b0);
     idle(RES_LATENCY + ORDER + 4);
 
-    if (windows != 6 * ORDER * PASSES || checks != windows * ORDER * TILES) begin
+    if (windows != 8 * ORDER * PASSES || checks != window_edges * TILES) begin
       $display("bench error: %0d windows and %0d checks", windows, checks);
       errors++;
     end
