@@ -18,7 +18,7 @@ set side [expr {sqrt($cell_area / $utilization)}]
 set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(ceil($side / $site_width))}]
 
-# A grade that drops into the release's floorplan keeps the release's core.
+# A level that keeps an earlier release's outline names that core.
 if {[info exists core_rows_sites]} {
   lassign $core_rows_sites rows sites
 }

@@ -2,6 +2,10 @@
 
 set scan_chains 4
 set utilization 0.60
+
+# The tile keeps release 1.3's core, 242 rows of 1,208 sites (65.232 x 65.34 um), so that its outline stays
+# 67.392 x 67.5 um and both tops keep their floorplans. The recovered tile's cells would size a smaller one.
+set core_rows_sites {242 1208}
 set core_margin 1.08
 set tap_distance 25
 
