@@ -579,6 +579,14 @@ doc-picture: $(TOP)/final.def
 	  PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/pie_top.png \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/pie_top/doc_picture.log 2>&1
 
+# The run record's picture of the tile's clock network (runs/tile-clock-2.1.png is written by this target;
+# runs/tile-clock-2.0.png came from release 2.0's final DEF by the same script)
+.PHONY: clock-picture
+clock-picture: $(TILE)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(TILE)/final.def PICTURE_FILE=runs/tile-clock-2.1.png \
+	  openroad -exit -no_splash -no_init scripts/clock_picture.tcl > $(TILE)/clock_picture.log 2>&1 \
+	  || { tail -5 $(TILE)/clock_picture.log; exit 1; }
+
 # The run record's pictures of the spare groups (runs/spares-tile.png and runs/spares-top.png)
 .PHONY: spare-pictures
 spare-pictures: $(TILE)/final.def $(TOP)/final.def
