@@ -2,17 +2,8 @@
 
 load_stage floorplan
 
-# A level may cap the cell density of an area for global placement alone (x1 y1 x2 y2 in um, then the percent).
-set capped {}
-if {[info exists placement_density_cap]} {
-  set capped [create_blockage -region [lrange $placement_density_cap 0 3] -max_density [lindex $placement_density_cap 4]]
-}
-
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
   -density $placement_density -random_seed $placement_seed
-if {$capped ne ""} {
-  odb::dbBlockage_destroy $capped
-}
 place_spares $spare_pitch clk $spare_fabric_clock
 
 # Core-clock flops in four chains by clock-gate domain; fabric-clock flops in a chain of their own. Every chain

@@ -45,9 +45,10 @@ set hold_margin 5
 set routed_hold_margin 9
 
 # The ECO stage times the routed wires on OpenROAD's extraction, as sign-off does. It keeps sign-off's 5 ps plus
-# the worst flow-to-sign-off gap over endpoints within 15 ps of slack, rounded up: 7 ps on the 1.25 GHz top's layout
-# and 6 ps on the 1.125 GHz top's, so one setting of 7 ps serves both (runs/30-hold-agreement-2.0.rst).
-set eco_hold_margin 7
+# the worst flow-to-sign-off gap over endpoints within 15 ps of slack, rounded up. On the recovered tiles the
+# 1.125 GHz top's gap is 4.22 ps (a scan input of the tiles' reset registers), so it keeps 10 ps; the 1.25 GHz top
+# keeps its own 7 ps (runs/33-tops-2.1.rst).
+set eco_hold_margin 10
 
 # routing
 set route_adjustment 0.25
