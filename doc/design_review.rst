@@ -15,7 +15,8 @@ with only the requirements and the plan, on the section as the project wrote it 
 trial of a fix. The section's second form, after the first trials (the stack opened at its middle, placement
 settings beside it), was reviewed again the same way (N1 to N6). The plan's section Release 2.0, the next base-layer
 change that folds both ECOs into the RTL and opens the 1.125 GHz top's bank stack, was reviewed the same way before
-any of its layouts (R23 to R27). The last column names the bench run
+any of its layouts (R23 to R27), and the plan's section Power recovery of the tile before the tile's first layout
+(R28 to R33). The last column names the bench run
 (``+test=NAME``) or flow run that covers each row, and its state.
 
 .. list-table::
@@ -439,3 +440,45 @@ any of its layouts (R23 to R27). The last column names the bench run
      - A tile changes only where a figure misses a limit or margin, or where its gap exceeds what its routed-wire ECO
        margin covers.
      - byte comparison of both tiles' final DEFs with release 1.5's (equal, ``runs/27-fold.rst``)
+   * - R28
+     - The plan counted every ungated flop as busy. In the workload the rounding and result registers and the row
+       tags take new data once in 16 cycles, ``bc_data`` every other cycle and ``col_data`` in at most 128 cycles of
+       1,024, about 320 flops, and a measurement of the existing gates' duty alone could not show that cost.
+     - high
+     - The measurement gives the data-change rate of every register group, and a lever gates the post-accumulate
+       registers and the column-load pin registers where the rate is well below one, with an enable from a pin
+       timed at its gate.
+     - the baseline's rates by register group and the before-and-after table of each lever (``runs/32-tile-power.rst``)
+   * - R29
+     - The 185 ps edge target had no mechanism: the result outputs start at registers with about 300 ps of slack, the
+       tile put no edge limit on them, and size recovery downsizes exactly such paths.
+     - high
+     - The tile's constraints load ``res_data`` with the worst routed result net over release 2.0's tops at three
+       seeds and limit the pins' edge to 185 ps less that net's degradation; the edge is measured at every sink on
+       both rebuilt tops.
+     - the derivation (the plan, section Power recovery of the tile) and the project's edge check on both tops at the
+       release (``runs/34-release-2.1.rst``)
+   * - R30
+     - A comparison with release 2.0's activity would give new registers and buffers default activity, and the tile's
+       output loads change between baseline and result, so a saving could be reported that isn't real.
+     - medium
+     - The baseline and the result are sign-off's power, which simulates the workload on each final netlist, and the
+       new loads' share is stated beside the result.
+     - sign-off's power at both grades on release 2.0's tiles and the new tiles (``runs/32-tile-power.rst``)
+   * - R31
+     - The listed groups summed to 7.25 mW against 7.21 mW, so a fixed 6.48 mW and 10% of the re-measured baseline
+       could disagree.
+     - low
+     - Leakage is inside the groups, and the target is 90% of the re-measured baseline.
+     - the baseline record, which sums to sign-off's 7.2055 and 7.9056 mW (``runs/32-tile-power.rst``)
+   * - R32
+     - One bank figure of 49.6 mW left 12.8 mW for the 1.25 GHz top's own cells.
+     - low
+     - The banks are stated as about 50 mW at 1.125 GHz and 55 mW at 1.25 GHz.
+     - none needed (text)
+   * - R33
+     - The tops' seeds were to stop at global route, while the routing targets also cover the incremental routes and
+       the whole layout after the ECO stage, and the rebalanced top tree runs down the centre strip.
+     - low
+     - Both tops are measured at three seeds through the ECO stage.
+     - ``make strip``, ``make seeds``, ``make strip-1250`` and ``make seeds-1250`` (``runs/33-tops-2.1.rst``)

@@ -655,6 +655,125 @@ on both (``runs/30-hold-agreement-2.0.rst``). The ECO margin is derived on each 
 worst gap within 15 ps of slack: 6 ps on the 1.125 GHz top and 7 ps on the grade's, and the shared setting keeps
 7 ps. The tiles keep 9 ps, which covers their measured 1.12 ps gap (R27).
 
+Power recovery of the tile
+--------------------------
+
+Release 2.0 left the tile as release 1.3 built it. Its clock tree, register clocking and cell sizes had never been
+recovered, and the eight tiles take half of the block's power at TT: 7.2055 mW each of the 1.125 GHz block's
+113.98 mW, and 7.9056 mW each of the 1.25 GHz block's 125.63 mW. The banks take about 50 mW and 55 mW, which no
+layout change moves. Release 2.1 recovers the tile's power at both grades, to at most 90% of release 2.0's figure
+(6.48 mW and 7.11 mW), and sizes the tile's result drivers for the top's wires.
+
+Measurement
+~~~~~~~~~~~
+
+``scripts/tile_power.py`` reads a tile's sign-off run and splits sign-off's per-instance power by unit, by kind,
+by register group, over the clock tree and over the flow's buffers (``runs/32-tile-power.rst``). It gives release
+2.0's figures again to the last digit. The flops' clock-pin part is their power in a session that quiets their data
+pins. At 1.125 GHz, release 2.0's tile splits as follows (the 1.25 GHz tile in the same proportions, within a point):
+
+=======================  =========  =====
+Kind                     uW         Share
+=======================  =========  =====
+flop clock pins          1,498      20.8%
+flop data                1,273      17.7%
+clock buffers and wire   1,360      18.9%
+clock gates              60         0.8%
+logic                    2,365      32.8%
+flow's buffers           585        8.1%
+hold buffers             65         0.9%
+total                    7,206      100%
+=======================  =========  =====
+
+Leakage is 38 uW, inside those kinds. Three facts decide the levers:
+
+- About 380 ungated flops take new data on few cycles. The row tags of the four pipeline stages change 0.011 times a
+  cycle, the rounding and result registers 0.027 times and the column-load pin registers 0.12 times, while each of
+  these 374 flops draws about 1.2 uW through its clock pin. The operands, partial products, products and
+  accumulators change 0.33 to 0.45 times a cycle, and ``bc_data_q`` 0.22 times.
+- The clock tree has 408 buffers, 305 of them leaves that drive only 10 sinks on average. The part that toggles on
+  every cycle takes 1,224 uW in its buffers for 1,084 flops, and 135 of its buffers are there, besides the leaves,
+  to balance the gated entries' branches.
+- The flow's repair buffers (720 cells, 539 uW) sit mostly on the operand registers' fan-out into the four partial
+  products (88 of them on ``operand_a``, 232 uW). The column read select and the column-load word draw none beyond
+  their logic, so the RTL change that the plan held ready for them has no cause.
+
+Levers
+~~~~~~
+
+=================================  ============================================  ===================================
+Lever                              Change                                        Sign-off power, 1.125 / 1.25 GHz
+=================================  ============================================  ===================================
+release 2.0                        none                                          7.2055 / 7.9056 mW
+1, register gating                 13 new gates: the four row-tag stages, the    6.4482 / 7.2086 mW
+                                   rounding and result registers of each
+                                   element, and the column-load pin registers
+2, clock tree and the boundary     leaves of at most 24 sinks within 30 um       6.1617 / 6.8032 mW
+                                   aimed at 60 ps at SS; result pins loaded
+                                   with 26.4 fF and held to 149.7 ps
+3, size recovery                   the layout tool's power recovery at 40 ps     no cell changed, not kept
+                                   of setup margin after global route
+4, buffers by cause                none (no cause found on the select or the     not taken
+                                   column word)
+5, three-multiplier product        none                                          held back
+=================================  ============================================  ===================================
+
+Each tag stage is clocked only with its row's last entry, which is the only entry whose tag is read, so the result
+is exact. The column-load registers are clocked by ``col_valid`` at the pin. That enable crosses the tile's edge and
+is timed at its gate against the input budget. ``bc_data_q`` stays as it is: it changes 0.22 times a cycle, and its
+only enable would rest on the top's read order, which the tile can't see. The tree change was judged on placed and
+routed trial layouts with a quick power estimate before it was signed off. The tile's clock power falls from 1.42 mW
+to 0.96 mW, and its every-cycle part from 135 buffers to 63. The result is 85.5% of release 2.0's power at 1.125 GHz
+and 86.1% at 1.25 GHz, so levers 3 to 5 are not needed. Lever 4's one candidate, a copy of ``operand_a`` for each
+pair of partial products, would add 64 flops to save part of 232 uW, and it is left for a later release.
+
+The tree's new clusters move the tile's port registers further from the mean clock arrival: 5.3 ps at 1.125 GHz and
+5.9 ps at 1.25 GHz, where release 2.0 had 3.0 ps and 2.1 ps (sign-off's port skew, against its limit of 30 ps).
+A tighter skew limit for the tree changed nothing, moving the port registers onto leaves near the mean after the
+tree made them worse once routed, and larger clusters (32 sinks within 50 um) gave 3.2 ps and 3.3 ps for about 90
+and 180 uW more. This item stays open.
+
+The tile's boundary
+~~~~~~~~~~~~~~~~~~~
+
+Each result pin is loaded in the tile's constraints with the worst routed ``res_data`` net of release 2.0's two tops
+at their three seeds, and its edge at the pin is limited to 185 ps less the worst edge degradation along such a net.
+``scripts/result_load.tcl`` measured both on the six layouts after their ECO stage, at SS:
+
+==================  ===================  ===========================  ========================
+Layout              Largest net load     Largest degradation           Worst edge at a sink
+==================  ===================  ===========================  ========================
+1.125 GHz, seed 1   24.55 fF             28.25 ps                     194.9 ps
+1.125 GHz, seed 2   26.01 fF             35.26 ps                     190.9 ps
+1.125 GHz, seed 3   26.33 fF             32.25 ps                     190.6 ps
+1.25 GHz, seed 1    24.53 fF             34.16 ps                     191.0 ps
+1.25 GHz, seed 2    21.96 fF             24.74 ps                     163.8 ps
+1.25 GHz, seed 3    24.88 fF             26.69 ps                     187.1 ps
+==================  ===================  ===========================  ========================
+
+The load is therefore 26.4 fF and the limit 185 - 35.3 = 149.7 ps. Both worst figures are taken, though they are on
+different nets, so that any net meets 185 ps at its far end if the tile's pin meets the limit. Sign-off's port entry
+for the result pins carries the same load, so the tile's power includes it: 12.7 uW at 1.125 GHz and 12.2 uW at
+1.25 GHz more in the output buffers, 0.2% of the tile. The edge is measured at every ``res_data`` sink on both rebuilt
+tops by the project's edge check.
+
+What is held
+~~~~~~~~~~~~
+
+The tile's outline, pin shapes, pin order and abstract are unchanged, so both tops keep their floorplans and the
+hand-off pin orders stand. The bench and the model are unchanged, the placed tile is proved equal to its RTL at both
+grades, and the tile's mutant draw keeps its earlier survivors with one new one, which a unit-bench case now kills.
+Both tops are rebuilt on the new tiles and measured at three placement seeds through the ECO stage, as in release
+2.0.
+
+On the new tiles the 1.125 GHz top routes at 94 to 96% at all three seeds. Its ECO stage keeps 10 ps of hold margin,
+because the flow-to-sign-off gap moved to 4.2 ps at a scan input of the tiles' reset registers. The 1.25 GHz top
+reaches 100% at seed 1 with release 2.0's settings, with no gcell edge over. The changes that cured it (a density cap
+over the strip's north neck with a routing estimate of 0.70) took the coefficient port's early registers out of
+sign-off's port window, so the top keeps release 2.0's settings and the miss stays open (``runs/33-tops-2.1.rst``).
+Its ECO stage keeps the edges 20% under their limits, the scan enable's tree included, where sign-off read 331 ps
+against 320 ps.
+
 Sizes from the layout
 ---------------------
 

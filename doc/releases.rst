@@ -6,6 +6,14 @@ SIGNOFF PASS at every level under the sign-off command's release bars (``--relea
 checks. A release is rebuilt by checking out its commit and running the make targets given in its section. The newest
 release comes first.
 
+Release 2.1 (not released)
+--------------------------
+
+Release 2.1 recovers the tile's power at both grades and rebuilds both tops on the new tiles (the plan, section
+Power recovery of the tile). Its work has landed with record sign-off runs of all four levels, but no release run
+from a fresh clone has been made, so release 2.0 stays the released version; the figures and open items are in the
+README, ``runs/32-tile-power.rst`` and ``runs/33-tops-2.1.rst``.
+
 Release 2.0
 -----------
 
