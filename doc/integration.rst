@@ -7,7 +7,7 @@ asynchronous clocks, the core clock ``clk`` and the fabric clock ``fab_clk`` at 
 protocols are those of the interface specification. These notes give what the chip needs to place, route, clock,
 power and time the block.
 
-Release 2.0 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
+Release 2.1 comes in two speed grades of the same function, which differ in the period of ``clk`` and in the budget
 of the coefficient port. Each grade has a hand-off set of its own.
 
 =========  =========  ====================  ============================================  ======================
@@ -21,40 +21,41 @@ Grade      ``clk``    Coefficient port      Levels in the hand-off set          
 Both grades are built from one RTL. It holds release 1.3's two ECOs, which put the tone's configuration into the
 commit status word (ECO 1) and the accepted configuration into the configuration-good status word (ECO 2) (the
 interface specification, section Status words), and it builds the banks' read selects as a tree, which changes the
-RTL's structure but not its function. The ECO tops ``pie_top_eco1`` and ``pie_top_eco2`` are retired, and release 1.5
-(commit 41f658d) is the last commit that builds them.
+RTL's structure but not its function. Release 2.1 adds 13 clock gates to the tile, which clock the row tags, the
+rounding and result registers and the column-load pin registers only on the cycles that load them (the plan, section
+Power recovery of the tile). They change the tile's power and clock tree but not its function. The ECO tops
+``pie_top_eco1`` and ``pie_top_eco2`` are retired, and release 1.5 (commit 41f658d) is the last commit that builds
+them.
 
-The 1.125 GHz top is laid out afresh from this RTL with the floorplan of the 1.25 GHz top, which opens the bank stack
-by 40.5 um at its middle for routing margin (the plan, section Routing margin at the shuffle's centre). In both
-grades the two southern bank rows stand from y = 46.2 to 132.3 um and the two northern rows from y = 175.0 to
-261.2 um, where release 1.5's 1.125 GHz top (``pie_top_eco2``) had its stack from y = 66.4 to 240.9 um without a
-gap. The tile is release 1.3's tile with spare cells (the plan, section Spare cells), whose final DEF release 2.0
-builds again byte for byte. The 1.25 GHz grade is synthesized and laid out with ``clk`` at 800 ps (the plan, section
-Speed grade 1.25 GHz), and its tile and top are release 1.5's layouts, whose final DEFs release 2.0 builds again
-byte for byte.
+Both tops have the floorplan that the 1.25 GHz top brought in, which opens the bank stack by 40.5 um at its middle
+for routing margin (the plan, section Routing margin at the shuffle's centre). In both grades the two southern bank
+rows stand from y = 46.2 to 132.3 um and the two northern rows from y = 175.0 to 261.2 um, where release 1.5's
+1.125 GHz top (``pie_top_eco2``) had its stack from y = 66.4 to 240.9 um without a gap. The 1.25 GHz grade is
+synthesized and laid out with ``clk`` at 800 ps (the plan, section Speed grade 1.25 GHz).
+
+In release 2.1 the tile of each grade is laid out again from the new RTL, with a clock tree of smaller leaves and
+its result pins sized for a 26.4 fF load (the plan, section Power recovery of the tile). It keeps release 1.3's
+outline, pins and pin order, and its spare cells (the plan, section Spare cells). Both tops keep their synthesized
+netlists, floorplans, pins and placement settings from release 2.0 and are placed, clocked and routed again on the
+new tiles.
 
 The two tops have the same outline, pins, pin order and supply grid. The DIEAREA, PINS and SPECIALNETS sections of
-their final DEFs are identical, and the DIEAREA and PINS sections and every M9 shape are also those of release 1.5's
-1.125 GHz top, so the chip sees no change at the block's boundary. The other figures depend on each grade's own
-layouts, so the tables below give them in a column or rows for each grade.
+their final DEFs are identical and also those of release 2.0's tops, and the DIEAREA and PINS sections and every M9
+shape are those of release 1.5's 1.125 GHz top, so the chip sees no change at the block's boundary. The other
+figures depend on each grade's own layouts, so the tables below give them in a column or rows for each grade.
 
-Unless a section names another source, the 1.125 GHz figures were read from the build of release 2.0's record run:
-the outline, pins and grid from the top's final DEF, the registers, clock tree, scan chains and port timing from the
-final netlists and parasitics of ``pie_tile`` and ``pie_top``, and the sign-off timing, power and IR drop from that
-run's sign-offs of the top and of the tile, whose layout is release 1.5's. The 1.25 GHz figures were read from the grade's own layouts and sign-off in the same way: the
-registers, clock tree, scan chains and port timing from the final netlists and parasitics of ``pie_tile_1250`` and
-``pie_top_1250``, and the sign-off timing, power and IR drop from the grade's sign-off runs of the two levels
-(``pie_tile_1250`` and ``pie_top_1250``): the top's record run on the layout of commit f4b7577, whose final DEF
-release 1.5's release run built again byte for byte (the run records "Hold agreement at the grade top's banks" and
-"Release 1.5"), and the tile's of release 1.4, whose layout is unchanged. The routed parasitics of both tops come
-from OpenROAD's extractor, which sign-off uses too. The corners are those of the ASAP7 libraries: SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Unless a section names another source, the figures of both grades were read from release 2.1's final layouts and
+record runs: the outline, pins and grid from the tops' final DEFs, the registers, clock tree, scan chains and port
+timing from the final netlists and parasitics of ``pie_tile`` and ``pie_top`` (1.125 GHz) and of ``pie_tile_1250``
+and ``pie_top_1250`` (1.25 GHz), and the sign-off timing, power and IR drop from the sign-off runs of these four
+levels. The routed parasitics of both tops come from OpenROAD's extractor, which sign-off uses too. The corners are
+those of the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Outline and layers
 ------------------
 
 ================  ==============================================================================================
-Item              Value (final DEF of release 2.0's 1.125 GHz top, abstract of release 1.5's tops)
+Item              Value (final DEF of release 2.1's 1.125 GHz top, abstract of release 1.5's tops)
 ================  ==============================================================================================
 outline           204.66 x 306.99 um (62,829 um2), origin at the south-west corner (``FOREIGN pie_top 0 0``)
 orientation       built and timed in R0
@@ -66,7 +67,7 @@ supply pins       ``VDD`` and ``VSS`` on M9
 abstract          ``pie_top.lef`` obstructs M1 to M9 over the whole outline
 ================  ==============================================================================================
 
-Release 1.5 wrote the same ``pie_top.lef`` for both of its tops, whose outline, pins and M9 shapes release 2.0's
+Release 1.5 wrote the same ``pie_top.lef`` for both of its tops, whose outline, pins and M9 shapes release 2.1's
 tops keep. The chip routes nothing over the block and reaches it only at the signal pins and the M9 supply straps.
 In either grade no cell or signal wire of the block lies within 2.1 um of the east and west edges, and the rails and
 straps up to M8 stop 2.16 um inside them, so the block needs no halo there and the chip's rows may come up to it.
@@ -84,7 +85,7 @@ Pin order
 
 The pins stand in the written order of the layout scripts, from west to east. The hand-off file ``pie_top.pins``
 lists every signal pin with its edge, layer and centre. The tables group them by bus, with x as the range of pin
-centres in um from the west edge (placed pins of release 2.0's final DEFs, the same in both grades and in
+centres in um from the west edge (placed pins of release 2.1's final DEFs, the same in both grades and in
 release 1.5, as ``pie_top.pins`` lists them).
 
 North edge, 278 pins:
@@ -147,7 +148,7 @@ sinks of the trees, but are on no scan chain.
 =============================================  ============  ============
 Registers                                      1.125 GHz     1.25 GHz
 =============================================  ============  ============
-top, on ``clk`` (spare flops among them)       2,531 (13)    2,528 (10)
+top, on ``clk`` (spare flops among them)       2,530 (12)    2,530 (12)
 top, on ``fab_clk`` (spare flops among them)   600 (5)       600 (5)
 one tile, on ``clk`` (spare flops among them)  3,292 (16)    3,292 (16)
 eight tiles                                    26,336 (128)  26,336 (128)
@@ -162,14 +163,14 @@ clock pins is given below for balancing at the chip level.
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,531)    290.6 ps  256.1 ps  302.3 ps
-``clk``      SS      tile clock pins (8)      137.0 ps  130.6 ps  143.8 ps
-``clk``      SS      bank clock pins (8)      226.9 ps  219.1 ps  233.8 ps
-``clk``      FF      top registers            179.2 ps  159.9 ps  187.0 ps
-``clk``      FF      tile clock pins          90.7 ps   84.2 ps   97.2 ps
-``clk``      FF      bank clock pins          141.4 ps  137.4 ps  145.5 ps
-``fab_clk``  SS      top registers (600)      112.5 ps  111.1 ps  113.9 ps
-``fab_clk``  FF      top registers            67.2 ps   66.0 ps   68.9 ps
+``clk``      SS      top registers (2,530)    303.8 ps  271.7 ps  312.7 ps
+``clk``      SS      tile clock pins (8)      158.6 ps  152.5 ps  163.9 ps
+``clk``      SS      bank clock pins (8)      225.7 ps  213.8 ps  247.6 ps
+``clk``      FF      top registers            188.2 ps  171.2 ps  196.5 ps
+``clk``      FF      tile clock pins          103.5 ps  97.3 ps   108.8 ps
+``clk``      FF      bank clock pins          142.6 ps  131.6 ps  156.8 ps
+``fab_clk``  SS      top registers (600)      110.5 ps  108.5 ps  112.4 ps
+``fab_clk``  FF      top registers            65.9 ps   63.7 ps   67.8 ps
 ===========  ======  =======================  ========  ========  ========
 
 1.25 GHz grade:
@@ -177,45 +178,47 @@ Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,528)    296.7 ps  259.5 ps  307.0 ps
-``clk``      SS      tile clock pins (8)      158.3 ps  153.6 ps  162.7 ps
-``clk``      SS      bank clock pins (8)      216.6 ps  209.7 ps  227.6 ps
-``clk``      FF      top registers            185.3 ps  162.6 ps  195.4 ps
-``clk``      FF      tile clock pins          104.2 ps  99.8 ps   108.5 ps
-``clk``      FF      bank clock pins          138.4 ps  132.3 ps  148.2 ps
-``fab_clk``  SS      top registers (600)      112.7 ps  111.2 ps  114.1 ps
-``fab_clk``  FF      top registers            68.1 ps   66.5 ps   70.2 ps
+``clk``      SS      top registers (2,530)    298.5 ps  273.7 ps  306.8 ps
+``clk``      SS      tile clock pins (8)      158.5 ps  154.6 ps  162.2 ps
+``clk``      SS      bank clock pins (8)      224.2 ps  221.0 ps  229.1 ps
+``clk``      FF      top registers            184.1 ps  169.2 ps  190.6 ps
+``clk``      FF      tile clock pins          104.1 ps  100.2 ps  107.8 ps
+``clk``      FF      bank clock pins          140.2 ps  138.0 ps  144.3 ps
+``fab_clk``  SS      top registers (600)      112.2 ps  110.4 ps  114.2 ps
+``fab_clk``  FF      top registers            67.0 ps   64.8 ps   69.1 ps
 ===========  ======  =======================  ========  ========  ========
 
-Every row was timed on the top's final netlist and SPEF by ``scripts/clock_arrivals.tcl``, one corner a session,
-with the constraints' 5% derate. Each figure lies midway between a register's early and late arrival, as the
-constraints count it. The script puts a fixed edge on each clock pin (20.6 ps at SS and 11.1 ps at FF on ``clk``,
-25.6 and 13.9 ps on ``fab_clk``), which is close to the edge that the pins get in the layout (below).
+Every row was timed on the grade's final top netlist and SPEF, with the grade's tile views, by
+``scripts/clock_arrivals.tcl``, one corner a session, with the constraints' 5% derate. Each figure lies midway
+between a register's early and late arrival, as the constraints count it. The script puts a fixed edge on each clock
+pin (20.6 ps at SS and 11.1 ps at FF on ``clk``, 25.6 and 13.9 ps on ``fab_clk``), which is close to the edge that
+the pins get in the layout (below).
 
-The tile's own registers come the tile's insertion delay after its clock pin (the tile's final netlist and SPEF at
-the edge that its tree is built for). Added to the mean arrival at the tile clock pins, this gives their mean
-arrival from the block's ``clk`` pin.
+The tile's own registers come the tile's insertion delay after its clock pin. It is the mean clock latency that the
+tile's views record for each corner (``pie_tile_slow.latency`` and ``pie_tile_fast.latency`` beside the Liberty
+views), timed on the tile's final netlist and routed parasitics without the constraints' driving cell and with a
+45 ps edge at the clock pin, the edge that the top's tree gives it. Release 2.0's figures were taken the same way.
+Added to the mean arrival at the tile clock pins, this gives their mean arrival from the block's ``clk`` pin.
 
 =========================================  =============  =============  ============  ============
 Tile registers                             1.125 GHz, SS  1.125 GHz, FF  1.25 GHz, SS  1.25 GHz, FF
 =========================================  =============  =============  ============  ============
-insertion delay from the tile's clock pin  146.1 ps       88.3 ps        145.5 ps      87.4 ps
-mean arrival from the block's clock pin    283.1 ps       179.0 ps       303.8 ps      191.6 ps
+insertion delay from the tile's clock pin  150.9 ps       91.3 ps        146.6 ps      87.2 ps
+mean arrival from the block's clock pin    309.5 ps       194.8 ps       305.1 ps      191.3 ps
 =========================================  =============  =============  ============  ============
 
 The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room, and the
 133 registers behind the coefficient port's inputs one tree stage ahead of the rest, which spares their hold
-buffers. In both grades the earliest top registers at SS are those, from 256.1 to 283.9 ps (281.7 ps on average)
-in the 1.125 GHz grade, where the others start at 284.7 ps (291.1 ps on average), and from 259.5 to 284.5 ps
-(281.9 ps on average) in the 1.25 GHz grade, where the others start at 290.6 ps (297.5 ps on average). At FF the 133
-earliest top registers of the 1.25 GHz grade are theirs, while in the 1.125 GHz grade the two groups overlap: the
-port's registers come from 159.9 to 175.6 ps and the others from 172.9 ps, and 60 of the 133 earliest are the
-port's.
+buffers. In both grades and at both corners the 133 earliest top registers are those. At SS they arrive from 271.7
+to 277.5 ps (274.6 ps on average) in the 1.125 GHz grade, where the others start at 284.3 ps (305.4 ps on average),
+and from 273.7 to 286.8 ps (285.1 ps on average) in the 1.25 GHz grade, where the others start at 291.0 ps
+(299.3 ps on average). At FF they arrive from 171.2 to 175.3 ps and the others from 178.1 ps in the 1.125 GHz grade,
+and from 169.2 to 176.1 ps and the others from 177.8 ps in the 1.25 GHz grade.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 290.6 ps
-(SS) and 179.2 ps (FF) on ``clk``, and against 112.5 ps (SS) and 67.2 ps (FF) on ``fab_clk``. In the 1.25 GHz
-grade the means are 296.7 ps (SS) and 185.3 ps (FF) on ``clk``, and 112.7 ps (SS) and 68.1 ps (FF) on ``fab_clk``.
+mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 303.8 ps
+(SS) and 188.2 ps (FF) on ``clk``, and against 110.5 ps (SS) and 65.9 ps (FF) on ``fab_clk``. In the 1.25 GHz
+grade the means are 298.5 ps (SS) and 184.1 ps (FF) on ``clk``, and 112.2 ps (SS) and 67.0 ps (FF) on ``fab_clk``.
 The Liberty views carry the spread of all sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on
 both clock pins, with the derates applied.
 
@@ -227,18 +230,17 @@ constraints' driving cell), with which the block was signed off:
 Pin          1.125 GHz, SS rise / fall  1.125 GHz, FF rise / fall  1.25 GHz, SS rise / fall  1.25 GHz, FF rise / fall
 ===========  =========================  =========================  ========================  ========================
 ``clk``      24.1 / 20.3 ps             12.1 / 11.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
-``fab_clk``  24.6 / 20.6 ps             12.3 / 11.1 ps             27.2 / 22.4 ps            13.5 / 12.2 ps
+``fab_clk``  24.6 / 20.7 ps             12.3 / 11.1 ps             24.6 / 20.7 ps            12.3 / 11.1 ps
 ===========  =========================  =========================  ========================  ========================
 
 The rising edge, which clocks the registers, is slower on ``clk`` than the edge that the arrival script sets, so in
 the layout every ``clk`` sink of the 1.125 GHz grade comes 0.8 ps later at SS and 0.2 ps later at FF than the table
 gives, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
-rising edges above). In the 1.25 GHz grade the ``clk`` sinks come 0.8 ps later at SS and 0.2 ps later at FF, and the
-``fab_clk`` sinks 0.4 ps later at SS and 0.1 ps earlier at FF. A slower edge delays every sink alike, by about 6 ps
-at SS and 5 ps at FF for a 60 ps edge on either clock (the script timed again on the 1.125 GHz top with 60 ps at
-both pins, against the rising edges above). We suggest keeping the edge at both pins within 60 ps at TT, the
-sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on the clock pins of the Liberty views
-is only the range of their tables.
+rising edges above). The sinks of the 1.25 GHz grade move by the same amounts. A slower edge delays every sink
+alike, by about 6 ps at SS and 5 ps at FF for a 60 ps edge on either clock (the script timed again on the 1.125 GHz
+top with 60 ps at both pins, against the rising edges above). We suggest keeping the edge at both pins within 60 ps
+at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on the clock pins of the
+Liberty views is only the range of their tables.
 
 The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes and both
 grades, and an on-chip variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the
@@ -277,20 +279,20 @@ of 520 ps leaves the block 280 ps. A worked example for the coefficient port, wi
 =================================================  ========================  =============  ======================  ============
 Event                                              1.125 GHz, SS             1.125 GHz, FF  1.25 GHz, SS            1.25 GHz, FF
 =================================================  ========================  =============  ======================  ============
-the edge reaches the top's registers (mean)        290.6 ps                  179.2 ps       296.7 ps                185.3 ps
-``coef_rd_data`` for the next edge at the pin by   290.6 + 578 = 868.6 ps                   296.7 + 520 = 816.7 ps
-``coef_rd_data`` held at the pin until at least                              179.2 ps                               185.3 ps
-``coef_wr_data`` at the pin by                     290.6 + 310.9 = 601.5 ps                 296.7 + 280 = 576.7 ps
-the next edge reaches the top's registers          1,179.5 ps                1,068.1 ps     1,096.7 ps              985.3 ps
+the edge reaches the top's registers (mean)        303.8 ps                  188.2 ps       298.5 ps                184.1 ps
+``coef_rd_data`` for the next edge at the pin by   303.8 + 578 = 881.8 ps                   298.5 + 520 = 818.5 ps
+``coef_rd_data`` held at the pin until at least                              188.2 ps                               184.1 ps
+``coef_wr_data`` at the pin by                     303.8 + 310.9 = 614.7 ps                 298.5 + 280 = 578.5 ps
+the next edge reaches the top's registers          1,192.7 ps                1,077.1 ps     1,098.5 ps              984.1 ps
 =================================================  ========================  =============  ======================  ============
 
-A neighbour balanced to 290.6 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 303.8 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
-work alike on ``fab_clk``, with inputs at the pin by 112.5 + 900 = 1,012.5 ps and outputs by 112.5 + 1,100 =
-1,212.5 ps at SS, and no change before 67.2 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
-budgets give 112.7 + 900 = 1,012.7 ps and 112.7 + 1,100 = 1,212.7 ps at SS, and 68.1 ps at FF.
+work alike on ``fab_clk``, with inputs at the pin by 110.5 + 900 = 1,010.5 ps and outputs by 110.5 + 1,100 =
+1,210.5 ps at SS, and no change before 65.9 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
+budgets give 112.2 + 900 = 1,012.2 ps and 112.2 + 1,100 = 1,212.2 ps at SS, and 67.0 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
 the mean at every corner, so a timer that reads ``pie_top_func.sdc`` sees the same budgets.
@@ -304,22 +306,21 @@ back on the set's netlist and SPEF (``readback.txt`` of the set), are:
 ============================================  ===============  ================
 Worst slack, functional mode                  1.125 GHz        1.25 GHz
 ============================================  ===============  ================
-tile, setup at SS / hold at FF, sign-off      +42.9 / +8.6 ps  +38.9 / +8.8 ps
-top, setup at SS / hold at FF, sign-off       +59.4 / +7.8 ps  +57.8 / +6.9 ps
-tile, setup at SS / hold at FF, read back     +35.6 / +9.2 ps  +32.6 / +9.5 ps
-top, setup at SS / hold at FF, read back      +59.5 / +7.8 ps  +57.6 / +6.8 ps
+tile, setup at SS / hold at FF, sign-off      +46.5 / +8.7 ps  +31.1 / +8.5 ps
+top, setup at SS / hold at FF, sign-off       +78.8 / +6.0 ps  +57.8 / +5.2 ps
+tile, setup at SS / hold at FF, read back     +41.4 / +9.0 ps  +25.1 / +9.1 ps
+top, setup at SS / hold at FF, read back      +79.0 / +5.7 ps  +57.9 / +5.7 ps
 ============================================  ===============  ================
 
-The 1.125 GHz sign-off rows come from the tile's and the top's sign-off runs in release 2.0's record run (the tile's
-layout is release 1.5's, and so are its figures). The 1.125 GHz read-back rows come from
-stand-alone SDCs that the hand-off set's own scripts wrote and read back on the final netlists and SPEF of release
-2.0's record run, and the tile's figures are those of release 1.5's hand-off set. The 1.25 GHz sign-off rows come
-from the grade's sign-off runs ``pie_tile_1250`` and ``pie_top_1250``, and its read-back rows from the grade's
-stand-alone SDCs, written and read back on its final netlists and SPEF as the hand-off set does it.
+The sign-off rows come from the sign-off runs of the four levels. The read-back rows come from the stand-alone
+SDCs that the hand-off set's own scripts write, read back on each grade's final netlists and SPEF as the hand-off set
+does it.
 
-In both grades the worst setup path of the top at sign-off runs from ``coef_rd_valid`` into the port's
-``read_ready_q`` register, so the coefficient port's inputs set the top's margin. The worst hold path of the
-1.125 GHz top runs from ``est_data[33]`` into the estimate FIFO.
+In both grades the worst setup path of the top at sign-off runs from a coefficient input, from ``coef_rd_valid``
+into the port's ``read_ready_q`` register in the 1.125 GHz grade and from ``coef_rd_data[55]`` into the port's
+``read_beat_q[55]`` register in the 1.25 GHz grade, so the coefficient port's inputs set the top's margin. The worst
+hold path of the 1.125 GHz top runs from ``coef_req_ready`` into the port's ``request_accepted_q`` register, and
+that of the 1.25 GHz top from ``scan_in[34]`` into the first register of its chain, in the status FIFO.
 
 The coefficient port's paths are timed at each grade's own budget and, for the 1.25 GHz grade, at 578 ps as well,
 so that the chip can see how far the grade also meets the 1.125 GHz grade's budget. At 578 ps the block's side of
@@ -331,16 +332,16 @@ The path classes of the 1.125 GHz top (``make path-classes``) give the same four
 =====================================  ==================  ==================  ==================
 Coefficient port paths, worst slack    1.125 GHz, 578 ps   1.25 GHz, 520 ps    1.25 GHz, 578 ps
 =====================================  ==================  ==================  ==================
-inputs to the port registers, setup    +61.5 ps            +58.1 ps            +0.1 ps
-inputs to the port registers, hold     +11.3 ps            +9.5 ps             as at 520 ps
-port registers to outputs, setup       +116.8 ps           +100.2 ps           +42.2 ps
-port registers to outputs, hold        +34.2 ps            +37.1 ps            as at 520 ps
+inputs to the port registers, setup    +79.7 ps            +58.5 ps            +0.5 ps
+inputs to the port registers, hold     +5.6 ps             +9.2 ps             as at 520 ps
+port registers to outputs, setup       +111.9 ps           +85.5 ps            +27.5 ps
+port registers to outputs, hold        +37.0 ps            +37.8 ps            as at 520 ps
 =====================================  ==================  ==================  ==================
 
 The 1.25 GHz grade's 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it
 gives the slack at 520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's
-outputs and, by only 0.1 ps, on its inputs (``coef_rd_valid`` into the port's ``read_ready_q`` register). Its inputs
-take a budget of at most 578.1 ps.
+outputs and, by only 0.5 ps, on its inputs (``coef_rd_data[55]`` into the port's ``read_beat_q[55]`` register). Its
+inputs take a budget of at most 578.5 ps.
 
 Resets
 ------
@@ -383,17 +384,17 @@ final netlists of the tile and the top.
 =====================  ===========  ==================  ==================  ==========================================
 Chains (ports)         Clock        Flops, 1.125 GHz    Flops, 1.25 GHz     Contents
 =====================  ===========  ==================  ==================  ==========================================
-0 to 31 (``4t + c``)   ``clk``      832, 800, 822, 822  816, 820, 824, 816  chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      630, 629, 641, 618  563, 652, 755, 548  the top's core-clock flops
+0 to 31 (``4t + c``)   ``clk``      827, 816, 806, 827  827, 816, 817, 816  chain c of tile t, with no flop of the top
+32, 33, 34, 35         ``clk``      630, 629, 632, 627  558, 653, 754, 553  the top's core-clock flops
 36                     ``fab_clk``  595                 595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==================  ==========================================
 
 Each level's chains hold whole clock-gate domains where their sizes allow. Both grades hold 29,321 scan flops in 37
-chains, with 832 in the longest in the 1.125 GHz grade and 824 in the 1.25 GHz grade. The spare flops are on no
-chain. ``scan_en`` is 1 while the chains shift and 0 otherwise, and it also enables the clock gates. The shift mode
-(``pie_top_shift.sdc``) runs both clocks at 10 ns in both grades and gives the tester 40% of the period on the scan
-ports. No chain crosses between the clocks, so the tester may shift both at that rate in any phase. Because
-``scan_en`` is untimed in both modes, the chip should change it only while both clocks are stopped.
+chains, with 827 in the longest in both grades. The spare flops are on no chain. ``scan_en`` is 1 while the chains
+shift and 0 otherwise, and it also enables the clock gates. The shift mode (``pie_top_shift.sdc``) runs both clocks
+at 10 ns in both grades and gives the tester 40% of the period on the scan ports. No chain crosses between the
+clocks, so the tester may shift both at that rate in any phase. Because ``scan_en`` is untimed in both modes, the
+chip should change it only while both clocks are stopped.
 
 Power
 -----
@@ -415,18 +416,20 @@ finds a run made on the tile's GDS.
 ===========================================  ===============  =========
 Power at TT                                  1.125 GHz        1.25 GHz
 ===========================================  ===============  =========
-whole block                                  113.98 mW        125.63 mW
-counted in the eight tiles                   57.6 mW          63.2 mW
+whole block                                  105.57 mW        116.74 mW
+counted in the eight tiles                   49.3 mW          54.4 mW
 counted in the eight banks (estimate)        49.8 mW          55.2 mW
-the top's own cells                          6.6 mW           7.2 mW
-one tile in its own run                      7.21 mW          7.91 mW
+the top's own cells                          6.5 mW           7.1 mW
+one tile in its own run                      6.16 mW          6.80 mW
 ===========================================  ===============  =========
 
-The 1.125 GHz figures come from the top's sign-off in release 2.0's record run, which counts each tile with the
-7.21 mW of the tile's own sign-off run. Against release 1.5's 1.125 GHz top (113.35 mW) the block draws 0.63 mW
-more: the top's own cells 0.44 mW (765 more placed cells, among them four more spare groups, the read-select tree and
-the repairs of the longer bank wires) and the banks 0.2 mW (the same workload, other wire loads at their pins). The
-leakage is 1.06 mW of the 113.98 mW.
+The figures come from the sign-off runs of the two tops, which count each tile with the 6.16 mW (1.125 GHz) and
+6.80 mW (1.25 GHz) of the grade's tile sign-off run. Against release 2.0 (113.98 mW and 125.63 mW) the block draws
+8.41 mW (7.4%) less in the 1.125 GHz grade and 8.89 mW (7.1%) less in the 1.25 GHz grade. Almost all of it comes
+from the tiles, each of which draws 6.16 mW instead of 7.21 mW (7.2055 mW) and 6.80 mW instead of 7.91 mW
+(7.9056 mW), or 8.35 mW and 8.82 mW less over the eight. The top's own cells draw 0.09 mW and 0.10 mW less, with 260
+and 147 fewer placed cells, and the banks stay within 0.05 mW of release 2.0. The leakage of the top's own cells and
+the banks is 1.06 mW in both grades, and each tile adds 0.04 mW of its own.
 
 The static IR drop was measured with every M9 strap held at the supply along its whole length. The chip should feed
 every strap, best from above along its length, because a feed at the strap ends alone adds the drop along 300 um of
@@ -435,15 +438,14 @@ M9. The chip's own grid adds its drop to the block's.
 ==========================  ================  ================  ================  =================  =====
 Static IR drop (of 0.70 V)  VDD, 1.125 GHz    VSS, 1.125 GHz    VDD, 1.25 GHz     VSS, 1.25 GHz      Limit
 ==========================  ================  ================  ================  =================  =====
-top level                   1.229% (8.60 mV)  1.321% (9.25 mV)  1.364% (9.54 mV)  1.467% (10.27 mV)  2%
-inside a tile               0.315% (2.20 mV)  0.290% (2.03 mV)  0.255% (1.78 mV)  0.308% (2.15 mV)   1%
-whole block, worst sum      1.64%                               1.77%                                3%
+top level                   1.231% (8.61 mV)  1.323% (9.26 mV)  1.366% (9.56 mV)  1.469% (10.28 mV)  2%
+inside a tile               0.228% (1.60 mV)  0.227% (1.59 mV)  0.234% (1.64 mV)  0.316% (2.21 mV)   1%
+whole block, worst sum      1.55%                               1.78%                                3%
 ==========================  ================  ================  ================  =================  =====
 
-The 1.125 GHz top-level figures come from the ir check of the top's sign-off in release 2.0's record run, and the
-tile's from the tile's sign-off run of the same build. The worst sum adds the worse rail of the top to that of a
-tile, as the project's IR drop sum check does. The 1.25 GHz figures come from the grade's sign-off
-runs (``pie_top_1250`` and ``pie_tile_1250``), whose top counts each tile with the power of the grade's tile run.
+The top-level figures come from the ir check of each grade's top sign-off, which counts each tile with the power of
+the grade's tile run, and the tile's figures from the ir check of that tile run. The worst sum adds the worse rail
+of the top to that of a tile, as the project's IR drop sum check does (1.323% + 0.228% and 1.469% + 0.316%).
 
 Banks
 -----
@@ -463,13 +465,12 @@ holds the top ``pie_top`` and the tile ``pie_tile``, and the set of the 1.25 GHz
 holds the grade's top and tile with the same files. The sets of earlier releases are built at their own commits.
 
 Both levels carry groups of 16 spare cells (``spare_gNN_*``) for later metal-only fixes. The tile of each grade has
-16 groups (256 cells), the 1.125 GHz top 18 (288 cells) and the 1.25 GHz top 15 (240 cells), each top's groups placed
-by the same rule on its own placement. Their inputs are tied low through the group's tie cell and their outputs are
-open, so the chip sees them only as leakage and, for each group's flop, a clock pin on ``clk``. In each top the five
-groups nearest the packet interface's registers clock their flop on ``fab_clk`` instead: ``spare_g00``,
-``spare_g01``, ``spare_g13``, ``spare_g15`` and ``spare_g16`` in the 1.125 GHz top, and ``spare_g00``,
-``spare_g01``, ``spare_g02``, ``spare_g11`` and ``spare_g13`` in the 1.25 GHz top. Both tops have both ECOs in their
-netlists and use no spare.
+16 groups (256 cells) and each top 17 (272 cells), each top's groups placed by the same rule on its own placement.
+Their inputs are tied low through the group's tie cell and their outputs are open, so the chip sees them only as
+leakage and, for each group's flop, a clock pin on ``clk``. In each top the five groups nearest the packet
+interface's registers clock their flop on ``fab_clk`` instead: ``spare_g00``, ``spare_g01``, ``spare_g12``,
+``spare_g13`` and ``spare_g15`` in the 1.125 GHz top, and ``spare_g00``, ``spare_g01``, ``spare_g02``, ``spare_g12``
+and ``spare_g15`` in the 1.25 GHz top. Both tops have both ECOs in their netlists and use no spare.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -522,19 +523,32 @@ Liberty tables. The clock's period is 888.89 ps for the 1.125 GHz set and 800 ps
 Known limits and open items
 ---------------------------
 
-- With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs meet the 1.125 GHz grade's budget of 578 ps by
-  only 0.1 ps and take at most 578.1 ps, while its outputs meet it by 42.2 ps (see Timing).
+- With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs meet the 1.125 GHz grade's budget of 578 ps by only
+  0.5 ps and take at most 578.5 ps, while its outputs meet it by 27.5 ps (see Timing).
 - Bank timing and power rest on the SRAM's typical view only, and so does the banks' share of the IR drop. These
   figures are estimates (see Banks).
 - The IR drop was measured with the top's M9 supply pins as ideal sources. No bump map of the chip was available to
   model the grid above the block.
 - The P = 1 build is simulated at the top only by the core integration bench, not by the sign-off bench, which runs
   at the built size P = 2.
-- Six mutants of the top's draws survive in the sign-off of both tops (the 1.125 GHz top's in release 2.0's record
-  run): 19 and 25 of the draw over all modules, and 91, 99, 100 and 108 of the control draw. Seven of the tile's
-  survive in release 1.5's sign-off of ``pie_tile`` (1, 6, 18, 93, 95, 96 and 98). None of them can change the
-  ports. The run records "Top mutants: three survivors answered by the bench" and "Clean sign-off and the worst
-  paths" (section Mutant survivors) give the reasons.
+- Six mutants of the top's draws survive in the sign-off of both tops: 19 and 25 of the draw over all modules, and
+  91, 98, 99 and 107 of the control draw. They are the changes that survived as 19, 25, 91, 99, 100 and 108 in
+  release 2.0, and none of them can change the ports.
+- Seven mutants of the tile's new draw survive in the sign-off of both tiles: 3, 7 and 17 of the draw over all
+  modules, and 93, 95, 97 and 100 of the control draw. They are the changes that survived as 1, 6, 18, 93, 95, 96
+  and 98 in release 2.0, and none of them can change the ports either. The run records "Top mutants: three survivors
+  answered by the bench" and "Clean sign-off and the worst paths" (section Mutant survivors) give the reasons for
+  both levels. Mutant 103, element 1's ``operand_valid`` stuck at 1, also survives in the sign-off of ``pie_tile``,
+  and the sign-off of ``pie_tile_1250`` catches it. It can change the result pins when the tile idles with ``ctl_k``
+  at 15. The tile's unit bench kills it, but the locked bench does not.
+- The tile's port registers, its input and result registers, sit up to 5.3 ps (1.125 GHz) and 5.9 ps (1.25 GHz) from
+  the mean clock arrival of its registers, against 3.0 and 2.1 ps in release 2.0. The tiles' views carry each port
+  register's own arrival, so the top's timing includes it.
 - The edge of the nets into and over the tiles is held to 200 ps by the tile's views and checked by the project's
   edge check, against crosstalk from the tiles' wires that no timing run models. The bound rests on a random sum of
-  the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis.
+  the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis. The
+  tile now drives its result pins for a 26.4 fF load with at most 149.7 ps at the pin, so that the worst result net
+  measured on release 2.0's tops reaches 185 ps at its far end (the plan, section Power recovery of the tile). The
+  project's edge check finds at most 188.4 ps at SS on the 1.125 GHz top and 191.6 ps on the 1.25 GHz top (165.2 and
+  171.2 ps at TT, 154.5 and 161.7 ps at FF), each on a net from a tile's result pin. Both are within the 200 ps
+  bound but above the 185 ps for which the result pins were sized.

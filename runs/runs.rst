@@ -579,3 +579,53 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - 2,835, 44,413, 2,832, 44,591
      - 31-release-2.0
+   * - tile power baseline, release 2.0's tiles
+     - tile, grade tile
+     - sign-off power re-read
+     - +42.9, +38.9
+     - 0
+     - +8.6, +8.8
+     - 0
+     - 0
+     - n/a
+     - 32-tile-power
+   * - tile register gating (lever 1)
+     - tile, grade tile
+     - power and slack, 6.4482 / 7.2086 mW
+     - +33.0, +34.5
+     - 0
+     - +8.8, +8.8
+     - 0
+     - n/a
+     - n/a
+     - 32-tile-power
+   * - tile clock tree and result pins (lever 2), kept
+     - tile, grade tile
+     - sign-off PASS (27, 27); 6.1617 / 6.8032 mW
+     - +46.5, +31.1
+     - 0
+     - +8.7, +8.5
+     - 0
+     - 0
+     - n/a
+     - 32-tile-power
+   * - 1.25 GHz top's north neck: rows turned, estimate 0.70, density cap
+     - grade top
+     - global route at three seeds
+     - n/a
+     - n/a
+     - n/a
+     - 0 edges; 101%, 90 to 100%, 92 to 95%
+     - n/a
+     - n/a
+     - 33-tops-2.1
+   * - record runs of both tops on the new tiles
+     - top, grade top
+     - sign-off PASS (30, 30); 105.57 / 116.74 mW
+     - +78.8, +57.8
+     - 0
+     - +6.0, +5.2
+     - 0
+     - 0
+     - n/a
+     - 33-tops-2.1

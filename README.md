@@ -13,74 +13,80 @@ floorplan.
 
 ## Targets and results
 
-**Release 2.0 is commit `6aa0ba0`: the block's next base-layer version, with four levels, `pie_tile` and `pie_top` at
-1.125 GHz and `pie_tile_1250` and `pie_top_1250` at 1.25 GHz, all SIGNOFF PASS.** ECO 1 and ECO 2 of release 1.3
-are now in the base RTL, and the read selects are built as a tree, so both grades build from one `rtl/`; both tops'
-synthesized netlists are proved equal to release 1.5's 1.25 GHz top sources (`runs/27-fold.rst`). The 1.125 GHz top
-is laid out afresh with the bank stack opened at its middle, as the 1.25 GHz top was in release 1.5, which takes its
-tightest routing area from 103% to 96% of what detailed routing can fill, 95% and 97% at two other placement seeds
-(the plan, section Release 2.0: one RTL, the opened stack at 1.125 GHz; `runs/28-top-seeds.rst`). Both tops get
-fresh spare groups with flops on `fab_clk`, are timed in the flow on the extractor that sign-off uses, and keep the
-flow's hold at the banks within 1 ps of sign-off's. Both tiles and the 1.25 GHz top rebuild byte for byte from
-release 1.5. The ECO tops `pie_top_eco1` and `pie_top_eco2` are retired; release 1.5 (`41f658d`) is the last
-commit that builds them. A run from a fresh clone with an empty `build/`, beside the locked copy, signed off every
-level under the release bars with the lock and every recorded figure compared, passed the project's checks on both
-grades and built both hand-off sets (`runs/31-release-2.0.rst`). The release history, with each release's own
-table, is in [doc/releases.rst](doc/releases.rst).
+**Release 2.1 (in progress): the tile recovered for power at both grades, and both tops rebuilt on it.** Release
+2.0 (`6aa0ba0`) stays the released version; the work for 2.1 has landed and its four levels have record sign-off
+runs, but no release run from a fresh clone has been made yet (see Open items). The tile's row tags, rounding and
+result registers and its column-load pin registers, whose data change 0.01 to 0.12 times a cycle in the workload,
+now sit behind 13 more clock gates, and the tile's clock tree is built with leaves of at most 24 sinks within
+30 um. At TT on the workload the tile takes 6.1617 mW at 1.125 GHz and 6.8032 mW at 1.25 GHz, 85.5% and 86.1% of
+release 2.0's 7.2055 and 7.9056 mW (target: at most 90%), and the block 105.57 mW and 116.74 mW (release 2.0:
+113.98 and 125.63 mW). The tile's result pins are loaded in its constraints with the worst routed result net of
+release 2.0's tops (26.4 fF) and held to a 149.7 ps edge. The tile keeps its outline, pins and abstract, so both
+tops keep their floorplans and hand-off pin orders (the plan, section Power recovery of the tile;
+`runs/32-tile-power.rst`, `runs/33-tops-2.1.rst`). The release history, with each release's own table, is in
+[doc/releases.rst](doc/releases.rst).
 
-- Figures: release 2.0's run of commit `6aa0ba0`, which equal the record runs on the same final layouts
-  (`runs/28-top-seeds.rst` to `runs/30-hold-agreement-2.0.rst`). The commits after `6aa0ba0` add records and
-  documents only.
+- Figures: the record sign-off runs of the commits that landed the layouts (tiles `11fad74`, tops `d5297eb`),
+  and the project's checks on the same layouts; release 2.0's figures are in its section of the release history.
 
 | Target (statement of work) | 1.125 GHz grade | 1.25 GHz grade | Run or check |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +42.9, top +59.4, flat +43.0 ps | tile +38.9, top +57.8, flat +38.9 ps | sign-off timing of each level, flat timing |
-| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.6, top +7.8, flat +7.4 ps | tile +8.8, top +6.9, flat +8.5 ps | sign-off timing of each level, flat timing |
+| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +46.5, top +78.8, flat +46.5 ps | tile +31.1, top +57.8, flat (not yet run) ps | sign-off timing of each level, flat timing |
+| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.7, top +6.0, flat +6.2 ps | tile +8.5, top +5.2, flat (not yet run) ps | sign-off timing of each level, flat timing |
 | Fabric clock 500 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off timing of the tops |
 | Uncertainty 27 ps setup and 8 ps hold, OCV 5%, bank derate 10% | as stated in the constraints | as stated in the grade's constraints | sign-off sdc |
-| Coefficient port budget in and out, 578 ps at 1.125 GHz, 520 ps at 1.25 GHz | met, every pin registered, inputs +61.5 ps and outputs +116.8 ps | met, every pin registered, inputs +58.1 ps and outputs +100.2 ps at 520 ps (at 578 ps: +0.1 and +42.2 ps) | sign-off timing, path classes (`runs/29-path-classes.rst`) |
+| Coefficient port budget in and out, 578 ps at 1.125 GHz, 520 ps at 1.25 GHz | met, every pin registered, inputs +79.7 ps and outputs +111.9 ps | met, every pin registered, inputs +58.5 ps and outputs +85.5 ps at 520 ps (at 578 ps: +0.5 and +27.5 ps) | sign-off timing, path classes (flow parasitics) |
 | Stream ports, 900 ps in and out | met, +706.7 ps | met, +708.2 ps | sign-off timing of the tops |
-| Shuffle paths single-cycle, with no multicycle or false path | no exception, read +158.6 ps and write +169.8 ps at SS, hold +100.4 and +64.4 ps at FF | no exception, read +125.4 ps and write +100.5 ps at SS, hold +89.3 and +82.7 ps at FF | flat timing, sign-off sdc |
+| Shuffle paths single-cycle, with no multicycle or false path | no exception; read +143.3 ps and write +182.1 ps at SS, hold +93.4 and +67.9 ps at FF | no exception; flat timing not yet run on this layout | flat timing, sign-off sdc |
 | Tone time at two iterations, at most 1,200 cycles | 1,024 cycles | 1,024 cycles | bench `workload` |
 | Fetch latency, bank address to operand register, at most 5 cycles | 4 cycles | 4 cycles | fetch latency check |
-| Accumulate, a single-cycle loop | single-cycle, worst +83.3 ps at SS | single-cycle, worst +53.1 ps at SS | accumulate check |
-| SLVT at most 28% of the cells at each level | tile 6.6%, top 4.7% (spares left out) | tile 6.9%, top 2.8% (spares left out) | SLVT share check |
+| Accumulate, a single-cycle loop | single-cycle, worst +80.0 ps at SS | single-cycle, worst +51.1 ps at SS | accumulate check |
+| SLVT at most 28% of the cells at each level | tile 7.6%, top 3.6% (spares left out) | tile 11.8%, top 2.5% (spares left out) | SLVT share check |
 | Tile outline near-square at 60% start, routed on M1 to M6 (at most 4,600 um2) | 67.39 x 67.50 um = 4,549 um2, 59.8% start | the same, 59.8% start, 66.4% at sign-off | sign-off goals, floorplan check |
 | Top outline about 3:2, routed to M7, M8 and M9 for power (at most 63,500 um2) | 204.66 x 306.99 um = 62,829 um2 (1.50) | the same | sign-off goals, floorplan check |
 | Channels between tiles at most 12 um | 10.79 um | 10.79 um | floorplan check |
-| Global-route overflow at the top 0 | 0 in the first and incremental routes and over the whole layout after the ECO stage; tightest area 96%, 96% and 96% (release 1.5: 103%), 95 to 97% at placement seeds 2 and 3 | 0 in the first and incremental routes and in the ECO stage's route; tightest area 96% and 95%, 99% and 96% at placement seeds 2 and 3 | global route reports, strip measure |
-| Static IR drop 2% top + 1% tile, 3% in all, 3 mW a bank (3.34 mW at 1.25 GHz) | 1.321% + 0.315% = 1.636% | 1.467% + 0.308% = 1.774% at 3.34 mW a bank | sign-off ir, IR sum |
+| Global-route overflow at the top 0, tightest area under 100% at three seeds | 0 in the first and incremental routes and over the whole layout after the ECO stage at seeds 1 to 3; tightest area 95%, 94% and 95 to 96% | 0 at every seed and route; tightest area 100%, 98% and 97% in the first and incremental routes, 101%, 99% and 96% after the ECO stage; **seed 1 at 100%, a miss** | strip measure, `runs/33-tops-2.1.rst` |
+| Static IR drop 2% top + 1% tile, 3% in all, 3 mW a bank (3.34 mW at 1.25 GHz) | 1.323% + 0.228% = 1.552% | 1.469% + 0.316% = 1.784% at 3.34 mW a bank | sign-off ir, IR sum |
 | DRC and LVS clean | clean at both levels (DRC on a draw of windows) | clean at both levels (DRC on a draw of windows) | sign-off decks |
-| Full scan, chains of at most 1,000 flops | tile 4, top 37 chains of at most 832 flops, every chain shifted, 16 and 18 spare flops off the chains | tile 4, top 37 chains of at most 824 flops, every chain shifted, 16 and 15 spare flops off the chains | scan shift check |
-| Placed cells (about 217,000 estimated) | 8 x 17,455 + 16,290 = 155,930, spares included | 8 x 17,484 + 16,213 = 156,085, spares included | sign-off placement, census |
-| Power at TT, stated | tile 7.2055 mW, top with tiles 113.98 mW (estimate from the banks' typical view; release 1.5: 113.35 mW) | tile 7.9056 mW, top with tiles 125.63 mW (estimate) | sign-off power |
-| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (28 passed) and `pie_top` (31) | SIGNOFF PASS for `pie_tile_1250` (28 passed) and `pie_top_1250` (31); project checks 24 passed, 0 failed on both grades | `make signoff` with `--release`, release 2.0 |
+| Full scan, chains of at most 1,000 flops | tile 4, top 37 chains, every chain shifted, 16 and 17 spare flops off the chains | tile 4, top 37 chains, every chain shifted, 16 and 17 spare flops off the chains | scan shift check |
+| Placed cells (about 217,000 estimated) | 8 x 16,843 + 16,046 = 150,790, spares included | 8 x 16,624 + 16,082 = 149,074, spares included | sign-off power's instance table |
+| Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.57 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 116.74 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
+| Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 188.4 ps on one result net, **a miss** | 191.6 ps on one result net, **a miss** | edge check |
+| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks not yet run as one set on these layouts | record runs; no release run yet |
 
 ## Open items
 
-- The 200 ps edge into and over the tiles rests on a random sum of couplings (the plan, section Edges over the
-  tiles), and no timing run here models crosstalk. The worst edge is on the outer tiles' `res_data` nets, which
-  the tiles drive unbuffered for about 100 um since the repairs' inverters sit at the write selects' end: 194.9 ps
-  in the 1.125 GHz top (5.1 ps under the limit) and 191.0 ps in the 1.25 GHz top (`runs/29-path-classes.rst`). The
-  repairs never see that edge, because the limit is held at the tile's pin; no fix was tried.
-- The configuration registers that ECO 1 added have no reset, which no output shows (they are loaded before any
-  commit word carries them). A reset there would be `rst_n` alone (design review, R24); none was added.
-- No spare flop has been used by a change, so the scan and clock treatment of a used spare flop is untried.
-- The tile's clock tree and cell sizes were not recovered since release 1.3's spares and wider hold margin (+2.1%
-  of tile power). The tops' power is an estimate from the banks' typical view.
-- The 1.125 GHz top's routing margin is 3 points at its worst seed (97%), the 1.25 GHz top's 1 point (99% at seed
-  2). Both rest on the opened stack and the placer's settings (routing estimate 0.75, bins 0.45).
-- The 1.25 GHz grade's coefficient inputs meet release 1.3's 578 ps by only 0.1 ps (its own budget is 520 ps).
-- The ECO stage keeps 7 ps of hold margin on both tops, derived as 7 ps on the 1.25 GHz top's layout and 6 ps on
-  the 1.125 GHz top's; the layout tool's timer reads up to 0.6 ps above OpenROAD's at a bank's clock pin.
-- Six mutant survivors of the top's draw (19, 25, 91, 99, 100, 108, unchanged by the fold) and seven of the tile's
-  (1, 6, 18, 93, 95, 96, 98) can't change the ports. Four of the planted bugs in the configuration fields are
-  caught by the `config_change` run alone (with `fab_reset` for one).
-- The P = 1 build is simulated at the top by the core integration bench only, and the IR drop is fed at the top's
-  M9 pins as ideal sources. The integration notes' clock arrivals are timed with fixed edges at the clock pins.
-- No lever of the speed grade's plan was needed or tried (targeted SLVT, useful skew, logic changes, a third
-  multiplier stage), so their costs stay estimates.
-- No limit misstated the requirements, and `signoff/pending` is empty.
+- Release 2.1 is not declared: the four levels have record sign-off runs and the project's checks ran on the same
+  layouts, but the release run from a fresh clone with an empty `build/` (`make signoff SIGNOFF_ARGS=--release`,
+  then `make handoff`) was not made, so no 2.1 hand-off set exists. Release 2.0 (`6aa0ba0`) is the released version.
+- The 1.25 GHz top's first and incremental routes and its whole layout after the ECO stage reach 100% of what
+  detailed routing can fill at placement seed 1 (a 2.3 x 2.2 um area at the strip's north neck, no gcell edge over;
+  the target is under 100%). Turning the north bank rows over (101%), a routing estimate of 0.70 (seed 2 at 100%)
+  and a density cap over the neck (92 to 95% at all seeds, but the coefficient port's early registers then fell out
+  of sign-off's port window, and their fixes left +22 and +8.7 ps of input setup) all missed
+  (`runs/33-tops-2.1.rst`). The top keeps release 2.0's settings.
+- The worst edge into or over the tiles is 188.4 ps at SS on the 1.125 GHz top (target 185 ps, limit 200 ps):
+  one result net of tile 6 (31.2 fF) whose routed wire degrades the edge by 73 ps, from 115 ps at the tile's pin. The
+  tile's new boundary covers the pin, not the top's wire; a limit on the result nets in the top's constraints,
+  so that the top's repair buffers the long ones, was not tried. The 1.25 GHz top's worst edge is 191.6 ps, also on a result net.
+- The tile's port registers sit up to 5.3 ps (1.125 GHz) and 5.9 ps (1.25 GHz) from the registers' mean clock
+  arrival, where release 2.0's sat 3.0 and 2.1 ps (sign-off's limit is 30 ps; the plan asks for no growth). A tighter
+  skew limit, moving the port registers onto other leaves and larger clusters (3.2 and 3.3 ps for 90 and 180 uW
+  more) were tried (`runs/32-tile-power.rst`).
+- The tile mutant 103 of the new draw (element 1's `operand_valid` stuck at 1) survives the locked bench in
+  `pie_tile`'s sign-off; the tile's unit bench now kills it. The other survivors are the earlier ones under new
+  numbers: top 19, 25, 91, 98, 99 and 107, tile 3, 7, 17, 93, 95, 97 and 100, none of which can change the ports.
+  Four of the planted bugs in the configuration fields are caught by the `config_change` run alone.
+- The 1.25 GHz top's hold at sign-off is +5.2 ps, close to the +5 ps goal.
+- The tile's fourth lever (a copy of `operand_a` for each pair of partial products, against 88 repair buffers and
+  232 uW) and the three-multiplier product were not taken, since the target was met without them.
+- The configuration registers that ECO 1 added have no reset (design review, R24). No spare flop has been used by
+  a change. No timing run models crosstalk. The tops' power is an estimate from the banks' typical view, and the IR
+  drop is fed at the top's M9 pins as ideal sources. The P = 1 build is simulated at the top by the core integration
+  bench only.
+- The locked pending list (`tb/pending`) holds the one row `*` while this work is open; the sign-off command takes
+  only one list, so no `signoff/pending` is kept, and the misses above are listed here.
+- No limit misstated the requirements.
 
 ## Building and testing
 
