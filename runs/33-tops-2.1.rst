@@ -86,11 +86,12 @@ tile verdict                            PASS, 27 passed     PASS, 27 passed
 top verdict (faults 14 of 14)           PASS, 30 passed     PASS, 30 passed
 tile setup / hold                       +46.5 / +8.7 ps     +31.1 / +8.5 ps
 top setup / hold                        +78.8 / +6.0 ps     +57.8 / +5.2 ps
-flat setup / hold                       +46.5 / +6.2 ps     not yet run      
+flat setup / hold                       +46.5 / +6.2 ps     +31.1 / +5.9 ps
 top with tiles, power at TT             105.57 mW           116.74 mW
 release 2.0                             113.98 mW           125.63 mW
 worst edge into or over tiles, SS       188.4 ps            191.6 ps
 IR drop, top + tile                     1.323% + 0.228%     1.469% + 0.316%
+project checks (both grades)            24 passed, 0 failed
 ======================================  ==================  ==================
 
 The worst edges are on result nets whose routed wire degrades the edge by about 70 ps (tile 6's ``res_data[62]`` on

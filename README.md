@@ -31,13 +31,13 @@ tops keep their floorplans and hand-off pin orders (the plan, section Power reco
 
 | Target (statement of work) | 1.125 GHz grade | 1.25 GHz grade | Run or check |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +46.5, top +78.8, flat +46.5 ps | tile +31.1, top +57.8, flat (not yet run) ps | sign-off timing of each level, flat timing |
-| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.7, top +6.0, flat +6.2 ps | tile +8.5, top +5.2, flat (not yet run) ps | sign-off timing of each level, flat timing |
+| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +46.5, top +78.8, flat +46.5 ps | tile +31.1, top +57.8, flat +31.1 ps | sign-off timing of each level, flat timing |
+| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.7, top +6.0, flat +6.2 ps | tile +8.5, top +5.2, flat +5.9 ps | sign-off timing of each level, flat timing |
 | Fabric clock 500 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off timing of the tops |
 | Uncertainty 27 ps setup and 8 ps hold, OCV 5%, bank derate 10% | as stated in the constraints | as stated in the grade's constraints | sign-off sdc |
 | Coefficient port budget in and out, 578 ps at 1.125 GHz, 520 ps at 1.25 GHz | met, every pin registered, inputs +79.7 ps and outputs +111.9 ps | met, every pin registered, inputs +58.5 ps and outputs +85.5 ps at 520 ps (at 578 ps: +0.5 and +27.5 ps) | sign-off timing, path classes (flow parasitics) |
 | Stream ports, 900 ps in and out | met, +706.7 ps | met, +708.2 ps | sign-off timing of the tops |
-| Shuffle paths single-cycle, with no multicycle or false path | no exception; read +143.3 ps and write +182.1 ps at SS, hold +93.4 and +67.9 ps at FF | no exception; flat timing not yet run on this layout | flat timing, sign-off sdc |
+| Shuffle paths single-cycle, with no multicycle or false path | no exception; read +143.3 ps and write +182.1 ps at SS, hold +93.4 and +67.9 ps at FF | no exception; read +123.8 ps and write +115.4 ps at SS, hold +84.0 and +68.2 ps at FF | flat timing, sign-off sdc |
 | Tone time at two iterations, at most 1,200 cycles | 1,024 cycles | 1,024 cycles | bench `workload` |
 | Fetch latency, bank address to operand register, at most 5 cycles | 4 cycles | 4 cycles | fetch latency check |
 | Accumulate, a single-cycle loop | single-cycle, worst +80.0 ps at SS | single-cycle, worst +51.1 ps at SS | accumulate check |
@@ -52,7 +52,7 @@ tops keep their floorplans and hand-off pin orders (the plan, section Power reco
 | Placed cells (about 217,000 estimated) | 8 x 16,843 + 16,046 = 150,790, spares included | 8 x 16,624 + 16,082 = 149,074, spares included | sign-off power's instance table |
 | Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.57 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 116.74 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
 | Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 188.4 ps on one result net, **a miss** | 191.6 ps on one result net, **a miss** | edge check |
-| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks not yet run as one set on these layouts | record runs; no release run yet |
+| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; no release run yet |
 
 ## Open items
 
