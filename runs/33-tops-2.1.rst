@@ -91,7 +91,7 @@ top with tiles, power at TT             105.57 mW           116.74 mW
 release 2.0                             113.98 mW           125.63 mW
 worst edge into or over tiles, SS       188.4 ps            191.6 ps
 IR drop, top + tile                     1.323% + 0.228%     1.469% + 0.316%
-project checks (both grades)            24 passed, 0 failed
+project checks failed (of 24, both)     0                   0
 ======================================  ==================  ==================
 
 The worst edges are on result nets whose routed wire degrades the edge by about 70 ps (tile 6's ``res_data[62]`` on
