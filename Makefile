@@ -489,7 +489,7 @@ $(G_TOP_VIEWS) &: $(G_TOP)/views.sum
 # keeps the 1.125 GHz tile's shift constraints. Earlier releases are built from their own commits.
 HANDOFF := build/handoff
 G_HANDOFF := build/handoff-$(GRADE)
-HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=2.0
+HANDOFF_SET = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF_RELEASE=2.1
 
 handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS) \
          $(G_TILE)/final.gds $(G_TILE_VIEWS) $(G_TOP)/final.gds $(G_TOP_VIEWS)
