@@ -10,8 +10,9 @@ Release 2.1 (not released)
 --------------------------
 
 Release 2.1 recovers the tile's power at both grades and rebuilds both tops on the new tiles (the plan, section
-Power recovery of the tile). Its work has landed with record sign-off runs of all four levels, but no release run
-from a fresh clone has been made, so release 2.0 stays the released version; the figures and open items are in the
+Power recovery of the tile). Its work has landed with record sign-off runs of all four levels. A release run from a
+fresh clone of ``ca1d7d4`` passed three levels, and the 1.25 GHz top's faults check stopped on a full disk
+(``runs/34-release-run-2.1.rst``), so release 2.0 stays the released version; the figures and open items are in the
 README, ``runs/32-tile-power.rst`` and ``runs/33-tops-2.1.rst``.
 
 Release 2.0

@@ -629,3 +629,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - n/a
      - 33-tops-2.1
+   * - release run of ca1d7d4 (--release), stopped
+     - tile, top, grade tile, grade top
+     - PASS, PASS, PASS; grade top FAIL (faults: no space left on device)
+     - +46.5, +78.8, +31.1, +57.8
+     - 0
+     - +8.7, +6.0, +8.5, +5.2
+     - 0
+     - 0
+     - n/a
+     - 34-release-run-2.1

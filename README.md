@@ -13,10 +13,12 @@ floorplan.
 
 ## Targets and results
 
-**Release 2.1 (in progress): the tile recovered for power at both grades, and both tops rebuilt on it.** Release
-2.0 (`6aa0ba0`) stays the released version; the work for 2.1 has landed and its four levels have record sign-off
-runs, but no release run from a fresh clone has been made yet (see Open items). The tile's row tags, rounding and
-result registers and its column-load pin registers, whose data change 0.01 to 0.12 times a cycle in the workload,
+**Release 2.1 (not declared): the tile recovered for power at both grades, and both tops rebuilt on it.** Release
+2.0 (`6aa0ba0`) stays the released version. All four levels of 2.1 pass sign-off in their record runs, and a
+release run from a fresh clone of `ca1d7d4` gave SIGNOFF PASS for `pie_tile`, `pie_top` and `pie_tile_1250` with
+every recorded figure compared, but `pie_top_1250`'s faults check could not copy the project on a full disk there
+(`runs/34-release-run-2.1.rst`), so the release is open. The tile's row tags, rounding and result registers and
+its column-load pin registers, whose data change 0.01 to 0.12 times a cycle in the workload,
 now sit behind 13 more clock gates, and the tile's clock tree is built with leaves of at most 24 sinks within
 30 um. At TT on the workload the tile takes 6.1617 mW at 1.125 GHz and 6.8032 mW at 1.25 GHz, 85.5% and 86.1% of
 release 2.0's 7.2055 and 7.9056 mW (target: at most 90%), and the block 105.57 mW and 116.74 mW (release 2.0:
@@ -52,13 +54,15 @@ tops keep their floorplans and hand-off pin orders (the plan, section Power reco
 | Placed cells (about 217,000 estimated) | 8 x 16,843 + 16,046 = 150,790, spares included | 8 x 16,624 + 16,082 = 149,074, spares included | sign-off power's instance table |
 | Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.57 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 116.74 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
 | Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 188.4 ps on one result net, **a miss** | 191.6 ps on one result net, **a miss** | edge check |
-| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; no release run yet |
+| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; release run: three levels PASS, `pie_top_1250` stopped on a full disk |
 
 ## Open items
 
-- Release 2.1 is not declared: the four levels have record sign-off runs and the project's checks ran on the same
-  layouts, but the release run from a fresh clone with an empty `build/` (`make signoff SIGNOFF_ARGS=--release`,
-  then `make handoff`) was not made, so no 2.1 hand-off set exists. Release 2.0 (`6aa0ba0`) is the released version.
+- Release 2.1 is not declared: the release run of `ca1d7d4` passed three levels under the release bars with every
+  recorded figure compared, and `pie_top_1250`'s faults check stopped on a full disk (`No space left on device`
+  while copying the project for each planted bug); its record run passed that check 14 of 14 on the same layout.
+  The run was stopped during the project's checks and not repeated, so no 2.1 hand-off set was built. Next: the
+  release run again (`make signoff THREADS=14 SIGNOFF_ARGS=--release`, then `make handoff`) with about 110 GB free.
 - The 1.25 GHz top's first and incremental routes and its whole layout after the ECO stage reach 100% of what
   detailed routing can fill at placement seed 1 (a 2.3 x 2.2 um area at the strip's north neck, no gcell edge over;
   the target is under 100%). Turning the north bank rows over (101%), a routing estimate of 0.70 (seed 2 at 100%)
