@@ -77,6 +77,11 @@ module pie_core_tb;
 
   int errors = 0;
 
+  // tone time at two iterations with neither stream stalled: 1,200 cycles at P = 2, and at P = 1 the 2,048
+  // cycles of products plus the same fill
+  localparam int TONE_LIMIT = (P == 2) ? 1200 : 2048 + (1200 - 1024);
+  int tone_limit = TONE_LIMIT;
+
   // arithmetic model
   function automatic logic [15:0] saturate(longint value);
     if (value > 32767) begin
@@ -530,7 +535,7 @@ module pie_core_tb;
     longint interval;
     int phases;
     if (!$value$plusargs("phases=%d", phases)) begin
-      phases = 511;
+      phases = 4095;
     end
     // the design starts from random state until the reset has passed its synchronizers
     $assertoff;
@@ -726,6 +731,88 @@ module pie_core_tb;
       send_matrix(22, 900);
       wait_drained(100000);
       $display("phase 9: %0d commits, largest interval %0d", commit_cycles.size() - first, largest_interval(first));
+    end
+
+    // warm tones over a range of one tone, both store formats, neither stream stalled
+    if (phases[9]) begin
+      for (int xh = 0; xh < 2; xh++) begin
+        first = commit_cycles.size();
+        send_config(2, 1, 1'(xh), 12'h320, 12'h320);
+        for (int count = 0; count < 10; count++) begin
+          send_matrix(12'h320, (count % 3 == 2) ? 0 : 600);
+        end
+        wait_drained(60000);
+        interval = largest_interval(first);
+        if (xh == 0) begin
+          $display("phase 10: %0d commits, X store, largest interval %0d", commit_cycles.size() - first, interval);
+          $display("FIGURE warm_tone_cycles_x %0d", interval);
+        end else begin
+          $display("phase 10: %0d commits, X^H store, largest interval %0d", commit_cycles.size() - first, interval);
+          $display("FIGURE warm_tone_cycles_xh %0d", interval);
+        end
+        if (interval > tone_limit) begin
+          // a miss is counted and the run goes on, so that both store formats are measured
+          $display("ERROR: warm commit interval %0d above %0d", interval, tone_limit);
+          errors++;
+        end
+      end
+    end
+
+    // warm tones of one index whose store format changes between them, with saturated results
+    if (phases[10]) begin
+      first = commit_cycles.size();
+      for (int count = 0; count < 8; count++) begin
+        send_config(2, 1, 1'((8'b0110_0110 >> count) & 1), 12'h321, 12'h321);
+        send_matrix(12'h321, (count % 2 == 0) ? 0 : 600);
+      end
+      wait_drained(60000);
+      interval = largest_interval(first);
+      $display("phase 11: %0d commits, largest interval %0d", commit_cycles.size() - first, interval);
+      if (interval > tone_limit) begin
+        $display("ERROR: warm commit interval %0d above %0d", interval, tone_limit);
+        errors++;
+      end
+    end
+
+    // warm tones that arrive after the earlier tone of their index has finished, its result held by the store
+    if (phases[11]) begin
+      first = commit_cycles.size();
+      for (int xh = 0; xh < 2; xh++) begin
+        // the tone before: 5 then 5 after it has finished
+        send_config(1, 1, 1'(xh), 0, 4095);
+        send_matrix(5, 0);
+        while (!dut.u_sequencer.tone_finished) begin
+          @(posedge clk);
+        end
+        wr_ready_percent = 0;
+        send_config(1, 1, 1'(!xh), 0, 4095);
+        send_matrix(5, 600);
+        repeat (3000) @(posedge clk);
+        wr_ready_percent = 100;
+        wait_drained(60000);
+
+        // the tone before last: 6 7 then 6, and 8 9 10 then 8 with 10 waiting for 8's commit
+        wr_ready_percent = 0;
+        send_config(1, 1, 1'(xh), 0, 4095);
+        send_matrix(6, 0);
+        send_matrix(7, 600);
+        repeat (4000) @(posedge clk);
+        send_matrix(6, 600);
+        repeat (3000) @(posedge clk);
+        wr_ready_percent = 100;
+        wait_drained(60000);
+        wr_ready_percent = 0;
+        send_matrix(8, 0);
+        send_matrix(9, 600);
+        send_matrix(10, 600);
+        repeat (5000) @(posedge clk);
+        send_config(1, 1, 1'(!xh), 0, 4095);
+        send_matrix(8, 600);
+        repeat (3000) @(posedge clk);
+        wr_ready_percent = 100;
+        wait_drained(60000);
+      end
+      $display("phase 12: %0d commits", commit_cycles.size() - first);
     end
 
     repeat (2000) @(posedge clk);
