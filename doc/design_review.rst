@@ -169,9 +169,10 @@ any of its layouts (R23 to R27), and the plan's section Power recovery of the ti
        FIFO while the other set finishes, and the wider enable is a planted fault.
      - ``config_change``; fault ``result-gate-any-set``
    * - E3
-     - The specification said that no status word is lost, but a commit that the store takes in the first three core
-       cycles of a fabric reset posts its word into the FIFO that the reset clears. The matrix is committed and the
-       word, now the only report of the tone's configuration, never appears.
+     - The specification said that no status word is lost, but a fabric reset clears the words in the status FIFO,
+       and a commit word enters it two core cycles after the store takes the commit. The FIFO takes no word from the
+       fourth core edge after ``fab_rst_n`` falls, so the word of a commit taken at the first edge after the fall is
+       lost. The matrix is committed and the word, now the only report of the tone's configuration, never appears.
      - medium
      - The specification now says so under Resets. It was so in release 1.0 too.
      - ``fab_reset``, ``reset_sweep`` (such a word is optional in the bench)

@@ -155,8 +155,9 @@ eight tiles                                    26,336 (128)  26,336 (128)
 =============================================  ============  ============
 
 The two clocks are asynchronous and every crossing goes through the block's own synchronizers (the plan, section
-Clocks and modes), so the chip need not relate them. The insertion delay from each clock pin to the registers'
-clock pins is given below for balancing at the chip level.
+Clocks and modes), so the chip need not relate them. Both clocks may be stopped together at any time outside a
+reset. The insertion delay from each clock pin to the registers' clock pins is given below for balancing at the chip
+level.
 
 1.125 GHz grade:
 
@@ -370,10 +371,10 @@ constraints bound only the block's own path from the pin to the first synchroniz
        or draining go on and commit
 
 The lengths and effects are those of the interface specification, section Resets. Because of the three-stage
-synchronizers, a port may still take a transfer in the first three cycles of its clock after a reset input falls.
-While either reset is in force ``est_ready`` and ``sts_valid`` are low, and during a core reset every coefficient
-valid and ``coef_rd_ready`` are low. After a core reset the first coefficient request is ``abort``. After either
-reset no configuration is in force until the stream sends one.
+synchronizers, a port may still take a transfer at any of the first four rising edges of its clock after a reset
+input falls. While either reset is in force ``est_ready`` and ``sts_valid`` are low, and during a core reset every
+coefficient valid and ``coef_rd_ready`` are low. After a core reset the first coefficient request is ``abort``. After
+either reset no configuration is in force until the stream sends one.
 
 Scan
 ----

@@ -103,7 +103,7 @@ Any other beat that is not all ones is discarded and counted. When the parser ta
 since it started hunting, it first reports them in one status word, before the header's own status word, and
 this holds for a header that it then rejects too. A header with a wrong marker, an unknown type or
 a nonzero reserved field is reported and the parser hunts again, so its payload is discarded beat by beat and
-reported with the next valid header.
+reported with the next header, valid or not.
 
 A matrix packet is accepted when a valid configuration is in force and its tone lies within the range. Otherwise its
 128 payload beats are skipped and one status word says why. A configuration takes effect for matrix packets whose
@@ -161,17 +161,23 @@ Bits   Field           Value in a configuration-good word
 For example, a configuration with 15 iterations, ``warm_start`` at 0 and ``store_xh`` at 1 is acknowledged with
 0x7000_002F, and tone 0xABC computed under it commits with 0x1002_FABC.
 
-Status words leave in the order of their events. The status FIFO holds eight words. When it is full, the unit that
-wants to post waits, so a stalled ``sts_ready`` first stops the parser (and so ``est_ready``) and the coefficient port
-after its next commit. No status word is lost to a full FIFO. A reset clears the FIFO, and what that loses is given
-under Resets.
+Status words leave in the order in which they are posted on ``clk``: a stream-side word when the parser takes the
+beat that decides it, a commit word as given under Resets, and a stream-side word first when both come in one cycle.
+
+The status path holds nine words, eight in the FIFO and one in the register at ``sts_data``. When all nine are taken,
+the unit that wants to post waits, so a stalled ``sts_ready`` first stops the parser (and so ``est_ready``) and the
+coefficient port after its next commit. A commit word that the FIFO can't take waits in the port, which makes no
+further transfer until the word is posted. This also holds while a fabric reset holds the FIFO, so at most one tone
+is committed during the reset and the others after its release. No status word is lost to a full FIFO. A reset
+clears the FIFO, and what that loses is given under Resets.
 
 Processing a tone
 -----------------
 
-Each accepted matrix packet is one tone, and tones are processed and committed in stream order. The engine holds two
-tones besides one that is being drained. A tone's G goes to the bank set that the tone before last used. With warm
-start off, the loader also writes X0 = 2I - G. With warm start on, X0 is read from the coefficient store. The read of
+Each accepted matrix packet is one tone, and tones are processed and committed in stream order. The engine holds up
+to four tones, a loaded one and an undrained result in each bank set. A tone's G goes to the bank set that the tone
+before last used. With warm start off, the loader also writes X0 = 2I - G. With warm start on, X0 is read from the
+coefficient store. Warm-start reads are issued in stream order, each once its tone's matrix is loaded. The read of
 tone t waits until every earlier accepted tone with the same index t has been committed, including one that is still
 being computed. The warm start is therefore the engine's latest result for the tone in stream order, or the store's
 matrix when there is none since the last reset, and it doesn't depend on gaps in the stream.
@@ -191,7 +197,8 @@ an imaginary part of -4 becomes 4 - 2^-13.
 
 A tone starts when its G and X0 are in its bank set, X0 has been loaded into the tiles, the array is free and the
 previous result of its bank set has been committed. At two iterations and with neither stream stalled, a tone takes at
-most 1,200 core cycles from one commit to the next (1,060 planned).
+most 1,200 core cycles from one commit to the next with P = 2 elements a tile (1,060 planned, 1,024 of them
+products). With P = 1 it takes 2,048 cycles of products plus the same fill.
 
 Coefficient port
 ----------------
@@ -202,13 +209,15 @@ The port talks to the precoder's coefficient store. It makes one transfer at a t
 Transfer        Sequence
 ==============  =========================================================================================
 read            request ``read`` with the tone, then 64 beats on ``coef_rd`` from the store, in order
-write           request ``write`` with the tone, then 64 beats on ``coef_wr``, then request ``commit``
-abort           request ``abort`` (tone 0), issued first after every core reset
+write           request ``write`` with the tone, then 64 beats on ``coef_wr``, then request ``commit`` with the
+                write's tone
+abort           request ``abort`` (tone 0), issued first after every core reset and only then
 ==============  =========================================================================================
 
 The port issues no request while a read has beats outstanding or a write is open, and sends write beats only after
-the ``write`` request. It never commits a write of fewer than 64 beats. When a drain and a warm-start read are both
-due, the drain goes first.
+the ``write`` request. It never commits a write of fewer than 64 beats. The commit request, and the first request
+after a read, come after the edge that transfers the last beat. A read is open from the edge after the store accepts
+its request until its 64th beat. When a drain and a warm-start read are both due, the drain goes first.
 
 The store swaps a tone's matrix whole when it accepts ``commit``, at a symbol boundary, so the precoder never sees a
 partial matrix. A read returns the tone's most recently committed matrix. ``abort`` drops an open write and any read
@@ -236,14 +245,21 @@ The resets act through three-stage synchronizers, and the synchronized copy clea
 A port may therefore still take a transfer at any of the first four rising edges of its clock after a reset input
 falls. That transfer happens before the reset and is then dropped like any other in flight. From the fifth edge
 until release, ``est_ready`` and ``sts_valid`` are low, and during a core reset every coefficient output valid and
-``coef_rd_ready`` are low as well. A status word waiting at ``sts_data`` is cleared with the FIFO and never appears
-after the reset. This includes the commit word of a tone whose commit the store takes in the first three core cycles
-after ``fab_rst_n`` falls: the matrix is committed, but its word is lost with the FIFO. A commit that the store takes
-later waits in the port and its word follows the reset. After release the ports become ready only
-when both sides are out of reset. No port accepts a transfer while the logic behind
-it is in reset. A packet cut by a reset is dropped. Its remaining beats arrive after the reset, are discarded while the
-parser hunts and are reported as discarded. A write transfer cut by a core reset is never committed, so the store keeps
-the tone's previous matrix, and the port's first request afterwards is ``abort``.
+``coef_rd_ready`` are low as well. No port accepts a transfer while the logic behind it is in reset. After release
+``est_ready`` and ``sts_valid`` rise only when both sides are out of reset. The coefficient port follows ``rst_n``
+alone. A reset input may be asserted again at any time after its release.
+
+A packet cut by a reset is dropped. Its remaining beats arrive after the reset, are discarded while the parser hunts
+and are reported as discarded. A matrix is loaded once its last beat has left the stream FIFO and the parser. One
+with a beat still in either after the third ``clk`` edge after ``fab_rst_n`` falls is dropped. A write transfer cut
+by a core reset is never committed, so the store keeps the tone's previous matrix, and the port's first request
+afterwards is ``abort``.
+
+A status word waiting at ``sts_data`` is cleared with the FIFO and never appears after the reset. A commit word
+enters the status FIFO two ``clk`` cycles after the store takes the commit, or later while the FIFO is full or a
+stream-side word goes first. From the fourth ``clk`` edge after ``fab_rst_n`` falls until after its release the
+FIFO takes no word. A commit word that has entered it is lost with it, though the matrix stays committed, and one
+still waiting in the port follows the reset.
 
 Where requests meet
 -------------------
