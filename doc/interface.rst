@@ -176,11 +176,12 @@ Processing a tone
 
 Each accepted matrix packet is one tone, and tones are processed and committed in stream order. The engine holds up
 to four tones, a loaded one and an undrained result in each bank set. A tone's G goes to the bank set that the tone
-before last used. With warm start off, the loader also writes X0 = 2I - G. With warm start on, X0 is read from the
-coefficient store. Warm-start reads are issued in stream order, each once its tone's matrix is loaded. The read of
-tone t waits until every earlier accepted tone with the same index t has been committed, including one that is still
-being computed. The warm start is therefore the engine's latest result for the tone in stream order, or the store's
-matrix when there is none since the last reset, and it doesn't depend on gaps in the stream.
+before last used. With warm start off, the loader also writes X0 = 2I - G. With warm start on, X0 is the tone's latest
+result in stream order. While an earlier accepted tone with the same index is still in the engine (loaded, computing
+or waiting to be drained), X0 is the latest such tone's result, taken inside the engine exactly as the store would
+return it after that tone's commit. Otherwise X0 is read from the coefficient store. Warm-start reads are issued in
+stream order, each once its tone's matrix is loaded. The warm start therefore doesn't depend on gaps in the stream or
+on when the store takes the commits.
 
 The tone then runs ``iterations`` Newton-Schulz steps:
 
@@ -193,7 +194,8 @@ The tone then runs ``iterations`` Newton-Schulz steps:
 
 The result is written back with a write transfer and committed. With ``store_xh`` set, the committed matrix is the
 conjugate transpose of X, and a warm-start read is taken as the conjugate transpose of X0. Conjugation saturates, so
-an imaginary part of -4 becomes 4 - 2^-13.
+an imaginary part of -4 becomes 4 - 2^-13. A result taken inside the engine follows the same rule for the store
+formats of both tones, so with ``store_xh`` set on both an imaginary part of -4 returns as -4 + 2^-13.
 
 A tone starts when its G and X0 are in its bank set, X0 has been loaded into the tiles, the array is free and the
 previous result of its bank set has been committed. At two iterations and with neither stream stalled, a tone takes at
@@ -267,8 +269,8 @@ Where requests meet
 ================================================  ================================================================
 Case                                              Outcome
 ================================================  ================================================================
-warm-start read of tone t and the commit of an    the read waits for the commit; X0 is the latest result of t in
-earlier result of t                               stream order
+warm tone t while an earlier tone t is in the     no read; X0 is the latest result of t in stream order, taken
+engine                                            inside the engine as the store would return it after the commit
 drain of a result and its last row's writes       the drain starts after the last result word is written
 loading a bank set and draining its previous      the load uses the set's other banks; the tone waits for the
 result                                            commit before it starts

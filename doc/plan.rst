@@ -57,8 +57,10 @@ of the product that it belongs to.
 
 Only the first product of a tone takes its columns from a bank. This column load is a sequencer step of its own: it
 reads the 128 words of the tone's X0 and each tile takes its two columns. It runs during the previous tone's last
-product, which captures nothing, or alone when the array is idle, and product 1 always waits for it. At two iterations
-a tone therefore takes 4 x 256 = 1,024 cycles of broadcast plus a short fill, against the specification's 1,200.
+product, which captures nothing, or alone when the array is idle, and product 1 always waits for it. For a warm tone
+that takes the result of the tone before, the result words themselves are the column load (see Sequencer and
+ordering). At two iterations a tone therefore takes 4 x 256 = 1,024 cycles of broadcast plus a short fill, against
+the specification's 1,200.
 
 With a store in X^H form, a warm start arrives as X^H. It is written to the X bank unchanged and two steps read it
 transposed: the column load takes column j of X0 from row j of the stored matrix, and product 2 broadcasts
@@ -111,10 +113,25 @@ is an estimate. Their 50 ps hold time at every corner needs hold buffers on thei
 Sequencer and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer keeps the tones in stream order. A warm-start read of tone t waits until every earlier tone t has been
-committed, including one that is still being computed, so X0 never depends on gaps in the stream. A drain starts when
-the result path raises its last-write flag, that is, when the last result word of the tone is in the bank. When a
-drain and a read are both due, the drain goes first.
+The sequencer keeps the tones in stream order. A warm tone's X0 is the latest result of its index in stream order,
+so it never depends on gaps in the stream. While an earlier tone of that index is still in the engine, we take its
+result there instead of waiting for its commit and reading it back, which would put the drain, the commit and the
+read (about 256 cycles) between two tones of a range of one tone. There are two ways in:
+
+* Forward. When the tone before is running, its last product's result words are written to the X bank of the warm
+  tone in the other set as well, and a cycle later they go to the tiles as that tone's column load. The tone then
+  starts about 19 cycles after the last result word instead of about 420.
+* Copy. When the earlier result waits to be drained (the tone arrived late, or the result is the tone before last
+  or the one before that), the column engine copies the result bank into the tone's X bank, giving way to the drain
+  in any cycle in which it reads the same bank. The column load follows as for a store read, and no tone starts
+  while a copy runs, because the tone behind the copied result may own that bank as its GX bank.
+
+The taken matrix must equal what the store would return after the commit. An X^H store returns the conjugate
+transpose of the committed X^H, so the X bank receives the result with every imaginary part of -4 raised to
+-4 + 2^-13 (both conjugations saturate) when the earlier tone had ``store_xh`` set, and the warm tone reads its X0
+transposed when exactly one of the two tones has ``store_xh`` set. A drain starts when the result path raises its
+last-write flag, that is, when the last result word of the tone is in the bank. When a drain and a read are both due,
+the drain goes first.
 
 Sizes and margins
 -----------------
@@ -131,9 +148,12 @@ matrix packet at 500 MHz (138 beats)        311
 warm-start read (64 beats, two words each)  128
 drain, X form (two reads a beat)            128
 drain, X^H form (four reads a beat)         256
+forward from the tone before, to its start  19
 ==========================================  ==============
 
-Loading, reading and draining all fit inside one tone, so the array never waits for them in steady state.
+Loading, reading and draining all fit inside one tone, so the array never waits for them in steady state. A warm
+tone whose X0 is the result of the tone before can't overlap that round trip at all, which is why it takes the
+result inside the engine.
 
 Port budgets
 ~~~~~~~~~~~~

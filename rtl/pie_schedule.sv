@@ -3,8 +3,10 @@
 // A started tone runs 2N products back to back, one broadcast entry a cycle (two passes over the rows when a tile
 // has one element), and each entry's control travels through the same three registers as its bank word so that both
 // reach the tile input registers together. A row's results are written to the product's result bank a fixed time
-// after its k = 15 entry, one word a cycle, and the last word of a tone's last product raises tone_finished. The column load reads the X bank of the next tone once
-// a word a cycle through the same pipeline.
+// after its k = 15 entry, one word a cycle, and the last word of a tone's last product raises tone_finished. The
+// column load reads the X bank of the next tone a word a cycle through the same pipeline. In copy mode it reads
+// another bank instead and hands each word to the sequencer rather than the tiles, skipping any cycle in which
+// column_hold is set.
 module pie_schedule
   import pie_pkg::*;
 (
@@ -25,8 +27,14 @@ module pie_schedule
   input  logic       column_set,
   input  logic [1:0] column_base,
   input  logic       column_transposed,
+  input  logic       copy_start,
+  input  logic [2:0] copy_bank,
+  input  logic       column_hold,
   output logic       column_busy,
   output logic       column_done,
+  output logic       copy_valid,
+  output logic [6:0] copy_index,
+  output logic       copy_last,
 
   // bank requests
   output logic       broadcast_valid,
@@ -39,6 +47,7 @@ module pie_schedule
   output logic [2:0] result_bank,
   output logic [6:0] result_index,
   output logic [2:0] result_pair,
+  output logic       result_final,
   output logic       tone_finished,
   output logic       finished_set,
 
@@ -164,38 +173,47 @@ module pie_schedule
   assign broadcast_bank = role_bank(run_set, run_base, read_role);
   assign broadcast_index = transposed_now ? {k, row[3:1]} : {row, k[3:1]};
 
-  // column load
+  // column load and copy
   logic       column_active;
+  logic       column_issue;
+  logic       column_end;
   logic       load_set;
   logic [1:0] load_base;
   logic       load_transposed;
+  logic       load_copy;
+  logic [2:0] load_source;
   logic [6:0] column_count;
+
+  assign column_issue = column_active && !(load_copy && column_hold);
+  assign column_end = column_issue && (column_count == 7'(MATRIX_BEATS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_active <= 1'b0;
-    end else if (column_start) begin
+    end else if (column_start || copy_start) begin
       column_active <= 1'b1;
-    end else if (column_count == 7'(MATRIX_BEATS - 1)) begin
+    end else if (column_end) begin
       column_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (column_start) begin
+    if (column_start || copy_start) begin
       load_set <= column_set;
       load_base <= column_base;
       load_transposed <= column_transposed;
+      load_copy <= copy_start;
+      load_source <= copy_bank;
       column_count <= '0;
-    end else if (column_active) begin
+    end else if (column_issue) begin
       column_count <= column_count + 7'd1;
     end
   end
 
   assign column_busy = column_active;
-  assign column_done = column_active && (column_count == 7'(MATRIX_BEATS - 1));
-  assign column_valid = column_active;
-  assign column_bank = role_bank(load_set, load_base, ROLE_X);
+  assign column_done = column_end && !load_copy;
+  assign column_valid = column_issue;
+  assign column_bank = load_copy ? load_source : role_bank(load_set, load_base, ROLE_X);
   assign column_index = column_count;
 
   // control pipeline to the tile input registers
@@ -211,6 +229,8 @@ module pie_schedule
     logic [2:0] broadcast_bank;
     logic [6:0] column_index;
     logic       column_transposed;
+    logic       column_copy;
+    logic       column_last;
     logic [2:0] column_bank;
   } stage_t;
 
@@ -230,6 +250,8 @@ module pie_schedule
   assign entry.broadcast_bank = broadcast_bank;
   assign entry.column_index = column_count;
   assign entry.column_transposed = load_transposed;
+  assign entry.column_copy = load_copy;
+  assign entry.column_last = column_count == 7'(MATRIX_BEATS - 1);
   assign entry.column_bank = column_bank;
 
   always_ff @(posedge clk) begin
@@ -240,7 +262,7 @@ module pie_schedule
       end
     end else begin
       entry_valid[0] <= active;
-      word_valid[0] <= column_active;
+      word_valid[0] <= column_issue;
       for (int index = 1; index < FETCH_STAGES; index++) begin
         entry_valid[index] <= entry_valid[index-1];
         word_valid[index] <= word_valid[index-1];
@@ -265,7 +287,10 @@ module pie_schedule
   assign ctl_transform = stage[FETCH_STAGES-1].transform;
   assign ctl_pass = stage[FETCH_STAGES-1].pass;
   assign broadcast_select = stage[FETCH_STAGES-1].broadcast_bank;
-  assign col_valid = word_valid[FETCH_STAGES-1];
+  assign col_valid = word_valid[FETCH_STAGES-1] && !stage[FETCH_STAGES-1].column_copy;
+  assign copy_valid = word_valid[FETCH_STAGES-1] && stage[FETCH_STAGES-1].column_copy;
+  assign copy_index = stage[FETCH_STAGES-1].column_index;
+  assign copy_last = stage[FETCH_STAGES-1].column_last;
   assign col_row = stage[FETCH_STAGES-1].column_index[6:3];
   assign col_pair = stage[FETCH_STAGES-1].column_index[2:0];
   assign col_transposed = stage[FETCH_STAGES-1].column_transposed;
@@ -278,6 +303,7 @@ module pie_schedule
   logic       wait_pass;
   logic [2:0] wait_bank;
   logic       wait_last;
+  logic       wait_final;
   logic       wait_set;
   logic       write_active;
   logic [2:0] write_pair;
@@ -285,6 +311,7 @@ module pie_schedule
   logic [3:0] write_row;
   logic [2:0] write_bank;
   logic       write_last;
+  logic       write_final;
   logic       write_set;
 
   always_ff @(posedge clk) begin
@@ -304,6 +331,7 @@ module pie_schedule
       wait_pass <= pass;
       wait_bank <= role_bank(run_set, run_base, write_role);
       wait_last <= last_entry && last_product;
+      wait_final <= last_product;
       wait_set <= run_set;
     end else if (wait_valid) begin
       wait_count <= wait_count - 4'd1;
@@ -327,6 +355,7 @@ module pie_schedule
       write_row <= wait_row;
       write_bank <= wait_bank;
       write_last <= wait_last;
+      write_final <= wait_final;
       write_set <= wait_set;
     end else if (write_active) begin
       write_pair <= write_pair + 3'd1;
@@ -338,6 +367,7 @@ module pie_schedule
   assign result_bank = write_bank;
   assign result_index = {write_row, write_pair};
   assign result_pair = write_pair;
+  assign result_final = write_final;
   assign tone_finished = write_active && write_last && (write_count == 3'(ROW_WORDS - 1));
   assign finished_set = write_set;
 
@@ -361,6 +391,8 @@ module pie_schedule
     (wait_valid && (wait_count == 4'd0)) |-> !write_active || (write_count == 3'(ROW_WORDS - 1)));
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     start |-> array_free && (start_iterations != '0));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    !(column_start && copy_start) && !((column_start || copy_start) && column_active));
 `endif
 
 endmodule

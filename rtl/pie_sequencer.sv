@@ -3,8 +3,10 @@
 // Tones are taken in stream order and use the two bank sets alternately, with each set's roles rotated so that its
 // undrained result bank becomes the new tone's GX bank. A tone starts once its G and X0 are in the set, its columns
 // are in the tiles, the array is free and the set's previous result has been committed, and the drains and
-// warm-start reads go to the coefficient port one at a time, drains first. Every bank request is steered here onto
-// its bank, and the schedule keeps each bank to one requester a cycle.
+// warm-start reads go to the coefficient port one at a time, drains first. A warm tone whose latest earlier tone of
+// the same index is still in the engine takes that result as X0 instead of reading the store: from the last
+// product's result writes, which also load the tiles' columns, or by a copy from the undrained result bank. Every
+// bank request is steered here onto its bank, and the schedule keeps each bank to one requester a cycle.
 module pie_sequencer
   import pie_pkg::*;
 (
@@ -47,10 +49,13 @@ module pie_sequencer
 
   // shuffle
   input  logic [WORD_W-1:0] result_word,
+  input  logic [WORD_W-1:0] col_data,
   output logic [2:0]        result_pair,
   output logic [2:0]        broadcast_select,
   output logic [2:0]        column_select,
   output logic [2:0]        drain_select,
+  output logic              column_forward,
+  output logic [WORD_W-1:0] forward_word,
 
   // tiles
   output logic       ctl_valid,
@@ -72,6 +77,19 @@ module pie_sequencer
   localparam logic [1:0] ROLE_GX = 2'd2;
   localparam logic [1:0] ROLE_XN = 2'd3;
 
+  // A result read back from an X^H store has been conjugated twice, and each conjugation saturates, so an
+  // imaginary part of -4 returns as -4 + 2^-13.
+  function automatic logic [WORD_W-1:0] conjugate_twice(logic [WORD_W-1:0] word);
+    logic [WORD_W-1:0] result;
+    result = word;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (word[32 * entry +: ENTRY_W] == ENTRY_MIN) begin
+        result[32 * entry +: ENTRY_W] = ENTRY_MIN + 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // tone in each set, from its first beat until its last result word is written
   logic                   tone_valid [2];
   logic                   tone_loaded [2];
@@ -82,6 +100,8 @@ module pie_sequencer
   logic [ITERATION_W-1:0] tone_iterations [2];
   logic                   tone_warm [2];
   logic                   tone_xh [2];
+  logic                   tone_transposed [2];
+  logic                   tone_forward [2];
   logic [1:0]             tone_base [2];
   logic [1:0]             tone_order [2];
 
@@ -135,6 +155,13 @@ module pie_sequencer
   logic       column_busy;
   logic       column_done;
   logic       columns_loaded;
+  logic       copy_start;
+  logic [2:0] copy_bank;
+  logic       column_hold;
+  logic       copy_valid;
+  logic [6:0] copy_index;
+  logic       copy_last;
+  logic       result_final;
   logic       broadcast_valid;
   logic [2:0] broadcast_bank;
   logic [6:0] broadcast_index;
@@ -146,6 +173,10 @@ module pie_sequencer
   logic [6:0] result_index;
   logic       tone_finished;
   logic       finished_set;
+  logic       schedule_col_valid;
+  logic [3:0] schedule_col_row;
+  logic [2:0] schedule_col_pair;
+  logic       schedule_col_transposed;
 
   pie_schedule u_schedule (
     .clk(clk),
@@ -154,15 +185,21 @@ module pie_sequencer
     .start_set(start_set),
     .start_base(tone_base[start_set]),
     .start_iterations(tone_iterations[start_set]),
-    .start_transposed(tone_warm[start_set] && tone_xh[start_set]),
+    .start_transposed(tone_transposed[start_set]),
     .array_free(array_free),
     .last_product(last_product),
     .column_start(column_start),
     .column_set(start_set),
     .column_base(tone_base[start_set]),
-    .column_transposed(tone_warm[start_set] && tone_xh[start_set]),
+    .column_transposed(tone_transposed[start_set]),
+    .copy_start(copy_start),
+    .copy_bank(copy_bank),
+    .column_hold(column_hold),
     .column_busy(column_busy),
     .column_done(column_done),
+    .copy_valid(copy_valid),
+    .copy_index(copy_index),
+    .copy_last(copy_last),
     .broadcast_valid(broadcast_valid),
     .broadcast_bank(broadcast_bank),
     .broadcast_index(broadcast_index),
@@ -173,6 +210,7 @@ module pie_sequencer
     .result_bank(result_bank),
     .result_index(result_index),
     .result_pair(result_pair),
+    .result_final(result_final),
     .tone_finished(tone_finished),
     .finished_set(finished_set),
     .broadcast_select(broadcast_select),
@@ -186,10 +224,10 @@ module pie_sequencer
     .ctl_capture(ctl_capture),
     .ctl_transform(ctl_transform),
     .ctl_pass(ctl_pass),
-    .col_valid(col_valid),
-    .col_row(col_row),
-    .col_pair(col_pair),
-    .col_transposed(col_transposed)
+    .col_valid(schedule_col_valid),
+    .col_row(schedule_col_row),
+    .col_pair(schedule_col_pair),
+    .col_transposed(schedule_col_transposed)
   );
 
   // start rule, columns first; the last product of the tone before captures nothing, so columns may load beside it
@@ -198,41 +236,150 @@ module pie_sequencer
   assign start_ready = tone_valid[start_set] && tone_loaded[start_set] && tone_ready[start_set]
                     && !tone_started[start_set];
   assign column_start = start_ready && !columns_loaded && !column_busy && (array_free || last_product);
-  assign start = start_ready && columns_loaded && array_free && !result_pending[start_set];
+  assign start = start_ready && columns_loaded && array_free && !result_pending[start_set] && !copy_busy;
 
+  // Forwarded columns can arrive before their tone is loaded, so a drop of that tone clears them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       columns_loaded <= 1'b0;
-    end else if (start) begin
+    end else if (start || (load_drop && (load_set == start_set))) begin
       columns_loaded <= 1'b0;
-    end else if (column_done) begin
+    end else if (column_done || forward_done) begin
       columns_loaded <= 1'b1;
     end
   end
+
+  // X0 from the running tone: its last product's result words also go to the X bank of the tone in the other set
+  // and, a cycle later, into the tiles as that tone's columns. The tone is claimed at the first word.
+  logic              forward_on;
+  logic              forward_claim;
+  logic              forward_take;
+  logic              forward_drop;
+  logic              forward_valid_q;
+  logic              forward_last_q;
+  logic              forward_set_q;
+  logic [6:0]        forward_index_q;
+  logic [WORD_W-1:0] forward_word_q;
+  logic              forward_done;
+  logic              target_set;
+
+  assign target_set = !finished_set;
+  assign forward_claim = result_valid && result_final && (result_index == 7'd0)
+                      && tone_valid[target_set] && tone_warm[target_set]
+                      && (tone_index[target_set] == tone_index[finished_set]);
+  assign forward_drop = load_drop && (load_set == target_set);
+  assign forward_take = result_valid && result_final && (forward_claim || forward_on) && !forward_drop;
+  assign forward_done = forward_valid_q && forward_last_q && !(load_drop && (load_set == forward_set_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_on <= 1'b0;
+      forward_valid_q <= 1'b0;
+      forward_last_q <= 1'b0;
+    end else begin
+      forward_valid_q <= forward_take;
+      forward_last_q <= forward_take && tone_finished;
+      if (tone_finished || forward_drop) begin
+        forward_on <= 1'b0;
+      end else if (forward_claim) begin
+        forward_on <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_take) begin
+      forward_set_q <= target_set;
+      forward_index_q <= result_index;
+      forward_word_q <= tone_xh[finished_set] ? conjugate_twice(result_word) : result_word;
+    end
+  end
+
+  assign column_forward = forward_valid_q;
+  assign forward_word = forward_word_q;
+  assign col_valid = schedule_col_valid || forward_valid_q;
+  assign col_row = forward_valid_q ? forward_index_q[6:3] : schedule_col_row;
+  assign col_pair = forward_valid_q ? forward_index_q[2:0] : schedule_col_pair;
+  assign col_transposed = forward_valid_q ? tone_transposed[forward_set_q] : schedule_col_transposed;
+
+  // X0 from an undrained result: the column engine copies the result bank into the tone's X bank, skipping the
+  // cycles in which the drain reads the same bank, and the tone's columns are then loaded as for a store read.
+  logic              copy_busy;
+  logic              copy_set_q;
+  logic              copy_fix_q;
+  logic [2:0]        copy_bank_q;
+  logic              copy_write_q;
+  logic              copy_write_last_q;
+  logic [6:0]        copy_index_q;
+  logic [WORD_W-1:0] copy_word_q;
+  logic              copy_done;
+
+  assign copy_done = copy_write_q && copy_write_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_busy <= 1'b0;
+      copy_write_q <= 1'b0;
+      copy_write_last_q <= 1'b0;
+    end else begin
+      copy_write_q <= copy_valid;
+      copy_write_last_q <= copy_valid && copy_last;
+      if (copy_start) begin
+        copy_busy <= 1'b1;
+      end else if (copy_done) begin
+        copy_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_valid) begin
+      copy_index_q <= copy_index;
+      copy_word_q <= copy_fix_q ? conjugate_twice(col_data) : col_data;
+    end
+  end
+
+  assign column_hold = drain_read_valid && (drain_bank == copy_bank_q);
 
   // coefficient port commands, one transfer at a time, drains first
   logic transfer_busy;
   logic read_active_set;
   logic drain_due;
-  logic read_blocked;
+  logic warm_waiting;
   logic read_due;
   logic read_skip;
+  logic copy_due;
   logic command_accept;
 
-  // an earlier tone with the same index that is not committed yet holds the read back
+  // Source of a warm tone's X0, latest first: the older tone in the other set, then the undrained results. With an
+  // older tone in the other set, that set's result is the tone before it, so this set's result comes first.
   logic other_set;
   logic other_older;
+  logic older_in_other;
+  logic same_in_other;
+  logic result_here;
+  logic result_there;
+  logic copy_here;
+  logic copy_there;
+  logic engine_wait;
 
   assign other_set = !read_set;
   assign other_older = (tone_order[other_set] == 2'(tone_order[read_set] - 2'd1));
-  assign read_blocked = (result_pending[read_set] && (result_tone[read_set] == tone_index[read_set]))
-                     || (result_pending[other_set] && (result_tone[other_set] == tone_index[read_set]))
-                     || (tone_valid[other_set] && tone_loaded[other_set] && other_older
-                         && (tone_index[other_set] == tone_index[read_set]));
+  assign older_in_other = tone_valid[other_set] && tone_loaded[other_set] && other_older;
+  assign same_in_other = older_in_other && (tone_index[other_set] == tone_index[read_set]);
+  assign result_here = result_pending[read_set] && (result_tone[read_set] == tone_index[read_set]);
+  assign result_there = result_pending[other_set] && (result_tone[other_set] == tone_index[read_set]);
+  assign copy_here = result_here && (older_in_other || !result_there);
+  assign copy_there = result_there && !(older_in_other && result_here);
+  assign engine_wait = same_in_other || tone_forward[read_set];
 
   assign drain_due = result_pending[drain_set];
-  assign read_due = tone_valid[read_set] && tone_loaded[read_set] && !tone_passed[read_set] && !tone_ready[read_set]
-                  && !read_blocked;
+  assign warm_waiting = tone_valid[read_set] && tone_loaded[read_set] && !tone_passed[read_set]
+                     && !tone_ready[read_set];
+  assign read_due = warm_waiting && !engine_wait && !copy_here && !copy_there;
+  assign copy_due = warm_waiting && !engine_wait && (copy_here || copy_there);
+  assign copy_start = copy_due && !copy_busy && !column_busy && !column_start;
+  assign copy_bank = copy_there ? {other_set, result_role_bank[other_set]} : {read_set, result_role_bank[read_set]};
   assign read_skip = tone_valid[read_set] && tone_loaded[read_set] && !tone_passed[read_set] && tone_ready[read_set];
   assign cmd_valid = !transfer_busy && (drain_due || read_due);
   assign cmd_write = drain_due;
@@ -258,6 +405,14 @@ module pie_sequencer
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (copy_start) begin
+      copy_set_q <= read_set;
+      copy_fix_q <= copy_there ? result_xh[other_set] : result_xh[read_set];
+      copy_bank_q <= copy_bank;
+    end
+  end
+
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,7 +426,7 @@ module pie_sequencer
         load_set <= !load_set;
         load_order <= load_order + 2'd1;
       end
-      if (read_skip || (command_accept && !drain_due)) begin
+      if (read_skip || copy_start || (command_accept && !drain_due)) begin
         read_set <= !read_set;
       end
       if (start) begin
@@ -295,6 +450,7 @@ module pie_sequencer
         result_pending[set] <= 1'b0;
         result_role_bank[set] <= ROLE_GX;
         tone_base[set] <= 2'd0;
+        tone_forward[set] <= 1'b0;
       end else begin
         if (load_start && (load_set == 1'(set))) begin
           tone_valid[set] <= 1'b1;
@@ -302,6 +458,7 @@ module pie_sequencer
           tone_ready[set] <= 1'b0;
           tone_started[set] <= 1'b0;
           tone_passed[set] <= 1'b0;
+          tone_forward[set] <= 1'b0;
           tone_base[set] <= result_role_bank[set] - ROLE_GX;
         end
         if (load_drop && (load_set == 1'(set))) begin
@@ -309,12 +466,20 @@ module pie_sequencer
         end
         if (load_done && (load_set == 1'(set))) begin
           tone_loaded[set] <= 1'b1;
-          tone_ready[set] <= !tone_warm[set];
+          if (!tone_warm[set]) begin
+            tone_ready[set] <= 1'b1;
+          end
         end
         if (read_done && (read_active_set == 1'(set)) && transfer_busy) begin
           tone_ready[set] <= 1'b1;
         end
-        if ((read_skip || (command_accept && !drain_due)) && (read_set == 1'(set))) begin
+        if (forward_claim && (target_set == 1'(set))) begin
+          tone_forward[set] <= 1'b1;
+        end
+        if ((forward_done && (forward_set_q == 1'(set))) || (copy_done && (copy_set_q == 1'(set)))) begin
+          tone_ready[set] <= 1'b1;
+        end
+        if ((read_skip || copy_start || (command_accept && !drain_due)) && (read_set == 1'(set))) begin
           tone_passed[set] <= 1'b1;
         end
         if (start && (start_set == 1'(set))) begin
@@ -337,6 +502,15 @@ module pie_sequencer
         tone_iterations[set] <= mat_iterations;
         tone_warm[set] <= mat_warm;
         tone_xh[set] <= mat_xh;
+        tone_transposed[set] <= mat_warm && mat_xh;
+      end
+
+      // an engine result is the stored matrix of its own format, taken in this tone's format
+      if (forward_claim && (target_set == 1'(set))) begin
+        tone_transposed[set] <= tone_xh[finished_set] ^ tone_xh[set];
+      end
+      if (copy_start && (read_set == 1'(set))) begin
+        tone_transposed[set] <= (copy_there ? result_xh[other_set] : result_xh[read_set]) ^ tone_xh[set];
       end
       if (load_done && (load_set == 1'(set))) begin
         tone_order[set] <= load_order;
@@ -374,12 +548,16 @@ module pie_sequencer
   logic [2:0] load_x_bank;
   logic [2:0] read_x_bank;
   logic [2:0] drain_bank;
+  logic [2:0] forward_bank;
+  logic [2:0] copy_target_bank;
 
   assign load_g_bank = {load_set, tone_base[load_set]};
   assign load_x_bank = {load_set, 2'(tone_base[load_set] + ROLE_X)};
   assign read_x_bank = {read_active_set, 2'(tone_base[read_active_set] + ROLE_X)};
   assign drain_bank = {drain_set, result_role_bank[drain_set]};
   assign drain_select = drain_bank;
+  assign forward_bank = {forward_set_q, 2'(tone_base[forward_set_q] + ROLE_X)};
+  assign copy_target_bank = {copy_set_q, 2'(tone_base[copy_set_q] + ROLE_X)};
 
   localparam int REQUEST_BROADCAST = 0;
   localparam int REQUEST_COLUMN = 1;
@@ -388,7 +566,9 @@ module pie_sequencer
   localparam int REQUEST_LOAD_X = 4;
   localparam int REQUEST_WARM = 5;
   localparam int REQUEST_DRAIN = 6;
-  localparam int REQUESTS = 7;
+  localparam int REQUEST_FORWARD = 7;
+  localparam int REQUEST_COPY = 8;
+  localparam int REQUESTS = 9;
 
   logic              request_valid [REQUESTS];
   logic [2:0]        request_bank [REQUESTS];
@@ -438,6 +618,18 @@ module pie_sequencer
     request_write[REQUEST_DRAIN] = 1'b0;
     request_index[REQUEST_DRAIN] = drain_read_index;
     request_data[REQUEST_DRAIN] = '0;
+
+    request_valid[REQUEST_FORWARD] = forward_valid_q;
+    request_bank[REQUEST_FORWARD] = forward_bank;
+    request_write[REQUEST_FORWARD] = 1'b1;
+    request_index[REQUEST_FORWARD] = forward_index_q;
+    request_data[REQUEST_FORWARD] = forward_word_q;
+
+    request_valid[REQUEST_COPY] = copy_write_q;
+    request_bank[REQUEST_COPY] = copy_target_bank;
+    request_write[REQUEST_COPY] = 1'b1;
+    request_index[REQUEST_COPY] = copy_index_q;
+    request_data[REQUEST_COPY] = copy_word_q;
   end
 
   // one requester per bank and cycle, so the multiplexer is an AND-OR
@@ -486,6 +678,14 @@ module pie_sequencer
     rd_word_valid |-> transfer_busy && !tone_ready[read_active_set]);
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     load_start |-> !tone_valid[load_set]);
+
+  // an engine source is taken only by a tone that has neither read the store nor been resolved
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    forward_claim |-> !tone_passed[target_set] && !tone_ready[target_set] && !forward_on);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    !(forward_valid_q && schedule_col_valid));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    (forward_on || forward_valid_q) |-> !copy_busy);
 `endif
 
 endmodule

@@ -1,8 +1,9 @@
 // Operand and result routing between the banks and the tiles
 //
 // The broadcast and column selects pick one bank read data word each for every tile, the drain select one for the
-// coefficient port, and the result select builds one bank word of a result row from two tiles' res_data. Every
-// select comes from a sequencer register, so each path is a register, one multiplexer and the wires across the top.
+// coefficient port, and the result select builds one bank word of a result row from two tiles' res_data. A
+// forwarded result word takes the column route's place in the cycles that the sequencer marks. Every select comes
+// from a sequencer register, so each path is a register, one multiplexer and the wires across the top.
 module pie_shuffle
   import pie_pkg::*;
 (
@@ -13,6 +14,8 @@ module pie_shuffle
   input  logic [$clog2(BANKS)-1:0] broadcast_select,
   input  logic [$clog2(BANKS)-1:0] column_select,
   input  logic [$clog2(BANKS)-1:0] drain_select,
+  input  logic                     column_forward,
+  input  logic [WORD_W-1:0]        forward_word,
   output logic [WORD_W-1:0]        bc_data,
   output logic [WORD_W-1:0]        col_data,
   output logic [WORD_W-1:0]        drain_data,
@@ -39,7 +42,7 @@ module pie_shuffle
 
   assign col_north = bank_data[{column_select[2], 1'b0, column_select[0]}];
   assign col_south = bank_data[{column_select[2], 1'b1, column_select[0]}];
-  assign col_data = column_select[1] ? col_south : col_north;
+  assign col_data = column_forward ? forward_word : column_select[1] ? col_south : col_north;
 
   assign drain_north = bank_data[{drain_select[2], 1'b0, drain_select[0]}];
   assign drain_south = bank_data[{drain_select[2], 1'b1, drain_select[0]}];

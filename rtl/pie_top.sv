@@ -177,6 +177,9 @@ module pie_top
   logic [2:0]             broadcast_select;
   logic [2:0]             column_select;
   logic [2:0]             drain_select;
+  logic                   column_forward;
+  logic [WORD_W-1:0]      forward_word;
+  logic [WORD_W-1:0]      col_data;
   logic                   ctl_valid;
   logic [3:0]             ctl_k;
   logic [3:0]             ctl_row;
@@ -223,10 +226,13 @@ module pie_top
     .bank_address(bank_address),
     .bank_data(bank_data),
     .result_word(result_word),
+    .col_data(col_data),
     .result_pair(result_pair),
     .broadcast_select(broadcast_select),
     .column_select(column_select),
     .drain_select(drain_select),
+    .column_forward(column_forward),
+    .forward_word(forward_word),
     .ctl_valid(ctl_valid),
     .ctl_k(ctl_k),
     .ctl_row(ctl_row),
@@ -244,7 +250,6 @@ module pie_top
 
   // shuffle
   logic [WORD_W-1:0] bc_data;
-  logic [WORD_W-1:0] col_data;
   logic [WORD_W-1:0] res_data [TILES];
 
   pie_shuffle u_shuffle (
@@ -252,6 +257,8 @@ module pie_top
     .broadcast_select(broadcast_select),
     .column_select(column_select),
     .drain_select(drain_select),
+    .column_forward(column_forward),
+    .forward_word(forward_word),
     .bc_data(bc_data),
     .col_data(col_data),
     .drain_data(drain_read_data),

@@ -535,7 +535,7 @@ module pie_core_tb;
     longint interval;
     int phases;
     if (!$value$plusargs("phases=%d", phases)) begin
-      phases = 4095;
+      phases = 8191;
     end
     // the design starts from random state until the reset has passed its synchronizers
     $assertoff;
@@ -813,6 +813,56 @@ module pie_core_tb;
         wait_drained(60000);
       end
       $display("phase 12: %0d commits", commit_cycles.size() - first);
+    end
+
+    // a fabric reset drops a slow warm tone that takes its X0 from the tone before, during the forward and after it
+    if (phases[12]) begin
+      for (int after = 0; after < 2; after++) begin
+        int commits_before;
+        int loads_before;
+        first = commit_cycles.size();
+        commits_before = commit_cycles.size();
+        loads_before = loads_done;
+        est_gap_percent = 90;
+        send_config(2, 1, 1'(after), 12'h322, 12'h322);
+        for (int count = 0; count < 3; count++) begin
+          send_matrix(12'h322, 600);
+        end
+        while (!(dut.u_sequencer.forward_on && dut.u_sequencer.u_loader.loading)) begin
+          @(posedge clk);
+        end
+        if (after == 1) begin
+          while (!dut.u_sequencer.tone_finished) begin
+            @(posedge clk);
+          end
+          repeat (20) @(posedge clk);
+        end
+        if (!dut.u_sequencer.u_loader.loading) begin
+          $error("phase 13: the tone that takes the forwarded X0 is no longer loading");
+          errors++;
+        end
+        reset_window = 1;
+        fab_rst_n = 1'b0;
+        est_queue.delete();
+        repeat (20) @(posedge fab_clk);
+        keep_loaded_tones(commits_before, loads_before);
+        fab_rst_n = 1'b1;
+        resets_seen = 1;
+        config_iterations = 0;
+        est_gap_percent = 0;
+        repeat (20) @(posedge fab_clk);
+        commit_words_lossy = commit_words.size();
+        reset_window = 0;
+        send_config(2, 1, 1'(!after), 12'h322, 12'h322);
+        send_matrix(12'h322, 600);
+        send_matrix(12'h322, 0);
+        wait_drained(60000);
+        if (after == 0) begin
+          $display("phase 13: %0d commits, reset during the forward", commit_cycles.size() - first);
+        end else begin
+          $display("phase 13: %0d commits, reset after the forward", commit_cycles.size() - first);
+        end
+      end
     end
 
     repeat (2000) @(posedge clk);
