@@ -286,10 +286,10 @@ foreach inst [dict values $early_flops] {
   set term [$inst findITerm CLK]
   dict lappend early_leaves [[$term getNet] getName] $term
 }
-proc mean_fast_arrival {terms} {
+proc mean_arrival {terms corner} {
   set total 0.0
   foreach term $terms {
-    set total [expr {$total + [clock_arrival [sta::db_to_sta_pin $term] fast]}]
+    set total [expr {$total + [clock_arrival [sta::db_to_sta_pin $term] $corner]}]
   }
   expr {$total / [llength $terms]}
 }
@@ -298,8 +298,9 @@ if {![llength $early_terms]} {
   fail "no register captures $early_inputs"
 }
 estimate_parasitics -placement
-set before [mean_fast_arrival $early_terms]
+set before [mean_arrival $early_terms fast]
 set index 0
+set early_buffers {}
 dict for {leaf terms} $early_leaves {
   set leaf_net [$block findNet $leaf]
   set leaf_buffer [net_driver $leaf_net]
@@ -328,6 +329,7 @@ dict for {leaf terms} $early_leaves {
   }
   $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
   $buffer setPlacementStatus PLACED
+  dict set early_buffers $buffer [list $terms [[$leaf_buffer findITerm A] getNet]]
   if {[llength [$leaf_net getITerms]] == 1} {
     odb::dbInst_destroy $leaf_buffer
     odb::dbNet_destroy $leaf_net
@@ -336,8 +338,47 @@ dict for {leaf terms} $early_leaves {
 }
 global_connect
 estimate_parasitics -placement
+
+# Where a stage of the tree is about as long as the port window (the 1.25 GHz grade), each early buffer is sized
+# down until its registers come at most early_clock_window before the registers' mean at SS. A buffer with only a
+# few registers stays early at any size, so it is then tapped one stage lower, beside the leaf that it left, and
+# sized there the same way. If no choice meets the window, the least early one is kept.
+if {[info exists early_clock_window]} {
+  dict for {buffer group} $early_buffers {
+    lassign $group terms lower_net
+    set input [$buffer findITerm A]
+    set choices {}
+    foreach net [list [$input getNet] $lower_net] stage {"" " one stage lower"} {
+      foreach cell $early_clock_cells {
+        lappend choices [list $net $cell $stage]
+      }
+    }
+    set best ""
+    foreach choice $choices {
+      lassign $choice net cell stage
+      $input disconnect
+      $input connect $net
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set lead [expr {[mean_clock_arrival clk slow] - [mean_arrival $terms slow]}]
+      if {$best eq "" || $lead < [lindex $best 0]} {
+        set best [list $lead {*}$choice]
+      }
+      if {$lead <= $early_clock_window} {
+        break
+      }
+    }
+    lassign $best lead net cell stage
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %s as %s%s, %d registers %.1f ps before the mean (slow)" [$buffer getName] $cell $stage \
+      [llength $terms] $lead]
+  }
+  estimate_parasitics -placement
+}
 puts [format "cts: %d early registers on %d buffers, clocked at %.1f ps (fast) instead of %.1f" \
-  [llength $early_terms] $index [mean_fast_arrival $early_terms] $before]
+  [llength $early_terms] $index [mean_arrival $early_terms fast] $before]
 
 read_constraints
 estimate_parasitics -placement

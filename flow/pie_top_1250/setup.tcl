@@ -10,3 +10,9 @@ set eco_hold_margin 7
 # limit at SS, where the flow saw none over, so the ECO stage keeps the edges 20% under their limits, the scan enable's
 # tree included.
 set eco_slew_margin 20
+
+# A stage of the tree is about 45 ps at SS, over this grade's 40 ps port window: tapped one stage up, the coefficient
+# port's early registers came 41 to 51 ps before the registers' mean. Their buffers are sized down to leave them at
+# most 22 ps before it in the tree's estimate, since the routed tree brought them about 8 ps earlier still.
+set early_clock_window 22
+set early_clock_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
