@@ -535,7 +535,7 @@ module pie_core_tb;
     longint interval;
     int phases;
     if (!$value$plusargs("phases=%d", phases)) begin
-      phases = 8191;
+      phases = 16383;
     end
     // the design starts from random state until the reset has passed its synchronizers
     $assertoff;
@@ -863,6 +863,38 @@ module pie_core_tb;
           $display("phase 13: %0d commits, reset after the forward", commit_cycles.size() - first);
         end
       end
+    end
+
+    // a copy that falls due while the other set's tone loads its columns waits for them: A, B, A with B's read held
+    // until A' loads, and A's drain held behind it
+    if (phases[13]) begin
+      first = commit_cycles.size();
+      send_config(1, 1, 0, 12'h330, 12'h331);
+      send_matrix(12'h330, 600);
+      send_matrix(12'h331, 600);
+      send_matrix(12'h330, 0);
+      while (!(dut.u_sequencer.command_accept && !dut.u_sequencer.cmd_write && dut.u_sequencer.cmd_tone == 12'h331))
+      begin
+        @(posedge clk);
+      end
+      rd_valid_percent = 0;
+      while (!(dut.u_sequencer.load_start && dut.mat_tone == 12'h330)) begin
+        @(posedge clk);
+      end
+      repeat (100) @(posedge clk);
+      wr_ready_percent = 0;
+      rd_valid_percent = 100;
+      while (!dut.u_sequencer.copy_start) begin
+        @(posedge clk);
+      end
+      if (!dut.u_sequencer.columns_loaded) begin
+        $error("phase 14: the copy started before the other set's columns were loaded");
+        errors++;
+      end
+      repeat (2000) @(posedge clk);
+      wr_ready_percent = 100;
+      wait_drained(60000);
+      $display("phase 14: %0d commits", commit_cycles.size() - first);
     end
 
     repeat (2000) @(posedge clk);
