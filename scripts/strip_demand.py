@@ -309,7 +309,12 @@ def main():
     report["vertical_bands"] = bands
     report["strip_whole"] = table(sx0, sx1, *args.stack)
     report["strip_centre"] = table(sx0, sx1, *args.centre)
-    report["tightest_gcells"] = table(tight[0], tight[2], tight[1], tight[3])
+    # An ECO stage that routes a few short nets again can leave the router's tightest area at 0% outside the
+    # written column, and then there is nothing to tabulate there.
+    if tight_pct == 0 and not any(inside(box, tight[0], tight[2], tight[1], tight[3]) for box in gcells.values()):
+        report["tightest_gcells"] = None
+    else:
+        report["tightest_gcells"] = table(tight[0], tight[2], tight[1], tight[3])
     report["gap_west"] = table(args.gaps[0], args.gaps[1], *args.stack)
     report["gap_east"] = table(args.gaps[2], args.gaps[3], *args.stack)
 
@@ -403,7 +408,10 @@ def main():
     print_table(f"strip x {sx0:.2f}..{sx1:.2f}, whole stack y {args.stack[0]:.2f}..{args.stack[1]:.2f}",
                 report["strip_whole"])
     print_table(f"strip centre y {args.centre[0]}..{args.centre[1]}", report["strip_centre"])
-    print_table("router's tightest area", report["tightest_gcells"])
+    if report["tightest_gcells"] is None:
+        print("router's tightest area\n  outside the written column, at 0%")
+    else:
+        print_table("router's tightest area", report["tightest_gcells"])
     print_table("gap west", report["gap_west"])
     print_table("gap east", report["gap_east"])
     print(f"gap fullest layer-gcell: west {report['gap_west_fullest_layer_gcell_percent']}%, "
