@@ -120,7 +120,8 @@ read (about 256 cycles) between two tones of a range of one tone. There are two 
 
 * Forward. When the tone before is running, its last product's result words are written to the X bank of the warm
   tone in the other set as well, and a cycle later they go to the tiles as that tone's column load. The tone then
-  starts about 19 cycles after the last result word instead of about 420.
+  starts two cycles after the last result word, and a range of one tone takes 1,024 + 19 cycles a tone, the 19 being
+  the fetch and result pipelines that the two tones no longer overlap.
 * Copy. When the earlier result waits to be drained (the tone arrived late, or the result is the tone before last
   or the one before that), the column engine copies the result bank into the tone's X bank, giving way to the drain
   in any cycle in which it reads the same bank. The column load follows as for a store read, and no tone starts
@@ -148,7 +149,7 @@ matrix packet at 500 MHz (138 beats)        311
 warm-start read (64 beats, two words each)  128
 drain, X form (two reads a beat)            128
 drain, X^H form (four reads a beat)         256
-forward from the tone before, to its start  19
+fill, X0 from the tone before               19
 ==========================================  ==============
 
 Loading, reading and draining all fit inside one tone, so the array never waits for them in steady state. A warm

@@ -10,10 +10,12 @@ Release 2.1 (not released)
 --------------------------
 
 Release 2.1 recovers the tile's power at both grades and rebuilds both tops on the new tiles (the plan, section
-Power recovery of the tile). Its work has landed with record sign-off runs of all four levels. A release run from a
-fresh clone of ``ca1d7d4`` passed three levels, and the 1.25 GHz top's faults check stopped on a full disk
-(``runs/34-release-run-2.1.rst``), so release 2.0 stays the released version; the figures and open items are in the
-README, ``runs/32-tile-power.rst`` and ``runs/33-tops-2.1.rst``.
+Power recovery of the tile). Warm tones of one index take the earlier result inside the engine, so a range of one
+tone meets the tone time (the plan, section Sequencer and ordering), and both tops are laid out again on that RTL.
+Its work has landed with record sign-off runs of all four levels and the project's checks on both grades. The
+release run of ``ca1d7d4`` stopped on a full disk (``runs/34-release-run-2.1.rst``), and no release run has been
+made of the later layouts, so release 2.0 stays the released version; the figures and open items are in the
+README, ``runs/32-tile-power.rst``, ``runs/33-tops-2.1.rst`` and ``runs/35-warm-forward.rst``.
 
 Release 2.0
 -----------

@@ -639,3 +639,23 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - n/a
      - 34-release-run-2.1
+   * - 1.25 GHz top on the engine's forward and copy, first build
+     - grade top
+     - sign-off FAIL (clocks: early port registers 51.3 ps from the mean, limit 40)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 35-warm-forward
+   * - record runs of dbb4a3b (tiles and 1.125 GHz top) and 077fd10 (1.25 GHz top)
+     - tile, top, grade tile, grade top
+     - PASS, PASS, PASS, PASS
+     - +46.5, +76.4, +31.1, +57.9
+     - 0
+     - +8.7, +8.3, +8.5, +6.5
+     - 0
+     - 0
+     - n/a
+     - 35-warm-forward
