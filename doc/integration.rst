@@ -148,8 +148,8 @@ sinks of the trees, but are on no scan chain.
 =============================================  ============  ============
 Registers                                      1.125 GHz     1.25 GHz
 =============================================  ============  ============
-top, on ``clk`` (spare flops among them)       2,530 (12)    2,530 (12)
-top, on ``fab_clk`` (spare flops among them)   600 (5)       600 (5)
+top, on ``clk`` (spare flops among them)       2,697 (9)     2,696 (8)
+top, on ``fab_clk`` (spare flops among them)   599 (4)       598 (3)
 one tile, on ``clk`` (spare flops among them)  3,292 (16)    3,292 (16)
 eight tiles                                    26,336 (128)  26,336 (128)
 =============================================  ============  ============
@@ -164,14 +164,14 @@ level.
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,530)    303.8 ps  271.7 ps  312.7 ps
-``clk``      SS      tile clock pins (8)      158.6 ps  152.5 ps  163.9 ps
-``clk``      SS      bank clock pins (8)      225.7 ps  213.8 ps  247.6 ps
-``clk``      FF      top registers            188.2 ps  171.2 ps  196.5 ps
-``clk``      FF      tile clock pins          103.5 ps  97.3 ps   108.8 ps
-``clk``      FF      bank clock pins          142.6 ps  131.6 ps  156.8 ps
-``fab_clk``  SS      top registers (600)      110.5 ps  108.5 ps  112.4 ps
-``fab_clk``  FF      top registers            65.9 ps   63.7 ps   67.8 ps
+``clk``      SS      top registers (2,697)    310.0 ps  274.4 ps  322.4 ps
+``clk``      SS      tile clock pins (8)      160.9 ps  154.2 ps  169.2 ps
+``clk``      SS      bank clock pins (8)      227.8 ps  219.4 ps  235.7 ps
+``clk``      FF      top registers            193.7 ps  168.3 ps  203.3 ps
+``clk``      FF      tile clock pins          105.2 ps  98.4 ps   113.1 ps
+``clk``      FF      bank clock pins          146.0 ps  137.6 ps  153.8 ps
+``fab_clk``  SS      top registers (599)      112.9 ps  111.0 ps  114.1 ps
+``fab_clk``  FF      top registers            68.5 ps   67.0 ps   69.6 ps
 ===========  ======  =======================  ========  ========  ========
 
 1.25 GHz grade:
@@ -179,47 +179,57 @@ Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
 Clock        Corner  Sinks                    Mean      Min       Max
 ===========  ======  =======================  ========  ========  ========
-``clk``      SS      top registers (2,530)    298.5 ps  273.7 ps  306.8 ps
-``clk``      SS      tile clock pins (8)      158.5 ps  154.6 ps  162.2 ps
-``clk``      SS      bank clock pins (8)      224.2 ps  221.0 ps  229.1 ps
-``clk``      FF      top registers            184.1 ps  169.2 ps  190.6 ps
-``clk``      FF      tile clock pins          104.1 ps  100.2 ps  107.8 ps
-``clk``      FF      bank clock pins          140.2 ps  138.0 ps  144.3 ps
-``fab_clk``  SS      top registers (600)      112.2 ps  110.4 ps  114.2 ps
-``fab_clk``  FF      top registers            67.0 ps   64.8 ps   69.1 ps
+``clk``      SS      top registers (2,696)    314.6 ps  278.9 ps  337.5 ps
+``clk``      SS      tile clock pins (8)      170.2 ps  165.3 ps  175.0 ps
+``clk``      SS      bank clock pins (8)      229.2 ps  218.8 ps  242.2 ps
+``clk``      FF      top registers            192.2 ps  177.4 ps  201.4 ps
+``clk``      FF      tile clock pins          109.6 ps  104.7 ps  114.1 ps
+``clk``      FF      bank clock pins          144.4 ps  133.9 ps  157.5 ps
+``fab_clk``  SS      top registers (598)      116.0 ps  114.4 ps  117.3 ps
+``fab_clk``  FF      top registers            70.0 ps   68.6 ps   71.8 ps
 ===========  ======  =======================  ========  ========  ========
 
-Every row was timed on the grade's final top netlist and SPEF, with the grade's tile views, by
-``scripts/clock_arrivals.tcl``, one corner a session, with the constraints' 5% derate. Each figure lies midway
-between a register's early and late arrival, as the constraints count it. The script puts a fixed edge on each clock
-pin (20.6 ps at SS and 11.1 ps at FF on ``clk``, 25.6 and 13.9 ps on ``fab_clk``), which is close to the edge that
-the pins get in the layout (below).
+Every row was timed on the grade's final top netlist and SPEF, with the grade's tile views and the grade's
+functional constraints, by ``scripts/clock_arrivals.tcl``, one corner a session, with the constraints' 5% derate.
+Each figure lies midway between a register's early and late arrival, as the constraints count it. The script puts a
+fixed edge on each clock pin (20.6 ps at SS and 11.1 ps at FF on ``clk``, 25.6 and 13.9 ps on ``fab_clk``), which is
+close to the edge that the pins get in the layout (below), except on ``fab_clk`` in the 1.25 GHz grade.
 
 The tile's own registers come the tile's insertion delay after its clock pin. It is the mean clock latency that the
 tile's views record for each corner (``pie_tile_slow.latency`` and ``pie_tile_fast.latency`` beside the Liberty
 views), timed on the tile's final netlist and routed parasitics without the constraints' driving cell and with a
-45 ps edge at the clock pin, the edge that the top's tree gives it. Release 2.0's figures were taken the same way.
+45 ps edge at the clock pin. That edge is slower than the one that the tops' trees give the tile clock pins, at most
+17.8 ps at SS and 9.9 ps at FF in the 1.125 GHz grade and 38.5 and 19.7 ps in the 1.25 GHz grade. Release 2.0's
+figures were taken the same way.
 Added to the mean arrival at the tile clock pins, this gives their mean arrival from the block's ``clk`` pin.
 
 =========================================  =============  =============  ============  ============
 Tile registers                             1.125 GHz, SS  1.125 GHz, FF  1.25 GHz, SS  1.25 GHz, FF
 =========================================  =============  =============  ============  ============
 insertion delay from the tile's clock pin  150.9 ps       91.3 ps        146.6 ps      87.2 ps
-mean arrival from the block's clock pin    309.5 ps       194.8 ps       305.1 ps      191.3 ps
+mean arrival from the block's clock pin    311.8 ps       196.5 ps       316.8 ps      196.8 ps
 =========================================  =============  =============  ============  ============
 
-The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room, and the
-133 registers behind the coefficient port's inputs one tree stage ahead of the rest, which spares their hold
-buffers. In both grades and at both corners the 133 earliest top registers are those. At SS they arrive from 271.7
-to 277.5 ps (274.6 ps on average) in the 1.125 GHz grade, where the others start at 284.3 ps (305.4 ps on average),
-and from 273.7 to 286.8 ps (285.1 ps on average) in the 1.25 GHz grade, where the others start at 291.0 ps
-(299.3 ps on average). At FF they arrive from 171.2 to 175.3 ps and the others from 178.1 ps in the 1.125 GHz grade,
-and from 169.2 to 176.1 ps and the others from 177.8 ps in the 1.25 GHz grade.
+The banks are clocked ahead of the registers around them on purpose, to give their 50 ps hold time room. The 133
+registers behind the coefficient port's inputs are clocked early too, from buffers of their own, which spares their
+hold buffers. In the 1.125 GHz grade all 133 sit one tree stage ahead of the registers around them, on nine
+buffers. Only the 13 on the five buffers that clock one to eight of them come first, from 274.4 to 286.5 ps at SS.
+The other 120 arrive from 304.3 to 307.0 ps, 3 to 6 ps before the mean, among the other registers, which start at
+302.1 ps (310.3 ps on average). The 133 average 303.7 ps at SS, and at FF they arrive from 168.3 to 192.3 ps and
+the others from 181.9 ps.
+
+In the 1.25 GHz grade a stage of the tree (about 45 ps at SS) is longer than the grade's port window, so each of the
+seven early buffers is sized down, and where that leaves its registers too early, tapped one stage lower beside the
+leaf that its registers left. Four buffers with 74 registers stay one stage ahead, and three with 59 registers are
+on the same stage as the registers around them. At SS the 70 registers of the two largest come first, from 278.9 to
+281.0 ps, and the other 63 arrive from 288.6 to 291.4 ps, so all of them come 23 to 36 ps before the mean. The other
+registers start at 282.6 ps (316.1 ps on average), and the 133 average 284.6 ps. At FF they arrive from 177.4 to
+186.0 ps and the others from 180.2 ps.
 
 Every functional port of the block is registered by the top's own registers, and the port budgets count from their
-mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 303.8 ps
-(SS) and 188.2 ps (FF) on ``clk``, and against 110.5 ps (SS) and 65.9 ps (FF) on ``fab_clk``. In the 1.25 GHz
-grade the means are 298.5 ps (SS) and 184.1 ps (FF) on ``clk``, and 112.2 ps (SS) and 67.0 ps (FF) on ``fab_clk``.
+mean arrival. In the 1.125 GHz grade the chip should therefore balance the neighbours' registers against 310.0 ps
+(SS) and 193.7 ps (FF) on ``clk``, and against 112.9 ps (SS) and 68.5 ps (FF) on ``fab_clk``. In the 1.25 GHz
+grade the means are 314.6 ps (SS) and 192.2 ps (FF) on ``clk``, and 116.0 ps (SS) and 70.0 ps (FF) on ``fab_clk``.
 The Liberty views carry the spread of all sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on
 both clock pins, with the derates applied.
 
@@ -230,18 +240,20 @@ constraints' driving cell), with which the block was signed off:
 ===========  =========================  =========================  ========================  ========================
 Pin          1.125 GHz, SS rise / fall  1.125 GHz, FF rise / fall  1.25 GHz, SS rise / fall  1.25 GHz, FF rise / fall
 ===========  =========================  =========================  ========================  ========================
-``clk``      24.1 / 20.3 ps             12.1 / 11.0 ps             24.4 / 20.5 ps            12.2 / 11.1 ps
-``fab_clk``  24.6 / 20.7 ps             12.3 / 11.1 ps             24.6 / 20.7 ps            12.3 / 11.1 ps
+``clk``      25.9 / 21.6 ps             12.9 / 11.7 ps             27.4 / 22.6 ps            13.6 / 12.4 ps
+``fab_clk``  24.5 / 20.6 ps             12.2 / 11.1 ps             38.5 / 30.8 ps            18.5 / 16.5 ps
 ===========  =========================  =========================  ========================  ========================
 
 The rising edge, which clocks the registers, is slower on ``clk`` than the edge that the arrival script sets, so in
-the layout every ``clk`` sink of the 1.125 GHz grade comes 0.8 ps later at SS and 0.2 ps later at FF than the table
-gives, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
-rising edges above). The sinks of the 1.25 GHz grade move by the same amounts. A slower edge delays every sink
-alike, by about 6 ps at SS and 5 ps at FF for a 60 ps edge on either clock (the script timed again on the 1.125 GHz
-top with 60 ps at both pins, against the rising edges above). We suggest keeping the edge at both pins within 60 ps
-at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on the clock pins of the
-Liberty views is only the range of their tables.
+the layout every ``clk`` sink of the 1.125 GHz grade comes 1.1 ps later at SS and 0.3 ps later at FF than the tables
+give, and every ``fab_clk`` sink 0.2 ps earlier at SS and 0.3 ps earlier at FF (the script timed again with the
+rising edges above). In the 1.25 GHz grade the wire from the ``fab_clk`` pin to its root buffer is longer (2.2 fF
+against 0.3 fF), and the rising edge is slower than the script's on both clocks. Its ``clk`` sinks come 1.4 ps later
+at SS and 0.5 ps later at FF, and its ``fab_clk`` sinks 2.8 ps later at SS and 0.7 ps later at FF. A slower edge
+delays every sink alike, by about 6 ps at SS and 4.5 ps at FF for a 60 ps edge on either clock (the script timed
+again on the 1.125 GHz top with 60 ps at both pins, against the rising edges above). We suggest keeping the edge at
+both pins within 60 ps at TT, the sign-off limit for a register's clock pin. The ``max_transition`` of 319 ps on the
+clock pins of the Liberty views is only the range of their tables.
 
 The constraints assume 27 ps of uncertainty for setup and 8 ps for hold on both clocks in both modes and both
 grades, and an on-chip variation of 5% early and late on cells and nets (10% on the banks). Any jitter of the
@@ -280,20 +292,20 @@ of 520 ps leaves the block 280 ps. A worked example for the coefficient port, wi
 =================================================  ========================  =============  ======================  ============
 Event                                              1.125 GHz, SS             1.125 GHz, FF  1.25 GHz, SS            1.25 GHz, FF
 =================================================  ========================  =============  ======================  ============
-the edge reaches the top's registers (mean)        303.8 ps                  188.2 ps       298.5 ps                184.1 ps
-``coef_rd_data`` for the next edge at the pin by   303.8 + 578 = 881.8 ps                   298.5 + 520 = 818.5 ps
-``coef_rd_data`` held at the pin until at least                              188.2 ps                               184.1 ps
-``coef_wr_data`` at the pin by                     303.8 + 310.9 = 614.7 ps                 298.5 + 280 = 578.5 ps
-the next edge reaches the top's registers          1,192.7 ps                1,077.1 ps     1,098.5 ps              984.1 ps
+the edge reaches the top's registers (mean)        310.0 ps                  193.7 ps       314.6 ps                192.2 ps
+``coef_rd_data`` for the next edge at the pin by   310.0 + 578 = 888.0 ps                   314.6 + 520 = 834.6 ps
+``coef_rd_data`` held at the pin until at least                              193.7 ps                               192.2 ps
+``coef_wr_data`` at the pin by                     310.0 + 310.9 = 620.9 ps                 314.6 + 280 = 594.6 ps
+the next edge reaches the top's registers          1,198.9 ps                1,082.6 ps     1,114.6 ps              992.2 ps
 =================================================  ========================  =============  ======================  ============
 
-A neighbour balanced to 303.8 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
+A neighbour balanced to 310.0 ps at SS thus has 578 ps for its clock-to-output and the wire to the pin, and 578 ps
 for ``coef_wr_data`` to reach its registers in time for their setup. Where the chip clocks the neighbour later than
 the block, the neighbour's output budget shrinks by the difference and its input budget grows by it. The hold
 margins move the other way: the block's inputs gain the difference and the neighbour's inputs lose it. The streams
-work alike on ``fab_clk``, with inputs at the pin by 110.5 + 900 = 1,010.5 ps and outputs by 110.5 + 1,100 =
-1,210.5 ps at SS, and no change before 65.9 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
-budgets give 112.2 + 900 = 1,012.2 ps and 112.2 + 1,100 = 1,212.2 ps at SS, and 67.0 ps at FF.
+work alike on ``fab_clk``, with inputs at the pin by 112.9 + 900 = 1,012.9 ps and outputs by 112.9 + 1,100 =
+1,212.9 ps at SS, and no change before 68.5 ps at FF, in the 1.125 GHz grade. In the 1.25 GHz grade the same
+budgets give 116.0 + 900 = 1,016.0 ps and 116.0 + 1,100 = 1,216.0 ps at SS, and 70.0 ps at FF.
 
 The hand-off SDC replaces the mean arrival by one named register clock pin (``-reference_pin``), the register nearest
 the mean at every corner, so a timer that reads ``pie_top_func.sdc`` sees the same budgets.
@@ -308,7 +320,7 @@ back on the set's netlist and SPEF (``readback.txt`` of the set), are:
 Worst slack, functional mode                  1.125 GHz        1.25 GHz
 ============================================  ===============  ================
 tile, setup at SS / hold at FF, sign-off      +46.5 / +8.7 ps  +31.1 / +8.5 ps
-top, setup at SS / hold at FF, sign-off       +78.8 / +6.0 ps  +57.8 / +5.2 ps
+top, setup at SS / hold at FF, sign-off       +76.4 / +8.3 ps  +57.9 / +6.5 ps
 tile, setup at SS / hold at FF, read back     +41.4 / +9.0 ps  +25.1 / +9.1 ps
 top, setup at SS / hold at FF, read back      +79.0 / +5.7 ps  +57.9 / +5.7 ps
 ============================================  ===============  ================
@@ -317,31 +329,31 @@ The sign-off rows come from the sign-off runs of the four levels. The read-back 
 SDCs that the hand-off set's own scripts write, read back on each grade's final netlists and SPEF as the hand-off set
 does it.
 
-In both grades the worst setup path of the top at sign-off runs from a coefficient input, from ``coef_rd_valid``
-into the port's ``read_ready_q`` register in the 1.125 GHz grade and from ``coef_rd_data[55]`` into the port's
-``read_beat_q[55]`` register in the 1.25 GHz grade, so the coefficient port's inputs set the top's margin. The worst
-hold path of the 1.125 GHz top runs from ``coef_req_ready`` into the port's ``request_accepted_q`` register, and
-that of the 1.25 GHz top from ``scan_in[34]`` into the first register of its chain, in the status FIFO.
+In both grades the worst setup path of the top at sign-off runs from a coefficient input into the port's read
+register, from ``coef_rd_data[97]`` into ``read_beat_q[97]`` in the 1.125 GHz grade and from ``coef_rd_data[94]``
+into ``read_beat_q[94]`` in the 1.25 GHz grade, so the coefficient port's inputs set the top's margin. The worst
+hold paths run from read-data inputs too, ``coef_rd_data[61]`` and ``coef_rd_data[111]`` into their
+``read_beat_q`` registers.
 
 The coefficient port's paths are timed at each grade's own budget and, for the 1.25 GHz grade, at 578 ps as well,
 so that the chip can see how far the grade also meets the 1.125 GHz grade's budget. At 578 ps the block's side of
 each setup path is 58 ps shorter than at 520 ps, so its setup slack is 58 ps less, and the hold paths don't change
 because the minimum stays at 0 ps. The figures were timed on the top's final netlist and the flow's parasitics
 (those of OpenROAD's extractor, which sign-off uses too) with the project's constraints, setup at SS and hold at FF.
-The path classes of the 1.125 GHz top (``make path-classes``) give the same four figures for its coefficient port.
+The figures are those of the path classes (``make path-classes`` and ``make path-classes-1250``).
 
 =====================================  ==================  ==================  ==================
 Coefficient port paths, worst slack    1.125 GHz, 578 ps   1.25 GHz, 520 ps    1.25 GHz, 578 ps
 =====================================  ==================  ==================  ==================
-inputs to the port registers, setup    +79.7 ps            +58.5 ps            +0.5 ps
-inputs to the port registers, hold     +5.6 ps             +9.2 ps             as at 520 ps
-port registers to outputs, setup       +111.9 ps           +85.5 ps            +27.5 ps
-port registers to outputs, hold        +37.0 ps            +37.8 ps            as at 520 ps
+inputs to the port registers, setup    +77.7 ps            +58.5 ps            +0.5 ps
+inputs to the port registers, hold     +7.9 ps             +7.5 ps             as at 520 ps
+port registers to outputs, setup       +114.1 ps           +94.0 ps            +36.0 ps
+port registers to outputs, hold        +39.0 ps            +38.1 ps            as at 520 ps
 =====================================  ==================  ==================  ==================
 
 The 1.25 GHz grade's 578 ps column was timed with the budget moved in a copy of the grade's constraints, and it
 gives the slack at 520 ps less 58 ps. The 1.25 GHz grade therefore meets the 1.125 GHz grade's budget on the port's
-outputs and, by only 0.5 ps, on its inputs (``coef_rd_data[55]`` into the port's ``read_beat_q[55]`` register). Its
+outputs and, by only 0.5 ps, on its inputs (``coef_rd_data[94]`` into the port's ``read_beat_q[94]`` register). Its
 inputs take a budget of at most 578.5 ps.
 
 Resets
@@ -386,11 +398,11 @@ final netlists of the tile and the top.
 Chains (ports)         Clock        Flops, 1.125 GHz    Flops, 1.25 GHz     Contents
 =====================  ===========  ==================  ==================  ==========================================
 0 to 31 (``4t + c``)   ``clk``      827, 816, 806, 827  827, 816, 817, 816  chain c of tile t, with no flop of the top
-32, 33, 34, 35         ``clk``      630, 629, 632, 627  558, 653, 754, 553  the top's core-clock flops
+32, 33, 34, 35         ``clk``      672, 672, 668, 676  694, 665, 665, 664  the top's core-clock flops
 36                     ``fab_clk``  595                 595                 the top's fabric-clock flops
 =====================  ===========  ==================  ==================  ==========================================
 
-Each level's chains hold whole clock-gate domains where their sizes allow. Both grades hold 29,321 scan flops in 37
+Each level's chains hold whole clock-gate domains where their sizes allow. Both grades hold 29,491 scan flops in 37
 chains, with 827 in the longest in both grades. The spare flops are on no chain. ``scan_en`` is 1 while the chains
 shift and 0 otherwise, and it also enables the clock gates. The shift mode (``pie_top_shift.sdc``) runs both clocks
 at 10 ns in both grades and gives the tester 40% of the period on the scan ports. No chain crosses between the
@@ -417,20 +429,20 @@ finds a run made on the tile's GDS.
 ===========================================  ===============  =========
 Power at TT                                  1.125 GHz        1.25 GHz
 ===========================================  ===============  =========
-whole block                                  105.57 mW        116.74 mW
+whole block                                  105.74 mW        117.07 mW
 counted in the eight tiles                   49.3 mW          54.4 mW
-counted in the eight banks (estimate)        49.8 mW          55.2 mW
-the top's own cells                          6.5 mW           7.1 mW
+counted in the eight banks (estimate)        49.7 mW          55.2 mW
+the top's own cells                          6.8 mW           7.5 mW
 one tile in its own run                      6.16 mW          6.80 mW
 ===========================================  ===============  =========
 
 The figures come from the sign-off runs of the two tops, which count each tile with the 6.16 mW (1.125 GHz) and
 6.80 mW (1.25 GHz) of the grade's tile sign-off run. Against release 2.0 (113.98 mW and 125.63 mW) the block draws
-8.41 mW (7.4%) less in the 1.125 GHz grade and 8.89 mW (7.1%) less in the 1.25 GHz grade. Almost all of it comes
-from the tiles, each of which draws 6.16 mW instead of 7.21 mW (7.2055 mW) and 6.80 mW instead of 7.91 mW
-(7.9056 mW), or 8.35 mW and 8.82 mW less over the eight. The top's own cells draw 0.09 mW and 0.10 mW less, with 260
-and 147 fewer placed cells, and the banks stay within 0.05 mW of release 2.0. The leakage of the top's own cells and
-the banks is 1.06 mW in both grades, and each tile adds 0.04 mW of its own.
+8.24 mW (7.2%) less in the 1.125 GHz grade and 8.56 mW (6.8%) less in the 1.25 GHz grade. The tiles account for
+8.35 mW and 8.82 mW of it, each drawing 6.16 mW instead of 7.21 mW (7.2055 mW) and 6.80 mW instead of 7.91 mW
+(7.9056 mW). The top's own cells, which now hold the engine's forward and copy registers, draw 6.76 mW and 7.47 mW.
+The leakage of the top's own cells and the banks is 1.06 mW (1.125 GHz) and 1.08 mW (1.25 GHz), and each tile adds
+0.04 mW of its own.
 
 The static IR drop was measured with every M9 strap held at the supply along its whole length. The chip should feed
 every strap, best from above along its length, because a feed at the strap ends alone adds the drop along 300 um of
@@ -439,14 +451,14 @@ M9. The chip's own grid adds its drop to the block's.
 ==========================  ================  ================  ================  =================  =====
 Static IR drop (of 0.70 V)  VDD, 1.125 GHz    VSS, 1.125 GHz    VDD, 1.25 GHz     VSS, 1.25 GHz      Limit
 ==========================  ================  ================  ================  =================  =====
-top level                   1.231% (8.61 mV)  1.323% (9.26 mV)  1.366% (9.56 mV)  1.469% (10.28 mV)  2%
+top level                   1.227% (8.59 mV)  1.319% (9.23 mV)  1.359% (9.51 mV)  1.462% (10.20 mV)  2%
 inside a tile               0.228% (1.60 mV)  0.227% (1.59 mV)  0.234% (1.64 mV)  0.316% (2.21 mV)   1%
 whole block, worst sum      1.55%                               1.78%                                3%
 ==========================  ================  ================  ================  =================  =====
 
 The top-level figures come from the ir check of each grade's top sign-off, which counts each tile with the power of
 the grade's tile run, and the tile's figures from the ir check of that tile run. The worst sum adds the worse rail
-of the top to that of a tile, as the project's IR drop sum check does (1.323% + 0.228% and 1.469% + 0.316%).
+of the top to that of a tile, as the project's IR drop sum check does (1.319% + 0.228% and 1.462% + 0.316%).
 
 Banks
 -----
@@ -466,12 +478,13 @@ holds the top ``pie_top`` and the tile ``pie_tile``, and the set of the 1.25 GHz
 holds the grade's top and tile with the same files. The sets of earlier releases are built at their own commits.
 
 Both levels carry groups of 16 spare cells (``spare_gNN_*``) for later metal-only fixes. The tile of each grade has
-16 groups (256 cells) and each top 17 (272 cells), each top's groups placed by the same rule on its own placement.
+16 groups (256 cells), the 1.125 GHz top 13 (208 cells) and the 1.25 GHz top 11 (176 cells), each top's groups
+placed by the same rule on its own placement.
 Their inputs are tied low through the group's tie cell and their outputs are open, so the chip sees them only as
-leakage and, for each group's flop, a clock pin on ``clk``. In each top the five groups nearest the packet
-interface's registers clock their flop on ``fab_clk`` instead: ``spare_g00``, ``spare_g01``, ``spare_g12``,
-``spare_g13`` and ``spare_g15`` in the 1.125 GHz top, and ``spare_g00``, ``spare_g01``, ``spare_g02``, ``spare_g12``
-and ``spare_g15`` in the 1.25 GHz top. Both tops have both ECOs in their netlists and use no spare.
+leakage and, for each group's flop, a clock pin on ``clk``. The groups nearest the packet interface's registers
+clock their flop on ``fab_clk`` instead: ``spare_g00``, ``spare_g01``, ``spare_g02`` and ``spare_g11`` in the
+1.125 GHz top, and ``spare_g00``, ``spare_g01`` and ``spare_g02`` in the 1.25 GHz top. Both tops have both ECOs in
+their netlists and use no spare.
 
 =============================================  ====================================================================
 File                                           Contents
@@ -525,16 +538,19 @@ Known limits and open items
 ---------------------------
 
 - With ``clk`` at 800 ps the 1.25 GHz grade's coefficient inputs meet the 1.125 GHz grade's budget of 578 ps by only
-  0.5 ps and take at most 578.5 ps, while its outputs meet it by 27.5 ps (see Timing).
+  0.5 ps and take at most 578.5 ps, while its outputs meet it by 36.0 ps (see Timing).
 - Bank timing and power rest on the SRAM's typical view only, and so does the banks' share of the IR drop. These
   figures are estimates (see Banks).
 - The IR drop was measured with the top's M9 supply pins as ideal sources. No bump map of the chip was available to
   model the grid above the block.
 - The P = 1 build is simulated at the top only by the core integration bench, not by the sign-off bench, which runs
   at the built size P = 2.
-- Six mutants of the top's draws survive in the sign-off of both tops: 19 and 25 of the draw over all modules, and
-  91, 98, 99 and 107 of the control draw. They are the changes that survived as 19, 25, 91, 99, 100 and 108 in
-  release 2.0, and none of them can change the ports.
+- Ten mutants of the top's draws survive in the sign-off of both tops: 19, 22, 24 and 28 of the draw over all
+  modules, and 91, 92, 99, 105, 108 and 109 of the control draw. 19, 28 and 92 (the tiles' column-load decode), 99
+  (the result-write stage) and 108 (the stream FIFO's read side) are the kinds of change that survived in release
+  2.0. 22, 24, 91, 105 and 109 are in the sequencer's forward and copy. The core integration bench kills 24 and 91,
+  and no test was found for 22 and 105 (when the copy's busy flag is set and cleared) or 109 (a dropped load in
+  either set stopping a forward), which in every state found reachable leave the ports unchanged.
 - Seven mutants of the tile's new draw survive in the sign-off of both tiles: 3, 7 and 17 of the draw over all
   modules, and 93, 95, 97 and 100 of the control draw. They are the changes that survived as 1, 6, 18, 93, 95, 96
   and 98 in release 2.0, and none of them can change the ports either. The run records "Top mutants: three survivors
@@ -550,6 +566,6 @@ Known limits and open items
   the couplings and on the extraction rules (the plan, section Edges over the tiles), not on a noise analysis. The
   tile now drives its result pins for a 26.4 fF load with at most 149.7 ps at the pin, so that the worst result net
   measured on release 2.0's tops reaches 185 ps at its far end (the plan, section Power recovery of the tile). The
-  project's edge check finds at most 188.4 ps at SS on the 1.125 GHz top and 191.6 ps on the 1.25 GHz top (165.2 and
-  171.2 ps at TT, 154.5 and 161.7 ps at FF), each on a net from a tile's result pin. Both are within the 200 ps
-  bound but above the 185 ps for which the result pins were sized.
+  project's edge check finds at most 149.8 ps at SS on the 1.125 GHz top and 150.3 ps on the 1.25 GHz top (131.5 and
+  130.0 ps at TT, 124.5 and 120.3 ps at FF), each on a net from a tile's result pin, within the 185 ps for which the
+  result pins were sized.

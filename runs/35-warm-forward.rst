@@ -80,3 +80,34 @@ address register, where sign-off read 6.6 ps less hold than the flow at FF, so t
 The 1.25 GHz top's ECO stage at placement seed 3 routed two short nets again, and the strip measure stopped on its
 incremental route's tightest area (0% at the die's origin, outside the measured column); the measure now reports
 such an area as 0% (``920fc3a``).
+
+Sign-off and the project's checks
+---------------------------------
+
+The record runs of ``dbb4a3b`` (both tiles, the 1.125 GHz top) and ``077fd10`` (the 1.25 GHz top) renewed
+``runs/signoff.csv``, and ``make signoff-scripts`` at ``054b8f7`` passed on the same layouts:
+
+::
+
+    SIGNOFF PASS pie_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pie_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS pie_tile_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pie_top_1250: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    24 passed, 0 failed
+
+=====================================  ===============================  ===============================
+Top, release 2.1's tops -> these       1.125 GHz                        1.25 GHz
+=====================================  ===============================  ===============================
+setup / hold at sign-off               +78.8 / +6.0 -> +76.4 / +8.3 ps  +57.8 / +5.2 -> +57.9 / +6.5 ps
+flat setup / hold                      +46.5 / +6.2 -> +46.5 / +6.5 ps  +31.1 / +5.9 -> +31.1 / +7.0 ps
+synthesized cells                      11,942 -> 13,046                 12,065 -> 13,332
+power with tiles at TT                 105.57 -> 105.74 mW              116.74 -> 117.07 mW
+worst edge into or over tiles, SS      188.4 -> 149.8 ps                191.6 -> 150.3 ps
+tightest route area, seeds 1 to 3      95 / 94 / 96% -> 93 / 95 / 94%   101 / 99 / 97% -> 94 / 94 / 96%
+hold buffers (census)                  306 -> 404                       not counted
+flow-to-sign-off hold gap, ECO margin  4.21 -> 3.89 ps, 10 ps           1.78 -> 6.55 ps, 12 ps
+=====================================  ===============================  ===============================
+
+The tightest areas are the worst of the first, incremental and fresh routes at each seed. The worst edges now lie
+on other result nets (at ``_15811_/B1`` and ``_17010_/B1``), and the cause of the change was not traced. The
+1.25 GHz top's SLVT share rose to 12.3% (limit 28%), from the setup repair on the coefficient inputs.

@@ -13,75 +13,75 @@ floorplan.
 
 ## Targets and results
 
-**Release 2.1 (not declared): the tile recovered for power at both grades, and both tops rebuilt on it.** Release
-2.0 (`6aa0ba0`) stays the released version. All four levels of 2.1 pass sign-off in their record runs, and a
-release run from a fresh clone of `ca1d7d4` gave SIGNOFF PASS for `pie_tile`, `pie_top` and `pie_tile_1250` with
-every recorded figure compared, but `pie_top_1250`'s faults check could not copy the project on a full disk there
-(`runs/34-release-run-2.1.rst`), so the release is open. The tile's row tags, rounding and result registers and
-its column-load pin registers, whose data change 0.01 to 0.12 times a cycle in the workload,
-now sit behind 13 more clock gates, and the tile's clock tree is built with leaves of at most 24 sinks within
-30 um. At TT on the workload the tile takes 6.1617 mW at 1.125 GHz and 6.8032 mW at 1.25 GHz, 85.5% and 86.1% of
-release 2.0's 7.2055 and 7.9056 mW (target: at most 90%), and the block 105.57 mW and 116.74 mW (release 2.0:
-113.98 and 125.63 mW). The tile's result pins are loaded in its constraints with the worst routed result net of
-release 2.0's tops (26.4 fF) and held to a 149.7 ps edge. The tile keeps its outline, pins and abstract, so both
-tops keep their floorplans and hand-off pin orders (the plan, section Power recovery of the tile;
+**Release 2.1 (not declared): the tile recovered for power at both grades, both tops rebuilt on it, and warm tones
+that take an earlier result of their index inside the engine.** Release 2.0 (`6aa0ba0`) stays the released version.
+A warm tone whose latest earlier tone of the same index is still in the engine now takes that result as X0 there,
+from the running tone's last result words or by a copy of the undrained result bank, instead of waiting for the
+commit and reading the store. A range of one tone takes 1,043 cycles a tone at two iterations in both store formats
+(1,444 and 1,572 before, limit 1,200), and 2,063 at P = 1 (`runs/35-warm-forward.rst`). Both tops were laid out
+again on this RTL, and the 1.25 GHz top's early coefficient-port registers are now sized into sign-off's port
+window. All four levels pass sign-off in their record runs and the project's checks pass on both grades. No release
+run has been made of these layouts, so the release stays open.
+
+The tile's row tags, rounding and result registers and its column-load pin registers sit behind 13 more clock
+gates than in release 2.0, and its clock tree is built with leaves of at most 24 sinks within 30 um. At TT on the
+workload the tile takes 6.1617 mW at 1.125 GHz and 6.8032 mW at 1.25 GHz, 85.5% and 86.1% of release 2.0's 7.2055
+and 7.9056 mW (target: at most 90%). The tile's result pins are loaded in its constraints with the worst routed
+result net of release 2.0's tops (26.4 fF) and held to a 149.7 ps edge. The tile keeps its outline, pins and
+abstract, so both tops keep their floorplans and hand-off pin orders (the plan, section Power recovery of the tile;
 `runs/32-tile-power.rst`, `runs/33-tops-2.1.rst`). The release history, with each release's own table, is in
 [doc/releases.rst](doc/releases.rst).
 
-- Figures: the record sign-off runs of the commits that landed the layouts (tiles `11fad74`, tops `d5297eb`),
-  and the project's checks on the same layouts; release 2.0's figures are in its section of the release history.
+- Figures: the record sign-off runs of `dbb4a3b` (both tiles and the 1.125 GHz top) and `077fd10` (the 1.25 GHz
+  top), the project's checks on the same layouts at `054b8f7`, and the core bench in CI on a clean clone of
+  `077fd10`; release 2.0's figures are in its section of the release history.
 
 | Target (statement of work) | 1.125 GHz grade | 1.25 GHz grade | Run or check |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +46.5, top +78.8, flat +46.5 ps | tile +31.1, top +57.8, flat +31.1 ps | sign-off timing of each level, flat timing |
-| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.7, top +6.0, flat +6.2 ps | tile +8.5, top +5.2, flat +5.9 ps | sign-off timing of each level, flat timing |
+| Core clock setup at SS 0.63 V 100 C, `clk` at 888.89 ps or 800 ps (project margin +30 ps) | tile +46.5, top +76.4, flat +46.5 ps | tile +31.1, top +57.9, flat +31.1 ps | sign-off timing of each level, flat timing |
+| Hold at FF 0.77 V 0 C (sign-off goal +5 ps) | tile +8.7, top +8.3, flat +6.5 ps | tile +8.5, top +6.5, flat +7.0 ps | sign-off timing of each level, flat timing |
 | Fabric clock 500 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off timing of the tops |
 | Uncertainty 27 ps setup and 8 ps hold, OCV 5%, bank derate 10% | as stated in the constraints | as stated in the grade's constraints | sign-off sdc |
-| Coefficient port budget in and out, 578 ps at 1.125 GHz, 520 ps at 1.25 GHz | met, every pin registered, inputs +79.7 ps and outputs +111.9 ps | met, every pin registered, inputs +58.5 ps and outputs +85.5 ps at 520 ps (at 578 ps: +0.5 and +27.5 ps) | sign-off timing, path classes (flow parasitics) |
-| Stream ports, 900 ps in and out | met, +706.7 ps | met, +708.2 ps | sign-off timing of the tops |
-| Shuffle paths single-cycle, with no multicycle or false path | no exception; read +143.3 ps and write +182.1 ps at SS, hold +93.4 and +67.9 ps at FF | no exception; read +123.8 ps and write +115.4 ps at SS, hold +84.0 and +68.2 ps at FF | flat timing, sign-off sdc |
-| Tone time at two iterations, at most 1,200 cycles | 1,024 cycles | 1,024 cycles | bench `workload` |
+| Coefficient port budget in and out, 578 ps at 1.125 GHz, 520 ps at 1.25 GHz | met, every pin registered, inputs +77.7 ps and outputs +114.1 ps | met, every pin registered, inputs +58.5 ps and outputs +94.0 ps at 520 ps (at 578 ps: +0.5 and +36.0 ps) | sign-off timing, path classes (flow parasitics) |
+| Stream ports, 900 ps in and out | met, +623.5 ps | met, +688.5 ps | path classes (flow parasitics) |
+| Shuffle paths single-cycle, with no multicycle or false path | no exception; read +180.7 ps and write +182.2 ps at SS, hold +99.2 and +68.4 ps at FF | no exception; read +123.9 ps and write +116.6 ps at SS, hold +101.4 and +62.9 ps at FF | flat timing, sign-off sdc |
+| Tone time at two iterations, at most 1,200 cycles, worst over the cold workload and warm tones over a range of one tone | 1,043 cycles (cold 1,024, warm 1,043 in both store formats; 1,171 where the store format alternates) | the same cycles | locked bench `workload`, core bench phases 10 and 11 |
 | Fetch latency, bank address to operand register, at most 5 cycles | 4 cycles | 4 cycles | fetch latency check |
 | Accumulate, a single-cycle loop | single-cycle, worst +80.0 ps at SS | single-cycle, worst +51.1 ps at SS | accumulate check |
-| SLVT at most 28% of the cells at each level | tile 7.6%, top 3.6% (spares left out) | tile 11.8%, top 2.5% (spares left out) | SLVT share check |
+| SLVT at most 28% of the cells at each level | tile 7.6%, top 1.9% (spares left out) | tile 11.8%, top 12.3% (spares left out) | SLVT share check |
 | Tile outline near-square at 60% start, routed on M1 to M6 (at most 4,600 um2) | 67.39 x 67.50 um = 4,549 um2, 59.8% start | the same, 59.8% start, 66.4% at sign-off | sign-off goals, floorplan check |
 | Top outline about 3:2, routed to M7, M8 and M9 for power (at most 63,500 um2) | 204.66 x 306.99 um = 62,829 um2 (1.50) | the same | sign-off goals, floorplan check |
 | Channels between tiles at most 12 um | 10.79 um | 10.79 um | floorplan check |
-| Global-route overflow at the top 0, tightest area under 100% at three seeds | 0 in the first and incremental routes and over the whole layout after the ECO stage at seeds 1 to 3; tightest area 95%, 94% and 95 to 96% | 0 at every seed and route; tightest area 100%, 98% and 97% in the first and incremental routes, 101%, 99% and 96% after the ECO stage; **seed 1 at 100%, a miss** | strip measure, `runs/33-tops-2.1.rst` |
-| Static IR drop 2% top + 1% tile, 3% in all, 3 mW a bank (3.34 mW at 1.25 GHz) | 1.323% + 0.228% = 1.552% | 1.469% + 0.316% = 1.784% at 3.34 mW a bank | sign-off ir, IR sum |
+| Global-route overflow at the top 0, tightest area under 100% at three seeds | 0 at every seed and route; tightest area 93%, 95% and 94% in the first and incremental routes, 91%, 93% and 94% after the ECO stage | 0 at every seed and route; tightest area 92%, 94% and 95% in the first routes, 92%, 94% and 96% in the incremental routes, 94%, 94% and 96% after the ECO stage | strip measure, `runs/35-warm-forward.rst` |
+| Static IR drop 2% top + 1% tile, 3% in all, 3 mW a bank (3.34 mW at 1.25 GHz) | 1.319% + 0.228% = 1.547% | 1.462% + 0.316% = 1.777% at 3.34 mW a bank | sign-off ir, IR sum |
 | DRC and LVS clean | clean at both levels (DRC on a draw of windows) | clean at both levels (DRC on a draw of windows) | sign-off decks |
-| Full scan, chains of at most 1,000 flops | tile 4, top 37 chains, every chain shifted, 16 and 17 spare flops off the chains | tile 4, top 37 chains, every chain shifted, 16 and 17 spare flops off the chains | scan shift check |
-| Placed cells (about 217,000 estimated) | 8 x 16,843 + 16,046 = 150,790, spares included | 8 x 16,624 + 16,082 = 149,074, spares included | sign-off power's instance table |
-| Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.57 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 116.74 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
-| Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 188.4 ps on one result net, **a miss** | 191.6 ps on one result net, **a miss** | edge check |
-| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; release run: three levels PASS, `pie_top_1250` stopped on a full disk |
+| Full scan, chains of at most 1,000 flops | tile 4, top 37 chains, every chain shifted, 16 and 13 spare flops off the chains | tile 4, top 37 chains, every chain shifted, 16 and 11 spare flops off the chains | scan shift check |
+| Placed cells (about 217,000 estimated) | 8 x 16,843 + 17,118 = 151,862, spares included | 8 x 16,624 + 17,555 = 150,547, spares included | sign-off power's instance table |
+| Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.74 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 117.07 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
+| Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 149.8 ps on a result net | 150.3 ps on a result net | edge check |
+| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; no release run of these layouts |
 
 ## Open items
 
-- Release 2.1 is not declared: the release run of `ca1d7d4` passed three levels under the release bars with every
-  recorded figure compared, and `pie_top_1250`'s faults check stopped on a full disk (`No space left on device`
-  while copying the project for each planted bug); its record run passed that check 14 of 14 on the same layout.
-  The run was stopped during the project's checks and not repeated, so no 2.1 hand-off set was built. Next: the
-  release run again (`make signoff THREADS=14 SIGNOFF_ARGS=--release`, then `make handoff`) with about 110 GB free.
-- The 1.25 GHz top's first and incremental routes and its whole layout after the ECO stage reach 100% of what
-  detailed routing can fill at placement seed 1 (a 2.3 x 2.2 um area at the strip's north neck, no gcell edge over;
-  the target is under 100%). Turning the north bank rows over (101%), a routing estimate of 0.70 (seed 2 at 100%)
-  and a density cap over the neck (92 to 95% at all seeds, but the coefficient port's early registers then fell out
-  of sign-off's port window, and their fixes left +22 and +8.7 ps of input setup) all missed
-  (`runs/33-tops-2.1.rst`). The top keeps release 2.0's settings.
-- The worst edge into or over the tiles is 188.4 ps at SS on the 1.125 GHz top (target 185 ps, limit 200 ps):
-  one result net of tile 6 (31.2 fF) whose routed wire degrades the edge by 73 ps, from 115 ps at the tile's pin. The
-  tile's new boundary covers the pin, not the top's wire; a limit on the result nets in the top's constraints,
-  so that the top's repair buffers the long ones, was not tried. The 1.25 GHz top's worst edge is 191.6 ps, also on a result net.
+- Release 2.1 is not declared: no release run has been made of these layouts. Next: from a fresh clone with about
+  110 GB free, `make signoff THREADS=14 SIGNOFF_ARGS=--release`, then `make handoff`.
+- The tops' sign-off mutants of the new sequencer logic 22 and 105 (`copy_busy` never set or cleared at once) and
+  109 (`forward_drop` taking any set's drop) survive the locked bench and the core bench. In every state that we
+  found reachable, a copy runs ahead of the GX writes of the tone that may start beside it (one word a cycle against
+  eight in sixteen), no second copy can fall due within the first one's last writes, and a load can only be dropped
+  in the set that receives a forward, so no test was found that tells them apart. Mutants 24 and 91 of the same
+  logic survive the locked bench and are killed by the core bench (phases 14 and 12). The other survivors are the
+  earlier kinds: top 19, 28 and 92 in the tiles' column-load decode, 99 in the result-write stage and 108 in the
+  stream FIFO's read side, tile 3, 7, 17, 93, 95, 97 and 100, and tile 103 of `pie_tile`'s draw (element 1's
+  `operand_valid` stuck at 1), which the tile's unit bench kills.
+- A warm tone that arrives after the earlier tone of its index has finished waits for the copy of that result
+  (128 cycles, more while the drain reads the same bank) and then its column load; no target covers that case, and
+  it no longer waits for the commit. Where the store format alternates between warm tones of one index, a tone
+  takes 1,171 cycles at two iterations (the X^H drain is 128 cycles longer), within the 1,200.
 - The tile's port registers sit up to 5.3 ps (1.125 GHz) and 5.9 ps (1.25 GHz) from the registers' mean clock
   arrival, where release 2.0's sat 3.0 and 2.1 ps (sign-off's limit is 30 ps; the plan asks for no growth). A tighter
   skew limit, moving the port registers onto other leaves and larger clusters (3.2 and 3.3 ps for 90 and 180 uW
   more) were tried (`runs/32-tile-power.rst`).
-- The tile mutant 103 of the new draw (element 1's `operand_valid` stuck at 1) survives the locked bench in
-  `pie_tile`'s sign-off; the tile's unit bench now kills it. The other survivors are the earlier ones under new
-  numbers: top 19, 25, 91, 98, 99 and 107, tile 3, 7, 17, 93, 95, 97 and 100, none of which can change the ports.
-  Four of the planted bugs in the configuration fields are caught by the `config_change` run alone.
-- The 1.25 GHz top's hold at sign-off is +5.2 ps, close to the +5 ps goal.
 - The tile's fourth lever (a copy of `operand_a` for each pair of partial products, against 88 repair buffers and
   232 uW) and the three-multiplier product were not taken, since the target was met without them.
 - The configuration registers that ECO 1 added have no reset (design review, R24). No spare flop has been used by
@@ -103,10 +103,8 @@ function checks (lock, design, bench, coverage, mutants) on `pie_tile` and `pie_
 same RTL and bench), the flow of both levels through placement (the top on the routed tile), the floorplan and scan
 check, the equivalence of the placed tile with its RTL, the scan shift through the placed top's chains and the early
 sign-off of both levels, and the same flow, floorplan check and early sign-off for the 1.25 GHz grade's two levels.
-It ends on one line `N passed, N failed` and takes about 20 minutes. On a clean clone of `8bd0bef`, sharing the
-machine with a sign-off run, it took 19.5 minutes with 16 passed and the placed top's scan shift failed; the trace
-did not pass a clock inverter that placement put on a chain, which `e7434d3` fixed, and the step then passed on the
-same clone.
+It ends on one line `N passed, N failed` and takes about 20 minutes. On a clean clone of `077fd10`, sharing the
+machine with a sign-off run, `.ci/run` under an empty environment took 16 minutes with 17 passed, 0 failed.
 
 `make grade` builds the 1.25 GHz levels `pie_tile_1250` and `pie_top_1250` to GDS in `build/flow/pie_tile_1250/`
 and `build/flow/pie_top_1250/`, with their own constraints and the settings in `flow/pie_tile_1250/` and
