@@ -322,7 +322,7 @@ Worst slack, functional mode                  1.125 GHz        1.25 GHz
 tile, setup at SS / hold at FF, sign-off      +46.5 / +8.7 ps  +31.1 / +8.5 ps
 top, setup at SS / hold at FF, sign-off       +76.4 / +8.3 ps  +57.9 / +6.5 ps
 tile, setup at SS / hold at FF, read back     +41.4 / +9.0 ps  +25.1 / +9.1 ps
-top, setup at SS / hold at FF, read back      +79.0 / +5.7 ps  +57.9 / +5.7 ps
+top, setup at SS / hold at FF, read back      +77.4 / +8.6 ps  +58.1 / +5.9 ps
 ============================================  ===============  ================
 
 The sign-off rows come from the sign-off runs of the four levels. The read-back rows come from the stand-alone
