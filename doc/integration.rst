@@ -23,7 +23,9 @@ commit status word (ECO 1) and the accepted configuration into the configuration
 interface specification, section Status words), and it builds the banks' read selects as a tree, which changes the
 RTL's structure but not its function. Release 2.1 adds 13 clock gates to the tile, which clock the row tags, the
 rounding and result registers and the column-load pin registers only on the cycles that load them (the plan, section
-Power recovery of the tile). They change the tile's power and clock tree but not its function. The ECO tops
+Power recovery of the tile). They change the tile's power and clock tree but not its function. A warm tone whose
+earlier tone of the same index is still in the engine takes that result there instead of reading the store (the
+plan, section Sequencer and ordering), which changes when such a tone starts but not its result. The ECO tops
 ``pie_top_eco1`` and ``pie_top_eco2`` are retired, and release 1.5 (commit 41f658d) is the last commit that builds
 them.
 
@@ -35,9 +37,10 @@ synthesized and laid out with ``clk`` at 800 ps (the plan, section Speed grade 1
 
 In release 2.1 the tile of each grade is laid out again from the new RTL, with a clock tree of smaller leaves and
 its result pins sized for a 26.4 fF load (the plan, section Power recovery of the tile). It keeps release 1.3's
-outline, pins and pin order, and its spare cells (the plan, section Spare cells). Both tops keep their synthesized
-netlists, floorplans, pins and placement settings from release 2.0 and are placed, clocked and routed again on the
-new tiles.
+outline, pins and pin order, and its spare cells (the plan, section Spare cells). Both tops are synthesized again
+from that RTL, keep their floorplans, pins and placement settings from release 2.0, and are placed, clocked and
+routed again on the new tiles. The 1.25 GHz top sizes the clock buffers of its early coefficient-port registers so
+that they stay within sign-off's port window.
 
 The two tops have the same outline, pins, pin order and supply grid. The DIEAREA, PINS and SPECIALNETS sections of
 their final DEFs are identical and also those of release 2.0's tops, and the DIEAREA and PINS sections and every M9

@@ -6,16 +6,68 @@ SIGNOFF PASS at every level under the sign-off command's release bars (``--relea
 checks. A release is rebuilt by checking out its commit and running the make targets given in its section. The newest
 release comes first.
 
-Release 2.1 (not released)
---------------------------
+Release 2.1
+-----------
 
-Release 2.1 recovers the tile's power at both grades and rebuilds both tops on the new tiles (the plan, section
-Power recovery of the tile). Warm tones of one index take the earlier result inside the engine, so a range of one
-tone meets the tone time (the plan, section Sequencer and ordering), and both tops are laid out again on that RTL.
-Its work has landed with record sign-off runs of all four levels and the project's checks on both grades. The
-release run of ``ca1d7d4`` stopped on a full disk (``runs/34-release-run-2.1.rst``), and no release run has been
-made of the later layouts, so release 2.0 stays the released version; the figures and open items are in the
-README, ``runs/32-tile-power.rst``, ``runs/33-tops-2.1.rst`` and ``runs/35-warm-forward.rst``.
+Release 2.1 is commit ``054b8f7``. It recovers the tile's power at both grades (the plan, section Power recovery of
+the tile; ``runs/32-tile-power.rst``): 13 more clock gates on the tile's row tags, rounding, result and column-load
+pin registers, a clock tree of small leaves, and result pins sized for the tops' worst routed result net. Warm tones
+of one index take the earlier result inside the engine, by a forward of the running tone's last result words or a
+copy of an undrained result bank, so a range of one tone takes 1,043 cycles a tone at two iterations in both store
+formats instead of 1,444 and 1,572 (the plan, section Sequencer and ordering; ``runs/35-warm-forward.rst``). Both
+tops are laid out again on that RTL and the new tiles, in release 2.0's floorplans and with its pins; the 1.25 GHz
+top sizes its early coefficient-port registers into sign-off's port window, and its ECO stage keeps 12 ps of hold.
+The interface specification and integration notes state the status path's nine words and the reset rules as the
+design has them.
+
+A run from a fresh clone with an empty ``build/``, beside the locked copy, gave SIGNOFF PASS for ``pie_tile``
+(28 passed), ``pie_top`` (31), ``pie_tile_1250`` (28) and ``pie_top_1250`` (31) under the release bars, with the
+lock and every recorded figure compared, and rebuilt the four layouts byte for byte as their record runs had them.
+The project's checks passed on both grades (24 passed, 0 failed), and ``make handoff`` built both hand-off sets
+(``runs/36-release-2.1.rst``). The figures below come from that run and the record runs of the same layouts; the
+commits after ``054b8f7`` add records and documents only.
+
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Figure                            | 1.125 GHz grade           | 1.25 GHz grade            | Target            |
++===================================+===========================+===========================+===================+
+| Setup WNS at SS: tile / top / flat| +46.5 / +76.4 / +46.5 ps  | +31.1 / +57.9 / +31.1 ps  | at least +30 ps   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Hold WNS at FF: tile / top / flat | +8.7 / +8.3 / +6.5 ps     | +8.5 / +6.5 / +7.0 ps     | at least +5 ps    |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Coefficient port, worst input /   | at 578 ps: +77.7 /        | at 520 ps: +58.5 /        | met               |
+| output (flow parasitics)          | +114.1 ps                 | +94.0 ps                  |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Shuffle, flat: read / write at SS | +180.7 / +182.2 ps        | +123.9 / +116.6 ps        | one cycle, no     |
+|                                   |                           |                           | exception         |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Tone time at two iterations       | 1,043 cycles (cold 1,024) | 1,043 cycles (cold 1,024) | at most 1,200     |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| SLVT share, tile / top            | 7.6% / 1.9%               | 11.8% / 12.3%             | 28%               |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Placed cells: tile / top / all    | 16,843 / 17,118 / 151,862 | 16,624 / 17,555 / 150,547 |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Spare groups: tile / top          | 16 / 13                   | 16 / 11                   | 1 to 2% of placed |
+|                                   |                           |                           | cells             |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Global-route overflow, first /    | 0 / 0 / 0; tightest area  | 0 / 0 / 0; tightest area  | 0, under 100%     |
+| incremental / after the ECO       | 93% / 93% / 91%           | 92% / 92% / 94%           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Buffers at the top, flow-added /  | 3,891 / 404               | not counted               | 6,000 / 600       |
+| hold                              |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| IR drop, top + tile               | 1.319% + 0.228% = 1.547%  | 1.462% + 0.316% = 1.777%  | 2% + 1%, 3%       |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Edge into or over a tile          | 149.8 ps                  | 150.3 ps                  | 185 ps, at most   |
+|                                   |                           |                           | 200 ps            |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Accumulate loop, worst slack at   | +80.0 ps                  | +51.1 ps                  | one cycle         |
+| SS                                |                           |                           |                   |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+| Power at TT: tile / top with      | 6.1617 / 105.74 mW        | 6.8032 / 117.07 mW        | tile at most 90%  |
+| tiles (estimate)                  |                           |                           | of release 2.0's  |
++-----------------------------------+---------------------------+---------------------------+-------------------+
+
+To rebuild release 2.1, check out ``054b8f7`` and run ``make signoff`` and then ``make handoff``.
 
 Release 2.0
 -----------

@@ -659,3 +659,13 @@ table give the paths or report lines, the diagnosis and the fix.
      - 0
      - n/a
      - 35-warm-forward
+   * - release run of 054b8f7 (--release)
+     - tile, top, grade tile, grade top
+     - PASS, PASS, PASS, PASS (28, 31, 28, 31); checks 24 passed, 0 failed
+     - +46.5, +76.4, +31.1, +57.9
+     - 0
+     - +8.7, +8.3, +8.5, +6.5
+     - 0
+     - 0
+     - n/a
+     - 36-release-2.1

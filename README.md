@@ -13,15 +13,16 @@ floorplan.
 
 ## Targets and results
 
-**Release 2.1 (not declared): the tile recovered for power at both grades, both tops rebuilt on it, and warm tones
-that take an earlier result of their index inside the engine.** Release 2.0 (`6aa0ba0`) stays the released version.
-A warm tone whose latest earlier tone of the same index is still in the engine now takes that result as X0 there,
-from the running tone's last result words or by a copy of the undrained result bank, instead of waiting for the
-commit and reading the store. A range of one tone takes 1,043 cycles a tone at two iterations in both store formats
-(1,444 and 1,572 before, limit 1,200), and 2,063 at P = 1 (`runs/35-warm-forward.rst`). Both tops were laid out
-again on this RTL, and the 1.25 GHz top's early coefficient-port registers are now sized into sign-off's port
-window. All four levels pass sign-off in their record runs and the project's checks pass on both grades. No release
-run has been made of these layouts, so the release stays open.
+**Release 2.1 (`054b8f7`): the tile recovered for power at both grades, both tops rebuilt on it, and warm tones
+that take an earlier result of their index inside the engine.** A warm tone whose latest earlier tone of the same
+index is still in the engine takes that result as X0 there, from the running tone's last result words or by a copy
+of the undrained result bank, instead of waiting for the commit and reading the store. A range of one tone takes
+1,043 cycles a tone at two iterations in both store formats (1,444 and 1,572 before, limit 1,200), and 2,063 at
+P = 1 (`runs/35-warm-forward.rst`). Both tops were laid out again on this RTL, and the 1.25 GHz top's early
+coefficient-port registers are sized into sign-off's port window. A release run from a fresh clone of `054b8f7` gave
+SIGNOFF PASS for all four levels under the release bars with every recorded figure compared, the project's checks
+passed on both grades and both hand-off sets were built (`runs/36-release-2.1.rst`). The commits after it add
+records and documents only.
 
 The tile's row tags, rounding and result registers and its column-load pin registers sit behind 13 more clock
 gates than in release 2.0, and its clock tree is built with leaves of at most 24 sinks within 30 um. At TT on the
@@ -33,8 +34,9 @@ abstract, so both tops keep their floorplans and hand-off pin orders (the plan, 
 [doc/releases.rst](doc/releases.rst).
 
 - Figures: the record sign-off runs of `dbb4a3b` (both tiles and the 1.125 GHz top) and `077fd10` (the 1.25 GHz
-  top), the project's checks on the same layouts at `054b8f7`, and the core bench in CI on a clean clone of
-  `077fd10`; release 2.0's figures are in its section of the release history.
+  top), whose layouts the release run of `054b8f7` rebuilt byte for byte and passed with the same figures, the
+  project's checks on them, and the core bench in CI on a clean clone of `077fd10`; release 2.0's figures are in its
+  section of the release history.
 
 | Target (statement of work) | 1.125 GHz grade | 1.25 GHz grade | Run or check |
 |---|---|---|---|
@@ -59,12 +61,10 @@ abstract, so both tops keep their floorplans and hand-off pin orders (the plan, 
 | Placed cells (about 217,000 estimated) | 8 x 16,843 + 17,118 = 151,862, spares included | 8 x 16,624 + 17,555 = 150,547, spares included | sign-off power's instance table |
 | Power at TT, stated (tile target at most 90% of release 2.0's) | tile 6.1617 mW (85.5% of 7.2055), top with tiles 105.74 mW (estimate from the banks' typical view; release 2.0: 113.98 mW) | tile 6.8032 mW (86.1% of 7.9056), top with tiles 117.07 mW (estimate; release 2.0: 125.63 mW) | sign-off power, `runs/32-tile-power.rst` |
 | Edge into and over the tiles at SS, at most 185 ps (limit 200 ps) | 149.8 ps on a result net | 150.3 ps on a result net | edge check |
-| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; no release run of these layouts |
+| Verdicts, SIGNOFF PASS at every level and the project's checks passed | SIGNOFF PASS for `pie_tile` (27 passed) and `pie_top` (30), record runs | SIGNOFF PASS for `pie_tile_1250` (27 passed) and `pie_top_1250` (30), record runs; project checks 24 passed, 0 failed on both grades | record runs; release run of `054b8f7`: 28, 31, 28 and 31 passed, checks 24 passed, 0 failed |
 
 ## Open items
 
-- Release 2.1 is not declared: no release run has been made of these layouts. Next: from a fresh clone with about
-  110 GB free, `make signoff THREADS=14 SIGNOFF_ARGS=--release`, then `make handoff`.
 - The tops' sign-off mutants of the new sequencer logic 22 and 105 (`copy_busy` never set or cleared at once) and
   109 (`forward_drop` taking any set's drop) survive the locked bench and the core bench. In every state that we
   found reachable, a copy runs ahead of the GX writes of the tone that may start beside it (one word a cycle against
@@ -88,7 +88,7 @@ abstract, so both tops keep their floorplans and hand-off pin orders (the plan, 
   a change. No timing run models crosstalk. The tops' power is an estimate from the banks' typical view, and the IR
   drop is fed at the top's M9 pins as ideal sources. The P = 1 build is simulated at the top by the core integration
   bench only.
-- The locked pending list (`tb/pending`) holds the one row `*` while this work is open; the sign-off command takes
+- The locked pending list (`tb/pending`) holds the one row `*`; the sign-off command takes
   only one list, so no `signoff/pending` is kept, and the misses above are listed here.
 - No limit misstated the requirements.
 
