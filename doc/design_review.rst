@@ -55,7 +55,8 @@ any of its layouts (R23 to R27), and the plan's section Power recovery of the ti
      - With a range of one or two tones, the warm-start read and the commit of the tone's previous result were
        unordered, so X0 depended on arbitration.
      - medium
-     - The read waits until every earlier result of the tone in stream order has been committed (see S3).
+     - X0 is the latest result of the tone in stream order: taken inside the engine while the earlier tone is there
+       (forward or copy, see A3), otherwise read from the store after its commit (see S3).
      - ``warm`` (ranges of one, two and three tones)
    * - R6
      - After reset or a stream gap, product 1 started on column buffers that were never loaded.
@@ -108,8 +109,9 @@ any of its layouts (R23 to R27), and the plan's section Power recovery of the ti
      - With warm start on and tones 5, 6, 5, a start rule of "drained or kept" let the second tone 5 start before the
        first result was written back, so a torn matrix was committed.
      - high
-     - The start rule is "committed" only. A result is never kept in a bank as the next X0; warm starts always come
-       from the store (A3).
+     - The start rule is "committed" only: a tone starts once its set's previous result has been committed. A result
+       still in a bank is copied into the warm tone's X bank (A3), and no tone starts while a copy runs, so the bank
+       that holds the copied result, the GX bank of the tone behind it, is not written before the copy has read it.
      - ``stall`` (tones 5, 6, 5 with ``coef_wr_ready`` held low)
    * - S2
      - After a core reset alone the configuration returned to a default while the stream went on, so a store in X^H
@@ -122,8 +124,9 @@ any of its layouts (R23 to R27), and the plan's section Power recovery of the ti
      - Tones 5, 5 back to back: the second read could be issued before the first result's commit and return the older
        matrix, so the result depended on gaps in the stream.
      - medium
-     - "Latest" is defined by stream order: the read waits for every earlier result of the tone, including one still
-       being computed.
+     - "Latest" is defined by stream order: X0 is the result of the latest earlier tone with the same index, taken
+       inside the engine while that tone is there, including one still being computed (A3); otherwise the store is
+       read after its commit.
      - ``warm`` (tones 5, 5 with and without a gap)
    * - S4
      - After a cut packet, a data beat could equal the marker and a valid type, so a payload was taken for a header.
@@ -148,8 +151,11 @@ any of its layouts (R23 to R27), and the plan's section Power recovery of the ti
      - Taking X0 from a bank that still held the tone's result needed a second rule for when the result is in the
        other set, and was the root of S1.
      - low
-     - Warm starts are always read from the store, after the commits that S3 orders. The store returns the latest
-       commit, so the outcome is the same.
+     - The sequencer takes the latest earlier result of the tone in stream order, wherever it is: the forward writes
+       the running tone's last-product results into the warm tone's X bank, and the copy reads an undrained result
+       bank in either set. Both are bit-exact with what the store would return after the commit (an imaginary part
+       of -4 raised to -4 + 2^-13 when the earlier tone had ``store_xh``, X0 read transposed when exactly one of the
+       two has it). Otherwise X0 is read from the store after the commit.
      - ``warm``
    * - E1
      - No run finished a tone while a commit word waited in the port. A port that read the drained set's result
